@@ -336,7 +336,7 @@ class Model:
             self.waiting = None
         self.previous = None
 
-    # Coarse search and selection, then the fine search of the pass before
+    # Pass start
 
     def start_pass(self, header, ctu):
         lam = field_value(header, 31, 24) if field_value(header, 17, 17) else self.lam
@@ -465,7 +465,10 @@ def main():
     parser.add_argument("commands", help="command words, 32 hex digits a line")
     parser.add_argument("--cand-rows", type=int, default=8)
     parser.add_argument("--results", help="write the result words here")
-    parser.add_argument("--refills", help="write the refill requests here, 16 hex digits a line")
+    parser.add_argument("--refills", help="write the refill requests here, 16 hex digits a line,"
+                        " a pass's slice requests then its window requests; the unit may send"
+                        " the slice requests of a pass before the window requests of the one"
+                        " before it")
     parser.add_argument("--compare", help="compare the result words with this file")
     parser.add_argument("--trace", action="store_true", help="print each pass's searches")
     arguments = parser.parse_args()

@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 MASK = (1 << 64) - 1
 
 
-# Deterministic hash, so that the cases never depend on a library's generator
+# Hash the seeds by hand so that the cases never depend on a library's generator
 
 def mix(*values):
     state = 0x243F6A8885A308D3
