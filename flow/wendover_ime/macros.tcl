@@ -1,0 +1,17 @@
+# wendover_ime engine placement
+
+dict with ::floorplan {}
+
+# Engine row
+# Spread E0 to E6 over the south edge, so the channels come out equal and no wider than 12 um.
+set channel [expr {min(12.0, ($width - 2 * $edge - 7 * $engine_width) / 6.0)}]
+set engine_y $port_strip
+for {set engine 0} {$engine < 7} {incr engine} {
+    set x [expr {floor(($edge + $engine * ($engine_width + $channel)) / 0.048) * 0.048}]
+    place_macro -macro_name u_engine$engine -location [list $x $engine_y] -orientation R0
+}
+puts [format "floorplan: engine channels %.3f um" $channel]
+
+# E7 above the hub
+# Mirror E7 about the x axis, so its interface pins face the hub and its scan pins the north edge.
+place_macro -macro_name u_engine7 -location [list $edge [expr {$hub_y + $hub}]] -orientation MX
