@@ -15,7 +15,7 @@ pass (31 tests) but check the model only.
    :header-rows: 1
    :widths: 4 30 8 30 22 6
 
-   * - #
+   * - row
      - failing case
      - severity
      - fix
