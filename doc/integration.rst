@@ -26,8 +26,11 @@ Placement and pins
    * - ``res_``
      - west edge, top end
      - ``clk_core``
-   * - engine scan chains
-     - outline edge nearest each engine's scan pins
+   * - clocks, resets, test controls, ``scan_phase`` and the top's chains
+     - west edge, beside the hub
+     -
+   * - engine chains
+     - south edge under E0 to E6, north edge above E7
      - shift clocks
 
 The notch belongs to the cache. The block puts no cell, wire, pin or grid there. Its size is
