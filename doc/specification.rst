@@ -550,13 +550,13 @@ east of the hub, where it still serves E1 to E6.
      - 265
    * - CTU broadcast: data, index, buffer and valid
      - 138
-   * - shared slot controls: lambdas, predictors, flags
+   * - common slot controls: lambdas, predictors, flags
      - 61
    * - survivors, 20 bits for each of six engines
      - 120
    * - coarse results, 65 bits for each of six engines
      - 390
-   * - engine status: ``slot_idle`` of six engines and the shared pulses
+   * - engine status: ``slot_idle`` of six engines and the common pulses
      - 12
    * - merge chain
      - 53
@@ -606,7 +606,7 @@ array.
 Static IR drop is judged at 1.25 times each mode's peak: the sustained search workload in
 ``func``, and random data shifting at 100 MHz in ``shift``. Drop is linear in current, so
 the limit of 3% becomes 2.4% at the measured peak. The drops of the two levels add, and
-the 2.4% is shared out as follows.
+the 2.4% is divided between them as follows.
 
 .. list-table:: IR drop budget at the measured peak (0.63 V)
    :header-rows: 1
