@@ -11,7 +11,7 @@ create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
 foreach phase {0 1 2 3} {
     set edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 2}] [expr {2 * $phase + 9}]]
     create_generated_clock -name shift_clk$phase -source [get_ports clk_core] -edges $edges \
-        [get_pins u_shift_clocks/u_phase$phase/u_cell/GCLK]
+        [get_pins u_shift_clocks.u_phase$phase.u_cell/GCLK]
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

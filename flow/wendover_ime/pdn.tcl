@@ -37,3 +37,6 @@ define_pdn_grid -macro -cells ime_engine -name engines -voltage_domains CORE -ha
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Bump sources
+source $::env(LEVEL_DIR)/bumps.tcl

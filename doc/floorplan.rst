@@ -1,0 +1,204 @@
+Floorplan
+=========
+
+The top is an L around the reference cache. Seven engines stand in a row along the south
+edge, the hub sits above E0 at the junction of the two arms, the spine runs east from the
+hub above E1 to E6, and E7 stands above the hub, mirrored so that its interface pins face
+down. The scripts in ``flow/wendover_ime`` draw all of it from the size of the engine's
+abstract, so every figure below follows the engine when its outline changes. The figures
+given here are those that the scripts print for an engine of 130 x 154 um, the estimate of
+the specification, and they are estimates until the engine's own abstract is read.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - reason
+   * - core margin
+     - 2.16 um
+     - die edge to the rows, room for the pins and their first via
+   * - engine halo
+     - 2.16 um
+     - no rows this close to an engine, so its pins stay reachable
+   * - south strip
+     - 6.48 um
+     - one band of port buffers for the ``ctu_`` ports and the engines' scan ports
+   * - north strip
+     - 12.96 um
+     - 130 result wires at 65% of the M4 and M6 tracks (5.5 um), doubled for repeaters, and
+       E7's scan port buffers
+   * - result channel beside E7
+     - at least 12.96 um
+     - the same 130 wires on M5 and M7, with the result registers
+
+Spine
+-----
+
+The spine's busiest cut lies just east of the hub, where it still serves E1 to E6. The
+floorplan script counts it from the engine's pins: a broadcast input is one wire, a signal
+of one engine is six, and the merge chain passes once.
+
+.. list-table:: Wires at the busiest spine cut
+   :header-rows: 1
+
+   * - group
+     - pins of one engine
+     - wires
+   * - reference word bus (data, kind, restart, window pair)
+     - 259
+     - 259
+   * - CTU broadcast
+     - 138
+     - 138
+   * - shared slot controls
+     - 61
+     - 61
+   * - merge chain (best valid, shape, cost and vector)
+     - 52
+     - 52
+   * - coarse results and their pulses
+     - 67
+     - 402
+   * - survivors (``slot_fine_mv_x``, ``slot_fine_mv_y``)
+     - 20
+     - 120
+   * - ``ctu_release`` and ``slot_idle``
+     - 5
+     - 30
+   * - reference word valid
+     - 1
+     - 6
+   * - engine clock and reset
+     - 2
+     - 12
+   * - total
+     -
+     - 1,080
+
+M4 has 20.8 tracks per um (48 nm pitch) and M6 15.6 (64 nm). The top's own M6 straps, a
+0.288 um pair every 8.64 um, take 8% of M6, so 35.2 tracks per um are left. At 65% of them
+the spine carries 22.9 wires per um, and 1,080 wires need 47.2 um, which the script rounds
+up to 175 rows (47.25 um). The bottom arm is then the south strip, an engine and the spine,
+207.73 um.
+
+Hub and notch pins
+------------------
+
+The ``ref_`` and ``refill_`` ports (324) sit on the vertical notch edge beside the hub, on
+M4 and M6 at no more than 65% of their tracks, which takes 13.8 um. With a core margin at
+each end this is 18.09 um, so the hub must be at least the spine plus 18.09 um tall
+(65.34 um), and its top edge stands that far above the notch corner.
+
+Bounding box
+------------
+
+Three conditions set the box. Call its width ``B``, so its height is ``B / 2.5``.
+
+- The engine row needs ``B >= 7 W + 6 x 4.32 + 2 x 2.16`` (940.2 um), with two halos as the
+  narrowest channel.
+- The left arm needs ``B / 2.5 >=`` south strip + 2 ``H`` + least hub + north strip
+  (392.78 um, so ``B >= 981.95`` um).
+- The notch must be 40% of the box and still leave the left arm ``a`` (E7, its halo and
+  the result channel, 147.28 um) and the bottom arm ``h`` (207.73 um). The notch is
+  ``(B - a) x (B / 2.5 - h) = 0.16 B^2``, so ``0.24 B^2 - (h + 0.4 a) B + a h >= 0``, whose
+  larger root is ``B = 981.07`` um.
+
+The script takes the largest of the three and rounds the height up to a whole row. For the
+estimated engine the left arm's height binds.
+
+.. list-table:: Outline for a 130 x 154 um engine
+   :header-rows: 1
+
+   * - item
+     - size
+   * - bounding box
+     - 982.125 x 392.85 um (2.5:1)
+   * - notch
+     - 833.652 x 185.12 um, 40.0% of the box
+   * - inside the L
+     - 231,500 um2
+   * - bottom arm height
+     - 207.73 um
+   * - left arm width
+     - 148.473 um, of which 14.15 um is the result channel
+   * - hub
+     - 148.473 x 65.41 um, its top 18.16 um above the notch corner
+   * - engine channels
+     - 11.30 um, spread evenly and never over 12 um
+
+The die is a six-vertex polygon, and the core is the same L inset by the core margin. Rows,
+taps and the power grid follow the polygon, so nothing is drawn in the notch. Should a
+later step fail on the polygon, the fallback is a full blockage on every layer over the
+notch.
+
+Engines and pins
+----------------
+
+E0 to E6 stand at the south strip's top edge, E0 at the core margin and the rest at equal
+channels. E7 stands above the hub in orientation MX. ``place_macro`` snaps every engine to
+the track grid, mirrored copies included.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+   * - ``scan_in`` and ``scan_out`` of engine ``e`` (chains ``20e`` to ``20e + 19``)
+     - south, directly under the engine's own scan pin; E7's on the north edge above it
+     - the engine pin's layer
+   * - ``ctu_``
+     - south, under E0, spread over its width
+     - M7, so they rise over E0 to the hub
+   * - ``ref_`` and ``refill_``
+     - vertical notch edge beside the hub
+     - M4 and M6
+   * - ``res_``
+     - west, beside the north strip
+     - M4 and M6
+   * - clocks, resets, ``test_mode``, ``scan_en``, ``scan_phase`` and the top chains
+       (160 to 175)
+     - west, beside the hub
+     - M4 and M6
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch of one rail
+   * - M1, M2
+     - rails of the top's rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps of the top's rows
+     - 0.12 um
+     - 4.32 um
+   * - M6
+     - straps of the top's rows
+     - 0.288 um
+     - 8.64 um
+   * - M7
+     - straps over the whole L, joined to every engine's M6 supply pins
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - mesh from the bumps, VDD and VSS straps 2.5 um apart
+     - 1.6 um
+     - 5.0 um
+
+The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, to
+keep the via spacing rules. VDD and VSS bumps alternate on one 50 um array from (25, 25) um.
+A site is used when its whole 16 um pad lies inside the L, which for the estimated engine
+gives 44 bumps of each rail. Each bump becomes eight source points on each M9 strap of its
+rail under its pad, and the power script writes them to ``reports/bumps.toml`` in the
+build directory as a ``[power]`` table that you can give sign-off as ``power.sources``.
