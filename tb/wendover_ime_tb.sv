@@ -1,0 +1,642 @@
+// wendover-ime testbench
+
+`timescale 1ns/1ps
+
+module wendover_ime_tb;
+
+  import ime_pkg::*;
+
+  localparam string CASES = "tests/cases/";
+  localparam int RESET_CYCLES = 10;
+  localparam int IDLE_LIMIT = 20000;
+
+  // Run settings
+  string       test = "workload";
+  int          seed = 1;
+  real         core_period_ns = 0.943;
+  real         fabric_period_ns = 1.25;
+  longint      cycle_limit = 100000;
+
+  // Clocks and resets
+  logic        clk_core = 1'b0;
+  logic        clk_fabric = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_fabric_n = 1'b0;
+  longint      core_cycle = 0;
+  longint      fabric_cycle = 0;
+
+  // Ports
+  logic         ctu_valid;
+  logic         ctu_ready;
+  logic [127:0] ctu_data;
+  logic         ref_valid;
+  logic         ref_ready;
+  logic [255:0] ref_data;
+  logic         refill_valid;
+  logic         refill_ready;
+  logic [63:0]  refill_data;
+  logic         res_valid;
+  logic         res_ready;
+  logic [127:0] res_data;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [1:0]   scan_phase;
+
+  // Bench controls
+  logic         started = 1'b0;
+  logic         source_enable = 1'b0;
+  logic         cache_rst_n = 1'b0;
+  int           pause_at = 1 << 30;
+  logic         late_headers = 1'b0;
+  int           ctu_gap = 0;
+  int           ref_gap = 0;
+  int           refill_stall = 0;
+  int           res_stall = 0;
+  logic         res_hold = 1'b0;
+  logic         refill_hold = 1'b0;
+  int           latency = 40;
+  logic         predict_valid = 1'b0;
+  logic [63:0]  predict_request = '0;
+  int           bench_errors = 0;
+
+  // Status of the bench parts
+  logic         ctu_go;
+  logic         ref_go;
+  logic         refill_go;
+  logic         res_go;
+  logic         header_allowed;
+  logic [127:0] source_next_word;
+  logic         source_next_is_pass;
+  int           passes_sent;
+  logic         source_done;
+  int           packets_started;
+  int           packets_done;
+  int           packets_expected;
+  int           errors_flagged;
+  int           mismatches;
+  logic         results_complete;
+  int           owed_words;
+  int           owed_requests;
+  int           requests_taken;
+  int           words_taken;
+  logic         drained;
+  int           cache_errors;
+  int           passes_waiting;
+  int           requests_checked;
+  int           request_errors;
+  int           res_transfers;
+  int           res_errors;
+  int           refill_transfers;
+  int           refill_errors;
+
+  // Design under test
+  wendover_ime dut (
+    .clk_core     (clk_core),
+    .clk_fabric   (clk_fabric),
+    .rst_core_n   (rst_core_n),
+    .rst_fabric_n (rst_fabric_n),
+    .ctu_valid    (ctu_valid),
+    .ctu_ready    (ctu_ready),
+    .ctu_data     (ctu_data),
+    .ref_valid    (ref_valid),
+    .ref_ready    (ref_ready),
+    .ref_data     (ref_data),
+    .refill_valid (refill_valid),
+    .refill_ready (refill_ready),
+    .refill_data  (refill_data),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_data     (res_data),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .scan_phase   (scan_phase)
+  );
+
+  // Stall patterns, one for each port
+  ime_stall_pattern ctu_gaps (
+    .clk           (clk_core),
+    .seed          (32'(seed) * 4 + 1),
+    .stall_percent (ctu_gap),
+    .force_stall   (1'b0),
+    .go            (ctu_go)
+  );
+
+  ime_stall_pattern ref_gaps (
+    .clk           (clk_fabric),
+    .seed          (32'(seed) * 4 + 2),
+    .stall_percent (ref_gap),
+    .force_stall   (1'b0),
+    .go            (ref_go)
+  );
+
+  ime_stall_pattern refill_stalls (
+    .clk           (clk_fabric),
+    .seed          (32'(seed) * 4 + 3),
+    .stall_percent (refill_stall),
+    .force_stall   (1'b0),
+    .go            (refill_go)
+  );
+
+  ime_stall_pattern res_stalls (
+    .clk           (clk_core),
+    .seed          (32'(seed) * 4 + 4),
+    .stall_percent (res_stall),
+    .force_stall   (res_hold),
+    .go            (res_go)
+  );
+
+  assign res_ready = res_go;
+
+  // Command source
+  assign header_allowed = passes_sent < pause_at &&
+                          (!late_headers || passes_sent < 2 || packets_started >= passes_sent - 1);
+
+  ime_ctu_source source (
+    .clk            (clk_core),
+    .enable         (source_enable),
+    .go             (ctu_go),
+    .header_allowed (header_allowed),
+    .ctu_ready      (ctu_ready),
+    .cycle          (core_cycle),
+    .ctu_valid      (ctu_valid),
+    .ctu_data       (ctu_data),
+    .next_word      (source_next_word),
+    .next_is_pass   (source_next_is_pass),
+    .passes_sent    (passes_sent),
+    .done           (source_done)
+  );
+
+  // Result checker
+  ime_result_checker result_check (
+    .clk              (clk_core),
+    .res_valid        (res_valid),
+    .res_ready        (res_ready),
+    .res_data         (res_data),
+    .cycle            (core_cycle),
+    .packets_started  (packets_started),
+    .packets_done     (packets_done),
+    .packets_expected (packets_expected),
+    .errors_flagged   (errors_flagged),
+    .mismatches       (mismatches),
+    .complete         (results_complete)
+  );
+
+  // Reference cache
+  ime_ref_cache cache (
+    .clk             (clk_fabric),
+    .rst_n           (cache_rst_n),
+    .rst_core_n      (rst_core_n),
+    .latency         (latency),
+    .go_refill       (refill_go),
+    .go_ref          (ref_go),
+    .hold_refill     (refill_hold),
+    .predict_valid   (predict_valid),
+    .predict_request (predict_request),
+    .refill_valid    (refill_valid),
+    .refill_data     (refill_data),
+    .refill_ready    (refill_ready),
+    .ref_valid       (ref_valid),
+    .ref_data        (ref_data),
+    .ref_ready       (ref_ready),
+    .owed_words      (owed_words),
+    .owed_requests   (owed_requests),
+    .requests_taken  (requests_taken),
+    .words_taken     (words_taken),
+    .drained         (drained),
+    .errors          (cache_errors)
+  );
+
+  // Request checker
+  ime_request_checker request_check (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .ctu_valid        (ctu_valid),
+    .ctu_ready        (ctu_ready),
+    .ctu_data         (ctu_data),
+    .clk_fabric       (clk_fabric),
+    .rst_fabric_n     (rst_fabric_n),
+    .refill_valid     (refill_valid),
+    .refill_ready     (refill_ready),
+    .refill_data      (refill_data),
+    .passes_waiting   (passes_waiting),
+    .requests_checked (requests_checked),
+    .errors           (request_errors)
+  );
+
+  // Reset windows of each domain
+  int  core_low = 0;
+  int  core_high = 0;
+  int  fabric_low = 0;
+  int  fabric_high = 0;
+  logic core_settling;
+  logic fabric_settling;
+  logic core_in_reset;
+  logic fabric_in_reset;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    core_low <= rst_core_n ? 0 : core_low + 1;
+    core_high <= !rst_core_n ? 0 : (core_high < 1000 ? core_high + 1 : core_high);
+  end
+
+  always @(posedge clk_fabric) begin
+    fabric_cycle <= fabric_cycle + 1;
+    fabric_low <= rst_fabric_n ? 0 : fabric_low + 1;
+    fabric_high <= !rst_fabric_n ? 0 : (fabric_high < 1000 ? fabric_high + 1 : fabric_high);
+  end
+
+  // A reset reaches the logic within four edges of its pin and leaves it two edges after the pin rises
+  assign core_in_reset = (!rst_core_n && core_low >= 4) || (rst_core_n && core_high <= 1);
+  assign fabric_in_reset = (!rst_fabric_n && fabric_low >= 4) || (rst_fabric_n && fabric_high <= 1);
+  assign core_settling = !rst_core_n || core_high <= 3;
+  assign fabric_settling = !rst_fabric_n || fabric_high <= 3;
+
+  // Output port monitors
+  ime_port_monitor res_monitor (
+    .clk       (clk_core),
+    .name      ("res_"),
+    .active    (started),
+    .in_reset  (core_settling),
+    .valid     (res_valid),
+    .ready     (res_ready),
+    .data      ({128'd0, res_data}),
+    .transfers (res_transfers),
+    .errors    (res_errors)
+  );
+
+  ime_port_monitor refill_monitor (
+    .clk       (clk_fabric),
+    .name      ("refill_"),
+    .active    (started),
+    .in_reset  (fabric_settling),
+    .valid     (refill_valid),
+    .ready     (refill_ready),
+    .data      ({192'd0, refill_data}),
+    .transfers (refill_transfers),
+    .errors    (refill_errors)
+  );
+
+  task automatic bench_error(input string message);
+    bench_errors = bench_errors + 1;
+    if (bench_errors <= 8)
+      $display("error: %s", message);
+  endtask
+
+  // Check the core ports in and after reset
+  always @(posedge clk_core) begin
+    if (started && core_in_reset && (ctu_ready || res_valid))
+      bench_error($sformatf("core cycle %0d: ctu_ready %b, res_valid %b while the core logic is in reset",
+                            core_cycle, ctu_ready, res_valid));
+    if (started && !core_settling && ($isunknown(ctu_ready) || $isunknown(scan_phase)))
+      bench_error($sformatf("core cycle %0d: ctu_ready or scan_phase is unknown", core_cycle));
+    if (started && !core_settling && scan_phase != 2'd0)
+      bench_error($sformatf("core cycle %0d: scan_phase is %0d outside shift", core_cycle, scan_phase));
+  end
+
+  // Check the fabric ports in and after reset
+  always @(posedge clk_fabric) begin
+    if (started && fabric_in_reset && (ref_ready || refill_valid))
+      bench_error($sformatf("fabric cycle %0d: ref_ready %b, refill_valid %b while the fabric logic is in reset",
+                            fabric_cycle, ref_ready, refill_valid));
+    if (started && !fabric_settling && $isunknown(ref_ready))
+      bench_error($sformatf("fabric cycle %0d: ref_ready is unknown", fabric_cycle));
+  end
+
+  // Stop at the first error and on a hang
+  int idle_cycles = 0;
+
+  always @(posedge clk_core) begin
+    int errors;
+    errors = bench_errors + mismatches + cache_errors + request_errors + res_errors + refill_errors;
+    if (errors > 0) begin
+      $display("bench: %0d errors (results %0d, cache %0d, requests %0d, ports %0d, other %0d)",
+               errors, mismatches, cache_errors, request_errors, res_errors + refill_errors, bench_errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    idle_cycles = (res_valid && res_ready) || (ctu_valid && ctu_ready) ? 0 : idle_cycles + 1;
+    if (started && idle_cycles > IDLE_LIMIT) begin
+      $display("bench: no command or result word moved for %0d core cycles (results %0d of %0d, owed words %0d)",
+               IDLE_LIMIT, packets_started, packets_expected, owed_words);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (core_cycle > cycle_limit) begin
+      $display("bench: watchdog at core cycle %0d (results %0d of %0d)", core_cycle, packets_started, packets_expected);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  task automatic fail(input string message);
+    $display("bench: %s", message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Build the slice request that the first pass of a fresh row sends first
+  function automatic logic [63:0] first_slice_request(input logic [127:0] header);
+    logic [63:0] request;
+    int cx;
+    int cy;
+    cx = int'(header[7:0]);
+    cy = int'(header[15:8]);
+    request = '0;
+    request[63:62] = REQUEST_SLICE;
+    request[61] = header[16];
+    request[55:48] = 8'(SLICE_COLUMNS);
+    request[47:32] = 16'(16 * cx - 32);
+    request[31:16] = 16'(16 * cy - 4 * CAND_ROWS);
+    return request;
+  endfunction
+
+  // Load a case into the source and the checker
+  task automatic load_case(input string name);
+    source.load({CASES, name});
+    result_check.load({CASES, name});
+  endtask
+
+  // Release both resets, with the first words offered in the first cycle after each
+  task automatic power_up(input string name);
+    started = 1'b1;
+    load_case(name);
+    fork
+      begin
+        repeat (RESET_CYCLES) @(posedge clk_fabric);
+        cache_rst_n <= 1'b1;
+        @(posedge clk_fabric);
+        rst_fabric_n <= 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(posedge clk_core);
+        source_enable <= 1'b1;
+        @(posedge clk_core);
+        rst_core_n <= 1'b1;
+      end
+    join
+    $display("bench: resets released at core cycle %0d, case %s", core_cycle, name);
+  endtask
+
+  // Reset the core alone and restart the source on a new case
+  task automatic core_reset(input string name);
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    source_enable <= 1'b0;
+    $display("bench: core reset at core cycle %0d, %0d words owed for %0d requests",
+             core_cycle, owed_words, owed_requests);
+    repeat (RESET_CYCLES - 1) @(posedge clk_core);
+    load_case(name);
+    source_enable <= 1'b1;
+    @(posedge clk_core);
+    rst_core_n <= 1'b1;
+  endtask
+
+  // Reset the fabric side and the cache together
+  task automatic fabric_reset();
+    @(posedge clk_fabric);
+    rst_fabric_n <= 1'b0;
+    cache_rst_n <= 1'b0;
+    $display("bench: fabric reset at fabric cycle %0d, %0d words owed for %0d requests",
+             fabric_cycle, owed_words, owed_requests);
+    repeat (RESET_CYCLES - 1) @(posedge clk_fabric);
+    cache_rst_n <= 1'b1;
+    @(posedge clk_fabric);
+    rst_fabric_n <= 1'b1;
+  endtask
+
+  task automatic wait_results();
+    while (!results_complete)
+      @(posedge clk_core);
+  endtask
+
+  // Check that nothing more arrives and that every pass made its requests
+  task automatic finish_case();
+    repeat (400) @(posedge clk_core);
+    if (owed_words != 0)
+      fail($sformatf("%0d reference words still owed at the end", owed_words));
+    if (passes_waiting != 0)
+      fail($sformatf("%0d passes did not send all of their refill requests", passes_waiting));
+    $display("bench: %0d result packets, %0d refill requests checked, %0d reference words taken",
+             packets_done, requests_checked, words_taken);
+  endtask
+
+  // Report the cycles a pass between result headers in steady state
+  function automatic int steady_cycles();
+    int first;
+    int last;
+    first = 2;
+    last = packets_expected - 2;
+    for (int k = first + 1; k <= last; k++)
+      $display("bench: pass %0d took %0d core cycles", k, result_check.header_cycle(k) - result_check.header_cycle(k - 1));
+    return int'((result_check.header_cycle(last) - result_check.header_cycle(first) + longint'(last - first - 1)) /
+                longint'(last - first));
+  endfunction
+
+  // Runs
+
+  task automatic run_plain(input string name);
+    power_up(name);
+    wait_results();
+    finish_case();
+  endtask
+
+  task automatic run_workload();
+    power_up("workload");
+    wait_results();
+    finish_case();
+    $display("FIGURE ctu_cycles %0d", steady_cycles());
+  endtask
+
+  task automatic run_stalls();
+    ctu_gap = 25;
+    ref_gap = 25;
+    refill_stall = 25;
+    res_stall = 25;
+    power_up("workload");
+    fork
+      begin
+        while (packets_started < 5)
+          @(posedge clk_core);
+        repeat (40) @(posedge clk_core);
+        $display("bench: holding res_ready low for 1500 core cycles from core cycle %0d", core_cycle);
+        res_hold <= 1'b1;
+        repeat (1500) @(posedge clk_core);
+        res_hold <= 1'b0;
+      end
+    join_none
+    wait_results();
+    finish_case();
+  endtask
+
+  task automatic run_latency();
+    latency = 600;
+    power_up("workload");
+    wait_results();
+    finish_case();
+    $display("bench: %0d core cycles a pass with %0d fabric cycles of reference latency", steady_cycles(), latency);
+  endtask
+
+  task automatic run_late_packet();
+    late_headers = 1'b1;
+    power_up("workload");
+    wait_results();
+    finish_case();
+  endtask
+
+  task automatic run_core_reset();
+    int completed;
+    power_up("reset_a");
+    while (packets_done < 2)
+      @(posedge clk_core);
+
+    // Hold a request on refill_ while earlier ones are owed words
+    $display("bench: waiting for a burst of requests");
+    @(posedge clk_fabric);
+    while (!(owed_requests >= 3 && refill_valid))
+      @(posedge clk_fabric);
+    refill_hold <= 1'b1;
+    repeat (3) @(posedge clk_fabric);
+    while (!(refill_valid && !refill_ready))
+      @(posedge clk_fabric);
+    if (owed_requests < 2)
+      fail($sformatf("only %0d requests owed when the reset was due", owed_requests));
+
+    // Reset the core and offer reset_b at once
+    completed = packets_done;
+    core_reset("reset_b");
+    predict_request = first_slice_request(source.first_pass());
+    predict_valid <= 1'b1;
+    $display("bench: %0d packets of reset_a matched before the reset", completed);
+    if (completed < 2)
+      fail("too few reset_a results before the reset");
+
+    // Release the held request and let the owed words drain
+    repeat (20) @(posedge clk_fabric);
+    refill_hold <= 1'b0;
+    @(posedge clk_fabric);
+    while (!drained)
+      @(posedge clk_fabric);
+    $display("bench: owed words taken by fabric cycle %0d, %0d requests and %0d words in all",
+             fabric_cycle, requests_taken, words_taken);
+    wait_results();
+    finish_case();
+  endtask
+
+  task automatic run_fabric_reset();
+    pause_at = 4;
+    power_up("fabric");
+
+    // Stop before a pass header while windows are being refilled
+    @(posedge clk_fabric);
+    while (!(passes_sent == pause_at && source_next_is_pass && owed_words >= 300))
+      @(posedge clk_fabric);
+    predict_request = first_slice_request(source_next_word);
+    predict_valid <= 1'b1;
+    fabric_reset();
+    repeat (20) @(posedge clk_fabric);
+    $display("bench: fabric reset released, resuming the source at fabric cycle %0d", fabric_cycle);
+    pause_at = 1 << 30;
+    wait_results();
+    finish_case();
+    if (errors_flagged == 0)
+      fail("no result packet carried the error flag");
+    $display("bench: %0d result packets carried the error flag", errors_flagged);
+  endtask
+
+  task automatic run_idle_reset();
+    power_up("reset_b");
+    wait_results();
+    repeat (500) @(posedge clk_core);
+    if (owed_words != 0 || owed_requests != 0)
+      fail("the reference cache is still busy after the flush");
+    core_reset("reset_b");
+    wait_results();
+    finish_case();
+  endtask
+
+  // Clocks, split into whole picoseconds
+  real core_high_ns = 0.472;
+  real core_low_ns = 0.471;
+  real fabric_high_ns = 0.625;
+  real fabric_low_ns = 0.625;
+
+  initial begin
+    #0.5;
+    forever begin
+      clk_core = 1'b1;
+      #(core_high_ns);
+      clk_core = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  initial begin
+    #0.8;
+    forever begin
+      clk_fabric = 1'b1;
+      #(fabric_high_ns);
+      clk_fabric = 1'b0;
+      #(fabric_low_ns);
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    $display("bench: test %s, seed %0d, clk_core %0.3f ns, clk_fabric %0.3f ns",
+             test, seed, core_period_ns, fabric_period_ns);
+    core_high_ns = real'(int'(core_period_ns * 500.0)) / 1000.0;
+    core_low_ns = core_period_ns - core_high_ns;
+    fabric_high_ns = fabric_period_ns / 2.0;
+    fabric_low_ns = fabric_period_ns - fabric_high_ns;
+
+    case (test)
+      "workload": begin
+        cycle_limit = 80000;
+        run_workload();
+      end
+      "config": begin
+        cycle_limit = 45000;
+        run_plain("config");
+      end
+      "rows": begin
+        cycle_limit = 80000;
+        run_plain("rows");
+      end
+      "stalls": begin
+        cycle_limit = 120000;
+        run_stalls();
+      end
+      "latency": begin
+        cycle_limit = 100000;
+        run_latency();
+      end
+      "late_packet": begin
+        cycle_limit = 120000;
+        run_late_packet();
+      end
+      "core_reset": begin
+        cycle_limit = 80000;
+        run_core_reset();
+      end
+      "fabric_reset": begin
+        cycle_limit = 80000;
+        run_fabric_reset();
+      end
+      "idle_reset": begin
+        cycle_limit = 60000;
+        run_idle_reset();
+      end
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
