@@ -75,7 +75,7 @@ Top ports
      - out
      - 2
      - ``clk_core``
-     - the shift phase that pulses in the current ``clk_core`` cycle (0 outside shift)
+     - the shift phase whose pulse starts at the next rising edge of ``clk_core`` (0 outside shift)
 
 Every interface follows the valid/ready rule: a word moves on a rising edge of its clock
 when valid and ready are both high, and a sender never drops valid or changes data while
@@ -154,9 +154,12 @@ The engine keeps, for each shape, the first position under the order (cost, ox, 
 **Predictor.** The top keeps, for each reference index, the merged 64x64 results (shape 84)
 of the two newest passes that ended without error, with their positions. A pass at
 ``(cx, cy)`` with reference ``r`` takes as its predictor the kept vector of reference ``r``
-at ``(cx - 2, cy)``, or ``(0, 0)`` if there is none. Either reset clears the history. A
-coarse search starts only after every earlier pass but the one just before it has sent its
-result, so the predictor never depends on ``res_ready`` timing.
+at ``(cx - 2, cy)``, or ``(0, 0)`` if there is none. A core reset clears the history. A
+fabric reset leaves it as it is, but a pass that ends with the error flag is never kept. A
+slot starts only after the bests of the slot before it have been merged and the history
+updated, so a coarse search sees every earlier pass but the one whose fine search runs in its
+own slot, and the predictor never depends on ``res_ready`` timing. After a flush, the next
+pass therefore sees the flushed pass.
 
 Shapes
 ------
@@ -262,7 +265,7 @@ The slice requests of a pass leave after the coarse search of the pass before it
 past the columns that they replace, and never between the start of that coarse search's last
 offset and its first window request. The window requests of a pass leave once its
 selection is made: the first ``refill_valid`` comes at most 16 ``clk_core`` cycles after the
-last coarse result reaches the top, when ``refill_ready`` is high and the refill FIFO is
+last coarse result leaves its engine, when ``refill_ready`` is high and the refill FIFO is
 empty. Which of the slice requests of one pass and the window requests of the one before
 it leave first is otherwise free.
 
@@ -299,8 +302,9 @@ Test ports
 In shift (``test_mode`` and ``scan_en`` high) the tester drives both clock pins at 2.5 ns.
 A two-bit counter, cleared asynchronously while ``scan_en`` or ``test_mode`` is low, steps
 on each rising edge of ``clk_core``. Shift clock ``p`` pulses high for the high half of the
-``clk_core`` cycles in which the counter holds ``p``, so the first pulse of a burst is phase 0
-and each phase runs at 10 ns, 2.5 ns after the one before. ``scan_phase`` shows the counter.
+``clk_core`` cycle that starts at the first rising edge after the counter has come to hold
+``p``, so the first pulse of a burst is phase 0 and each phase runs at 10 ns, 2.5 ns after
+the one before. ``scan_phase`` shows the counter, which names the phase of the next pulse.
 Engines ``e`` and ``e + 4`` shift on phase ``e``; top chain ``160 + c`` shifts on phase
 ``c % 4``. Scan data of a chain changes on the rising edge of its phase clock, and the tester
 samples ``scan_out`` and changes ``scan_in`` of a chain while its phase clock is low.
