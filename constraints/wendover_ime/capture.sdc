@@ -68,7 +68,12 @@ set_input_delay {*}$core -max 470 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
 
 # Scan ports
+set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 470 [get_ports {scan_out[*] scan_phase[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*] scan_phase[*]}]
 # scan_en is low during capture, so a scan input reaches only deselected SI pins, and the tester
-# reads the scan outputs only in the shift that follows.
+# reads the scan outputs only in the shift that follows. The delays only give the tester's
+# window of half a core period.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*] scan_phase[*]}]

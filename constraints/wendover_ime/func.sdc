@@ -66,7 +66,12 @@ set_input_delay {*}$core -max 470 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
 
 # Scan ports
+set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 470 [get_ports {scan_out[*] scan_phase[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*] scan_phase[*]}]
 # scan_en is low here, so a scan input reaches only deselected SI pins, and nothing samples the
-# chains' last flops or the cleared phase counter at the scan outputs.
+# chains' last flops or the cleared phase counter at the scan outputs. The delays only give
+# the tester's window of half a core period.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*] scan_phase[*]}]

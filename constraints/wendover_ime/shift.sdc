@@ -37,14 +37,24 @@ set_timing_derate -late -net_delay 1.05
 set_max_delay 2500 -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
-# Functional ports
-# scan_en selects SI at every scan flop, so no functional input is captured while the chains shift,
-# and the tester ignores the functional outputs until the next capture.
-set_false_path -from [get_ports {ctu_valid ctu_data[*] ref_valid ref_data[*] refill_ready res_ready}]
-set_false_path -to [get_ports {ctu_ready ref_ready refill_valid refill_data[*] res_valid res_data[*]}]
-
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# Functional ports
+# The tester drives both clock pins from one source, and every register runs on a shift clock
+# divided from clk_core, so the fabric ports are referred to clk_core too.
+set inputs [get_ports {ctu_valid ctu_data[*] ref_valid ref_data[*] refill_ready res_ready}]
+set outputs [get_ports {ctu_ready ref_ready refill_valid refill_data[*] res_valid res_data[*]}]
+set_input_delay {*}$core -max 1250 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 1250 $outputs
+set_output_delay {*}$core -min 0 $outputs
+# scan_en selects SI at every scan flop, so no functional input is captured while the chains shift,
+# and the tester ignores the functional outputs until the next capture. The delays only give the
+# tester's window of half a test clock cycle.
+set_false_path -from $inputs
+set_false_path -to $outputs
 
 # Scan chains, each against the shift clock of its phase
 # Chains 20e to 20e+19 belong to engine e on phase e % 4, and top chain 160+c runs on phase c % 4.
@@ -71,6 +81,5 @@ foreach phase {0 1 2 3} {
 }
 
 # Phase counter
-set core [at_mean_arrival clk_core]
 set_output_delay {*}$core -max 1250 [get_ports {scan_phase[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_phase[*]}]
