@@ -176,7 +176,7 @@ module ime_ref_cache (
             fail($sformatf("the first request after the reset is %h, not the predicted %h", refill_data, predict_request));
           presented = 1;
           predicted_on_bus = 1'b0;
-        end else if (!draining) begin
+        end else if (predict_valid && !draining) begin
           predict_used = 1'b1;
         end
       end

@@ -101,9 +101,12 @@ module ime_result_checker (
             report(got, want);
           if (got[17])
             errors_flagged = errors_flagged + 1;
-          $display("result %0d of %0d: (%0d, %0d) ref %0d%s at core cycle %0d",
-                   packets_started, packets_expected, got[7:0], got[15:8], got[16],
-                   got[17] ? " with the error flag" : "", cycle);
+          if (got[17])
+            $display("result %0d of %0d: (%0d, %0d) ref %0d with the error flag at core cycle %0d",
+                     packets_started, packets_expected, got[7:0], got[15:8], got[16], cycle);
+          else
+            $display("result %0d of %0d: (%0d, %0d) ref %0d at core cycle %0d",
+                     packets_started, packets_expected, got[7:0], got[15:8], got[16], cycle);
           packets_started = packets_started + 1;
         end else if (!skipping && got != want) begin
           report(got, want);
