@@ -10,5 +10,6 @@ search engines in an L-shaped top built in ASAP7.
 
    specification
    interface
+   floorplan
    integration
    design_review

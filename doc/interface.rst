@@ -307,7 +307,9 @@ on each rising edge of ``clk_core``. Shift clock ``p`` pulses high for the high 
 the one before. ``scan_phase`` shows the counter, which names the phase of the next pulse.
 Engines ``e`` and ``e + 4`` shift on phase ``e``; top chain ``160 + c`` shifts on phase
 ``c % 4``. Scan data of a chain changes on the rising edge of its phase clock, and the tester
-samples ``scan_out`` and changes ``scan_in`` of a chain while its phase clock is low.
+samples ``scan_out`` and changes ``scan_in`` of a chain while its phase clock is low. Each
+scan port has 2.5 ns of the 10 ns phase period on each side of the top's boundary, counted
+from its phase clock's mean arrival, and ``scan_phase`` has half a ``clk_core`` cycle.
 
 Engine boundary
 ---------------
