@@ -47,6 +47,9 @@ module ime_ref_cache (
   logic        predict_used = 1'b0;
   int          requests = 0;
   int          words = 0;
+  logic        verbose = 1'b0;
+
+  initial verbose = $test$plusargs("verbose");
 
   assign owed_words = owed;
   assign owed_requests = queue.size();
@@ -168,6 +171,9 @@ module ime_ref_cache (
       // Take a request
       if (refill_valid && refill_ready) begin
         check_format(refill_data);
+        if (verbose)
+          $display("reference cache: request %h taken at fabric cycle %0d, %0d words owed before it",
+                   refill_data, cycle, owed);
         owed = owed + request_words(refill_data);
         requests = requests + 1;
         queue.push_back('{request: refill_data, due: cycle + longint'(latency)});

@@ -280,6 +280,13 @@ module wendover_ime_tb;
     .errors    (refill_errors)
   );
 
+  // Count window requests, to find the middle of a burst
+  int windows_taken = 0;
+
+  always @(posedge clk_fabric)
+    if (refill_valid && refill_ready && refill_data[63:62] == REQUEST_WINDOW)
+      windows_taken <= windows_taken + 1;
+
   task automatic bench_error(input string message);
     bench_errors = bench_errors + 1;
     if (bench_errors <= 8)
@@ -493,10 +500,10 @@ module wendover_ime_tb;
     while (packets_done < 2)
       @(posedge clk_core);
 
-    // Hold a request on refill_ while earlier ones are owed words
-    $display("bench: waiting for a burst of requests");
+    // Hold a window request on refill_ once three of its burst are owed words
+    $display("bench: waiting for a burst of window requests");
     @(posedge clk_fabric);
-    while (!(owed_requests >= 3 && refill_valid))
+    while (!(windows_taken % ENGINES == 3 && refill_valid))
       @(posedge clk_fabric);
     refill_hold <= 1'b1;
     repeat (3) @(posedge clk_fabric);
