@@ -161,7 +161,7 @@ the track grid, mirrored copies included.
      - west, beside the north strip
      - M4 and M6
    * - clocks, resets, ``test_mode``, ``scan_en``, ``scan_phase`` and the top chains
-       (160 to 175)
+       (160 to 179)
      - west, beside the hub
      - M4 and M6
 

@@ -118,7 +118,7 @@ Test controller
    * - ``scan_in[20e + c]``, ``scan_out[20e + c]``, ``c`` from 0 to 19
      - engine ``e``
      - ``e % 4``
-   * - ``scan_in[160 + c]``, ``scan_out[160 + c]``, ``c`` from 0 to 15
+   * - ``scan_in[160 + c]``, ``scan_out[160 + c]``, ``c`` from 0 to 19
      - top
      - ``c % 4``
 
@@ -179,6 +179,4 @@ Open items
 - None of the views above exists yet, and neither level is signed off.
 - The notch size and the arm widths rest on first estimates of the engine area and of the
   spine's wire count. The bounding box and the notch's share of 40% do not change.
-- The top's scan flops are estimated at about 9,500 against the 9,600 that its 16 chains
-  can hold. If synthesis gives more, the top needs more chains and more scan ports.
 - Every row of the design review is open until its runs have passed.

@@ -68,9 +68,9 @@ Top ports
      - test controls, changed only with both clocks parked low
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 176
+     - 180
      - shift clocks
-     - scan chains; chain ``20*e + c`` belongs to engine ``e``, chains 160 to 175 to the top
+     - scan chains; chain ``20*e + c`` belongs to engine ``e``, chains 160 to 179 to the top
    * - ``scan_phase``
      - out
      - 2
@@ -389,13 +389,15 @@ reference traffic and of other engines, except the stream of bests, which waits 
      - pulse: the fine search will read this strip of this CTU buffer no more
    * - ``best_valid``, ``best_shape``, ``best_cost``, ``best_mv_x``, ``best_mv_y``
      - 1, 7, 24, 10, 10
-     - the bests of the last fine search, shape 0 to 104 in order, with ``best_ready``
+     - the bests of the last fine search, shape 0 to 104 in order, with ``best_ready``; the
+       vector is the whole one, ``(mx + ox, my + oy)``
    * - ``scan_out``
      - 20
      - scan chains
 
 A slot runs the coarse search, if asked, then the fine search, if asked, then streams the
-105 bests of the fine search. ``slot_idle`` falls in the cycle after ``slot_valid`` and rises
+105 bests of the fine search. The ``slot_`` inputs count only in the cycle of ``slot_valid``:
+the engine keeps what it needs, and the top may change them while the slot runs. ``slot_idle`` falls in the cycle after ``slot_valid`` and rises
 when the last best has been taken.
 
 **CTU buffers.** Word ``cmd_index`` goes to row ``cmd_index % 64`` of strip ``cmd_index / 64``

@@ -486,19 +486,18 @@ chain. These rules apply:
      - 20
      - 12,000
    * - top
-     - about 9,500
-     - 16
-     - 9,600
+     - 9,415 at the first synthesis
+     - 20
+     - 12,000
    * - whole block
-     - about 73,500
-     - 176
+     - about 73,400
+     - 180
      -
 
 A phase holds two engines and a quarter of the top, about 18,400 flops or 25% of the scan
-flops, against the limit of 30%. A top group has four chains, so it can hold at most 2,400
-flops, and this bound is reached before the phase share is. The top's estimate leaves
-almost no room under its 9,600. If the first synthesis gives more, the top needs more
-chains than the 16 that the ports provide. A full chain shifts in 6 us.
+flops, against the limit of 30%. A top group has five chains, so it can hold 3,000 flops,
+against about 2,450 in each group at the first synthesis. Sixteen chains would have held
+only 2,400 a group. A full chain shifts in 6 us.
 
 Floorplan
 ---------

@@ -17,7 +17,7 @@ package ime_pkg;
   // Engines and scan
   localparam int ENGINES = 8;
   localparam int ENGINE_CHAINS = 20;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 20;
   localparam int SCAN_CHAINS = ENGINES * ENGINE_CHAINS + TOP_CHAINS;
 
   // Field widths

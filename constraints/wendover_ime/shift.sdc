@@ -61,7 +61,7 @@ set_false_path -to $outputs
 # The tester moves scan_in and strobes scan_out within one test clock cycle of the phase edge.
 foreach phase {0 1 2 3} {
     set chains {}
-    for {set chain 0} {$chain < 176} {incr chain} {
+    for {set chain 0} {$chain < 180} {incr chain} {
         if {$chain < 160} {
             set owner [expr {($chain / 20) % 4}]
         } else {

@@ -93,7 +93,7 @@ spread_pins $names west 0 [expr {$height - $north_strip}] [expr {$height - $edge
 # Clocks, resets, test controls and top chains on the west edge beside the hub
 set names [concat [port_names clk_core] [port_names rst_core_n] [port_names clk_fabric] [port_names rst_fabric_n] \
     [port_names test_mode] [port_names scan_en] [port_names scan_phase*]]
-for {set chain 160} {$chain < 176} {incr chain} {
+for {set chain 160} {$chain < 180} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 spread_pins $names west 0 [expr {$hub_y + $edge}] [expr {$hub_y + $hub - $edge}] {M4 M6}
