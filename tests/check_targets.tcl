@@ -1,0 +1,161 @@
+# Floorplan and scan target check
+#
+# Run as: LEVEL=ime_engine ODB=build/ime_engine/3_3_place_gp.odb openroad -no_init -exit tests/check_targets.tcl
+# Holds a placed database and the level's flow settings to the specification's floorplan and
+# scan targets. Exits non-zero on any miss, and on anything that it cannot read.
+
+set level $::env(LEVEL)
+set odb_file $::env(ODB)
+set failures 0
+
+# Report one target
+proc target {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "pass  $name: $detail"
+    } else {
+        puts "FAIL  $name: $detail"
+        incr failures
+    }
+}
+
+# Read the settings and the database
+source flow/$level/settings.tcl
+set utilization_target $utilization
+if {![file exists $odb_file]} {
+    puts "FAIL  database: $odb_file does not exist"
+    exit 1
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+# Check the routing layer setting
+set wanted_layer [dict get {ime_engine M6 wendover_ime M7} $level]
+target routing_layer [expr {$max_layer eq $wanted_layer}] "max_layer $max_layer, specification $wanted_layer"
+
+# Check that no pin lies above the routing layer
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $wanted_layer] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+target pin_layers [expr {[llength $high_pins] == 0}] "[llength $high_pins] pins above $wanted_layer [lrange $high_pins 0 4]"
+
+# Sort the instances
+set macros {}
+set cell_area 0.0
+set flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set type [$master getType]
+    if {[string match *SPACER* $type] || [string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match SDFH* [$master getName]]} {
+        lappend flops $inst
+    } elseif {[string match DFF* [$master getName]]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+
+# Check utilization against the core less the macros and their keep-outs
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set blocked 0.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set blocked [expr {$blocked + ([um [$box getDX]] + 2 * $macro_halo) * ([um [$box getDY]] + 2 * $macro_halo)}]
+}
+set free [expr {$core_area - $blocked}]
+set placed [expr {100.0 * $cell_area / $free}]
+target utilization [expr {abs($utilization_target - 0.52) < 1e-6 && $placed <= 52.5}] \
+    [format "%.1f%% of %.0f um2 free core, setting %.0f%%, specification 52%%" $placed $free [expr {100.0 * $utilization_target}]]
+
+# Check the keep-outs around every macro
+set intruders {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
+            continue
+        }
+        set obox [$other getBBox]
+        if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
+            lappend intruders "[$other getName] at [$inst getName]"
+        }
+    }
+}
+target keep_outs [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside a macro keep-out [lrange $intruders 0 2]"
+
+# Check the scan swap
+target scan_flops [expr {[llength $plain_flops] == 0 && [llength $flops] > 0}] \
+    "[llength $flops] scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 2]"
+
+# Check the engine's macro orientation and pin sides
+if {$level eq "ime_engine"} {
+    set rams {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+            lappend rams [list [um [lindex [$inst getLocation] 0]] $inst]
+        }
+    }
+    set rams [lsort -real -index 0 $rams]
+    set pairs_ok [expr {[llength $rams] == 6}]
+    set bottom [um [[lindex $rams 0 1] getBBox]]
+    set channels {}
+    foreach {west east} $rams {
+        set west_inst [lindex $west 1]
+        set east_inst [lindex $east 1]
+        set channel [expr {[um [[$east_inst getBBox] xMin]] - [um [[$west_inst getBBox] xMax]]}]
+        lappend channels [format %.2f $channel]
+        if {[$west_inst getOrient] ne "MY" || [$east_inst getOrient] ne "R0" || $channel < 6.0} {
+            set pairs_ok 0
+        }
+        if {[[$west_inst getBBox] yMin] != [[$east_inst getBBox] yMin] || [[$west_inst getBBox] yMin] - [$core yMin] > 10 * $dbu} {
+            set pairs_ok 0
+        }
+    }
+    target macro_pairs $pairs_ok "three facing pairs of fakeram_256x128 on the south edge, pin channels $channels um"
+
+    set die [$block getDieArea]
+    set misplaced {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set south [expr {[string match scan_* $name] || $name eq "test_mode"}]
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set on_north [expr {[$box yMax] >= [$die yMax]}]
+            set on_south [expr {[$box yMin] <= [$die yMin]}]
+            if {($south && !$on_south) || (!$south && !$on_north)} {
+                lappend misplaced $name
+            }
+        }
+    }
+    target pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
+}
+
+puts "$failures targets missed"
+exit [expr {$failures > 0}]

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+missed=()
+
+# Run one step and keep its verdict
+step() {
+    local name="$1"
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "--- $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+        tail -n 40 "build/ci/$name.log"
+    fi
+    grep -E "^SIGNOFF|^(FIGURE|BENCH)" "build/ci/$name.log" | tail -n 5 || true
+}
+
+# Reference model
+step model python3 -m unittest discover -s tests/model -t . -v
+
+# Function at both levels
+step signoff-top signoff run signoff/wendover_ime.toml --only lock,design,bench,mutants --out build/ci/signoff-top
+step signoff-engine signoff run signoff/ime_engine.toml --only lock,design,bench,mutants --out build/ci/signoff-engine
+
+# Engine flow through global placement
+step flow-engine make ci-engine
+
+# Constraints and taps before routing
+step early-engine signoff run signoff/ime_engine.toml --early build/ime_engine/3_3_place_gp.odb --out build/ci/early-engine
+step early-top signoff run signoff/wendover_ime.toml --early build/wendover_ime/1_synth.v --out build/ci/early-top
+
+# Floorplan and scan targets
+step targets python3 tests/check_targets.py build/ime_engine/3_3_place_gp.odb
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+    echo "missed: ${missed[*]}"
+    exit 1
+fi
