@@ -91,23 +91,44 @@ module wendover_ime_tb;
   int           refill_transfers;
   int           refill_errors;
 
+  // Delay the inputs by 100 ps after each edge, so that the bench never races a clock that the design derives from its clock pins
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  logic         dut_rst_core_n;
+  logic         dut_rst_fabric_n;
+  logic         dut_ctu_valid;
+  logic [127:0] dut_ctu_data;
+  logic         dut_ref_valid;
+  logic [255:0] dut_ref_data;
+  logic         dut_refill_ready;
+  logic         dut_res_ready;
+
+  assign #(DRIVE_DELAY) dut_rst_core_n = rst_core_n;
+  assign #(DRIVE_DELAY) dut_rst_fabric_n = rst_fabric_n;
+  assign #(DRIVE_DELAY) dut_ctu_valid = ctu_valid;
+  assign #(DRIVE_DELAY) dut_ctu_data = ctu_data;
+  assign #(DRIVE_DELAY) dut_ref_valid = ref_valid;
+  assign #(DRIVE_DELAY) dut_ref_data = ref_data;
+  assign #(DRIVE_DELAY) dut_refill_ready = refill_ready;
+  assign #(DRIVE_DELAY) dut_res_ready = res_ready;
+
   // Design under test
   wendover_ime dut (
     .clk_core     (clk_core),
     .clk_fabric   (clk_fabric),
-    .rst_core_n   (rst_core_n),
-    .rst_fabric_n (rst_fabric_n),
-    .ctu_valid    (ctu_valid),
+    .rst_core_n   (dut_rst_core_n),
+    .rst_fabric_n (dut_rst_fabric_n),
+    .ctu_valid    (dut_ctu_valid),
     .ctu_ready    (ctu_ready),
-    .ctu_data     (ctu_data),
-    .ref_valid    (ref_valid),
+    .ctu_data     (dut_ctu_data),
+    .ref_valid    (dut_ref_valid),
     .ref_ready    (ref_ready),
-    .ref_data     (ref_data),
+    .ref_data     (dut_ref_data),
     .refill_valid (refill_valid),
-    .refill_ready (refill_ready),
+    .refill_ready (dut_refill_ready),
     .refill_data  (refill_data),
     .res_valid    (res_valid),
-    .res_ready    (res_ready),
+    .res_ready    (dut_res_ready),
     .res_data     (res_data),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
