@@ -1,0 +1,112 @@
+# wendover-ime build
+
+SHELL := /bin/bash
+THREADS ?= 4
+BUILD ?= build
+export TMPDIR := /tmp
+
+# Level sources
+ime_engine_RTL = rtl/ime_pkg.sv $(sort $(wildcard rtl/lib/ime_sram_*.sv rtl/lib/ime_regfile_*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+ime_engine_FLOW ?= flow/ime_engine
+ime_engine_CONSTRAINTS ?= constraints/ime_engine
+ime_engine_BLOCKS =
+
+wendover_ime_RTL = rtl/ime_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+wendover_ime_FLOW ?= flow/wendover_ime
+wendover_ime_CONSTRAINTS ?= constraints/wendover_ime
+wendover_ime_BLOCKS = ime_engine
+
+CORNERS := SS TT FF
+TOOL_VERSIONS := $(shell yosys -V; openroad -version)
+COMMON_SCRIPTS = flow/scripts/setup.tcl flow/scripts/constrain.tcl flow/scripts/report.tcl
+
+# Views of a hardened level
+views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+# Run a tool for one stage, keeping its log
+# $(1) level, $(2) stage, $(3) command
+define run
+@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+@echo "=== $(1) $(2)"
+@export LEVEL_DIR=$($(1)_FLOW) BUILD_DIR=$(BUILD)/$(1) SDC=$($(1)_CONSTRAINTS)/func.sdc \
+    STAGE=$(subst /,_,$(2)) THREADS=$(THREADS) RTL_FILES="$($(1)_RTL)"; \
+start=$$SECONDS; \
+if ( $(3) ) > $(BUILD)/$(1)/logs/$(subst /,_,$(2)).log 2>&1; then \
+    echo "--- $(1) $(2) done in $$((SECONDS - start)) s"; \
+else \
+    tail -n 30 $(BUILD)/$(1)/logs/$(subst /,_,$(2)).log; \
+    echo "--- $(1) $(2) FAILED, see $(BUILD)/$(1)/logs/$(subst /,_,$(2)).log"; exit 1; \
+fi
+endef
+
+openroad = openroad -no_init -no_splash -exit -threads $(THREADS) flow/scripts/$(1).tcl
+
+# Print the settings that a stage reads
+# Synthesis reads everything ahead of the floorplan settings, and any other stage its own section.
+# $(1) level, $(2) section
+settings_head = sed '/^\# Floorplan$$$$/,$$$$d' $($(1)_FLOW)/settings.tcl
+settings_section = sed -n '/^\# $(2)$$$$/,/^$$$$/p' $($(1)_FLOW)/settings.tcl
+settings = $(call settings_$(if $(filter Synthesis,$(2)),head,section),$(1),$(2))
+
+# A stage and its stamp
+# The stamp holds a hash of the stage's inputs and of the stamp before it, and is rewritten only
+# when that hash changes, so a stage reruns when the content of its inputs changes, never for
+# a newer date alone.
+# $(1) level, $(2) checkpoint, $(3) previous checkpoint, $(4) settings section, $(5) inputs, $(6) command
+define stage
+$(BUILD)/$(1)/stamps/$(2).sha: $(if $(3),$(BUILD)/$(1)/stamps/$(3).sha) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(5) && $(call settings,$(1),$(4)) && $(if $(3),cat $(BUILD)/$(1)/stamps/$(3).sha &&) \
+	    echo "$(TOOL_VERSIONS) THREADS=$(THREADS)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/$(2): $(BUILD)/$(1)/stamps/$(2).sha | $(if $(3),$(BUILD)/$(1)/$(3))
+	@rm -f $$@
+	$$(call run,$(1),$(basename $(2)),$(6))
+endef
+
+# Stages of a level
+# $(1) level
+define level
+$(call stage,$(1),1_synth.v,,Synthesis,$($(1)_RTL) flow/scripts/synth.tcl \
+    $(foreach block,$($(1)_BLOCKS),$(call views,$(block))),yosys -c flow/scripts/synth.tcl)
+$(call stage,$(1),2_1_floorplan.odb,1_synth.v,Floorplan,flow/scripts/floorplan.tcl $(COMMON_SCRIPTS) \
+    $(addprefix $($(1)_FLOW)/,floorplan.tcl macros.tcl pins.tcl) $($(1)_CONSTRAINTS)/func.sdc,$(call openroad,floorplan))
+$(call stage,$(1),2_2_scan.odb,2_1_floorplan.odb,Floorplan,flow/scripts/scan_swap.tcl,$(call openroad,scan_swap))
+$(call stage,$(1),2_3_pdn.odb,2_2_scan.odb,Floorplan,flow/scripts/pdn.tcl $($(1)_FLOW)/pdn.tcl,$(call openroad,pdn))
+$(call stage,$(1),3_3_place_gp.odb,2_3_pdn.odb,Placement,flow/scripts/global_place.tcl,$(call openroad,global_place))
+$(call stage,$(1),3_4_place_resized.odb,3_3_place_gp.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
+$(call stage,$(1),3_5_place_dp.odb,3_4_place_resized.odb,Placement,flow/scripts/detail_place.tcl,$(call openroad,detail_place))
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_3_pdn.odb
+$(1)-place: $(BUILD)/$(1)/3_5_place_dp.odb
+
+# Check the flow through global placement in every mode
+ci-$(1): $(BUILD)/$(1)/3_3_place_gp.odb
+	$$(call run,$(1),ci_checks,failed=0; for mode in func shift capture; do \
+	    SDC=$($(1)_CONSTRAINTS)/$$$$mode.sdc $(call openroad,ci_checks) || failed=1; done; exit $$$$failed)
+
+# Write the abstract and a timing view at each corner, one session a corner
+$(call stage,$(1),views/$(1).lef,3_5_place_dp.odb,Views,flow/scripts/views.tcl,\
+    for corner in $(CORNERS); do CORNERS=$$$$corner $(call openroad,views) || exit 1; done)
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+	@test -f $$@
+$(1)-views: $(call views,$(1))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views ci-$(1)
+endef
+
+$(eval $(call level,ime_engine))
+$(eval $(call level,wendover_ime))
+
+# Targets by level
+engine: ime_engine-place ime_engine-views
+top: wendover_ime-place
+views: ime_engine-views
+ci-engine: ci-ime_engine
+ci:
+	tests/ci.sh
+
+.PHONY: engine top views ci-engine ci FORCE
+FORCE:

@@ -1,0 +1,21 @@
+# ime_engine flow settings
+
+set design ime_engine
+
+# Synthesis
+set vt_list {LVT RVT SLVT}
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set blocks {}
+set clock_period 943
+set flop_cell DFFHQNx1
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASRHQNx1* DHL* DLL*}
+
+# Floorplan
+set max_layer M6
+set utilization 0.52
+set placed_growth 1.10
+set macro_halo 2.16
+set core_margin 1.08
+
+# Placement
+set place_density 0.60
