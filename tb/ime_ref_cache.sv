@@ -156,7 +156,8 @@ module ime_ref_cache (
       if (!rst_core_n)
         draining = 1'b1;
       if (fresh && draining && owed > 0)
-        fail($sformatf("request %h issued while %0d words owed from before the core reset are not taken", refill_data, owed));
+        fail($sformatf("request %h issued while %0d words owed from before the core reset are not taken",
+                       refill_data, owed));
 
       // Take a word
       if (ref_valid && ref_ready) begin
@@ -179,7 +180,8 @@ module ime_ref_cache (
         queue.push_back('{request: refill_data, due: cycle + longint'(latency)});
         if (predicted_on_bus) begin
           if (refill_data != predict_request)
-            fail($sformatf("the first request after the reset is %h, not the predicted %h", refill_data, predict_request));
+            fail($sformatf("the first request after the reset is %h, not the predicted %h",
+                           refill_data, predict_request));
           presented = 1;
           predicted_on_bus = 1'b0;
         end else if (predict_valid && !draining) begin

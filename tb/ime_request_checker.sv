@@ -106,9 +106,9 @@ module ime_request_checker (
       fail($sformatf("slice request %h of pass %0d has reference %0d, not %0d",
                      request, slice_queue[0].number, request[61], slice_queue[0].reference));
     if (columns != (slice_queue[0].whole ? SLICE_COLUMNS : 16) || x != first_x)
-      fail($sformatf("slice request %h of pass %0d (%0d, %0d) asks for %0d columns from X %0d, not a %s refill from X %0d",
+      fail($sformatf("slice request %h of pass %0d (%0d, %0d) asks for %0d columns from X %0d, %s",
                      request, slice_queue[0].number, slice_queue[0].cx, slice_queue[0].cy, columns, x,
-                     slice_queue[0].whole ? "whole" : "step", first_x));
+                     $sformatf("not a %s refill from X %0d", slice_queue[0].whole ? "whole" : "step", first_x)));
     if (y != 16 * slice_queue[0].cy - 4 * CAND_ROWS + 2 * CAND_ROWS * pair || pair < 0 || pair > 3 ||
         slice_queue[0].pairs[pair & 3]) begin
       fail($sformatf("slice request %h of pass %0d (%0d, %0d) has Y %0d, which is no engine pair still owed",

@@ -75,7 +75,7 @@ module ime_result_checker (
     if (position == 0)
       $display("error: result %0d header: got %h, expected %h", packet, got, want);
     else
-      $display("error: result %0d shape %0d: got mv (%0d, %0d) cost %0d, expected mv (%0d, %0d) cost %0d (got %h, expected %h)",
+      $display("error: result %0d shape %0d: got mv (%0d, %0d) cost %0d, expected mv (%0d, %0d) cost %0d (%h, %h)",
                packet, position - 1,
                $signed(got[25:16]), $signed(got[41:32]), got[71:48],
                $signed(want[25:16]), $signed(want[41:32]), want[71:48], got, want);

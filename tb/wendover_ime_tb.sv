@@ -91,7 +91,8 @@ module wendover_ime_tb;
   int           refill_transfers;
   int           refill_errors;
 
-  // Delay the inputs by 100 ps after each edge, so that the bench never races a clock that the design derives from its clock pins
+  // Delay the inputs by 100 ps after each edge, so that the bench never races a clock
+  // that the design derives from its clock pins
   localparam realtime DRIVE_DELAY = 0.1;
 
   logic         dut_rst_core_n;
@@ -448,8 +449,11 @@ module wendover_ime_tb;
       fail($sformatf("%0d reference words still owed at the end", owed_words));
     if (passes_waiting != 0)
       fail($sformatf("%0d passes did not send all of their refill requests", passes_waiting));
+    if (!source_done)
+      fail("the source still holds command words");
     $display("bench: %0d result packets, %0d refill requests checked, %0d reference words taken",
              packets_done, requests_checked, words_taken);
+    $display("bench: %0d result words and %0d requests moved in the run", res_transfers, refill_transfers);
   endtask
 
   // Report the cycles a pass between result headers in steady state
@@ -459,7 +463,8 @@ module wendover_ime_tb;
     first = 2;
     last = packets_expected - 2;
     for (int k = first + 1; k <= last; k++)
-      $display("bench: pass %0d took %0d core cycles", k, result_check.header_cycle(k) - result_check.header_cycle(k - 1));
+      $display("bench: pass %0d took %0d core cycles", k,
+               result_check.header_cycle(k) - result_check.header_cycle(k - 1));
     return int'((result_check.header_cycle(last) - result_check.header_cycle(first) + longint'(last - first - 1)) /
                 longint'(last - first));
   endfunction
