@@ -3,7 +3,7 @@
 package ime_pkg;
 
   // Search size
-  localparam int CAND_ROWS = 8;
+  localparam int CAND_ROWS = 4;
   localparam int FINE_ROWS = (CAND_ROWS < 7) ? CAND_ROWS : 7;
   localparam int FINE_TOP = FINE_ROWS / 2;
   localparam int SLICE_ROWS = CAND_ROWS + 15;
