@@ -54,9 +54,10 @@ def read_cand_rows():
 
 class Stream:
 
-    def __init__(self, picture, seed):
+    def __init__(self, picture, seed, cand_rows):
         self.picture = picture
         self.seed = seed
+        self.cand_rows = cand_rows
         self.words = []
         self.passes = []
 
@@ -67,6 +68,8 @@ class Stream:
         self.words.append(ime_model.flush_header())
 
     def add_pass(self, cx, cy, reference, motion, override=None):
+        # Scale the vertical motion with the candidate rows, since the coarse range spans 8 x CAND_ROWS decimated rows
+        motion = (motion[0], motion[1] * self.cand_rows // 8)
         tx, ty = motion
         clean = self.picture.full(reference, 64 * cx + tx, 64 * cy + ty, 64, 64)
         ctu = np.clip(clean + noise(self.seed, len(self.passes)), 0, 255)
@@ -182,7 +185,7 @@ def main():
     picture = ime_model.Picture.synthetic()
     for name in arguments.names:
         build, seed = CASES[name]
-        stream = Stream(picture, seed)
+        stream = Stream(picture, seed, cand_rows)
         description = build(stream)
 
         # Run the model and write the case
