@@ -40,12 +40,13 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=config",
       "+test=rows",
       "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=latency",
