@@ -2,7 +2,16 @@
 source flow/scripts/setup.tcl
 read_db $build/3_3_place_gp.odb
 set block [ord::get_db_block]
-set faults 0
+set faults [dict create]
+
+# Count a fault and print the first few of each kind
+proc fault {kind message} {
+    global faults
+    dict incr faults $kind
+    if {[dict get $faults $kind] <= 10} {
+        puts "FAULT $kind: $message"
+    }
+}
 
 # Read the mode's constraints and catch every name that matches nothing
 utl::teeStringBegin
@@ -10,15 +19,13 @@ source flow/scripts/constrain.tcl
 set messages [utl::teeStringEnd]
 foreach line [split $messages "\n"] {
     if {[regexp {not found|matches nothing|no objects} $line]} {
-        puts "FAULT constraint: $line"
-        incr faults
+        fault constraint "$line"
     }
 }
 
 # Find unconstrained endpoints, unclocked registers and loops
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -loops -generated_clocks]} {
-    puts "FAULT timing: check_setup found unconstrained or unclocked logic"
-    incr faults
+    fault timing "check_setup found unconstrained or unclocked logic"
 }
 
 # Check that every macro is placed, fixed, inside the core, in a legal orientation and clear of the others
@@ -32,16 +39,13 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set box [$inst getBBox]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        puts "FAULT macro: $name is [$inst getPlacementStatus], not fixed"
-        incr faults
+        fault macro "$name is [$inst getPlacementStatus], not fixed"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        puts "FAULT macro: $name lies outside the core"
-        incr faults
+        fault macro "$name lies outside the core"
     }
     if {[$inst getOrient] ni {R0 MX MY R180}} {
-        puts "FAULT macro: $name is turned to [$inst getOrient]"
-        incr faults
+        fault macro "$name is turned to [$inst getOrient]"
     }
 }
 foreach first $macros {
@@ -49,8 +53,7 @@ foreach first $macros {
         set a [$first getBBox]
         set b [$second getBBox]
         if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
-            puts "FAULT macro: [$first getName] overlaps [$second getName]"
-            incr faults
+            fault macro "[$first getName] overlaps [$second getName]"
         }
     }
 }
@@ -64,19 +67,18 @@ foreach inst [$block getInsts] {
         }
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne $type} {
-            puts "FAULT supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
-            incr faults
+            fault supply "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
         }
     }
 }
 foreach net_name {VDD VSS} {
     if {[catch {check_power_grid -net $net_name -floorplanning} result] || !$result} {
-        puts "FAULT supply: the $net_name grid is broken or misses a macro"
-        incr faults
+        fault supply "the $net_name grid is broken or misses a macro"
     }
 }
 
-if {$faults} {
-    error "$faults faults in mode [file rootname [file tail $::env(SDC)]]"
+set mode [file rootname [file tail $::env(SDC)]]
+if {[dict size $faults]} {
+    error "faults in mode $mode: $faults"
 }
-puts "No faults in mode [file rootname [file tail $::env(SDC)]]"
+puts "No faults in mode $mode"

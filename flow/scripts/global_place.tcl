@@ -5,6 +5,7 @@ source flow/scripts/constrain.tcl
 
 # Buffer the ports so that each boundary pin sees one cell
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$vt_tag
+global_connect
 
 # Spread the cells
 global_placement -density $place_density

@@ -6,7 +6,8 @@ estimate_parasitics -placement
 
 # Fix slew, capacitance and fanout, then setup
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
+global_connect
 estimate_parasitics -placement
 
 # Report and save
