@@ -404,8 +404,8 @@ when the last best has been taken.
 of buffer ``cmd_buf``, and into the decimated CTU, which holds one CTU for the next coarse
 search. The top writes a strip only after ``ctu_release`` for it (or after a reset), and
 starts loading the next CTU only after the coarse search of the one before it has ended. A
-fine search reads a strip for the last time in its last horizontal offset, so a write never
-meets a read of the same strip.
+buffer has one port, so the engine releases the four strips of a buffer in the four cycles
+after the last read of its fine search, and a write never meets a read of that buffer.
 
 **Slice.** Slice words fill a ring of 80 columns. ``refw_restart`` marks the first word of a
 whole-slice refill and sets the ring to start there. Engine ``e`` keeps rows ``(e % 2) * C``
