@@ -13,7 +13,7 @@ module ime_reset_tb;
   localparam int RUN_CYCLES = 600;
   localparam int CHECK_FROM = 0;
   localparam int MIN_ENGINE_EDGES = 2;
-  localparam int CORE_SIGNALS = 4 + ENGINES * 6;
+  localparam int CORE_SIGNALS = 4 + ENGINES * 10;
   localparam int FABRIC_SIGNALS = 2;
 
   // Clocks
@@ -69,8 +69,8 @@ module ime_reset_tb;
     .scan_phase   (scan_phase)
   );
 
-  // Gather the control outputs, top ports first, then each engine's boundary
-  `define ENGINE_CONTROL(n) {dut.u_engine``n``.best_valid, dut.u_engine``n``.ctu_release, dut.u_engine``n``.coarse_valid, dut.u_engine``n``.coarse_last, dut.u_engine``n``.coarse_past16, dut.u_engine``n``.slot_idle}
+  // Gather the control outputs, top ports first, then both directions of each engine's boundary
+  `define ENGINE_CONTROL(n) {dut.u_engine``n``.best_ready, dut.u_engine``n``.refw_valid, dut.u_engine``n``.slot_valid, dut.u_engine``n``.cmd_valid, dut.u_engine``n``.best_valid, dut.u_engine``n``.ctu_release, dut.u_engine``n``.coarse_valid, dut.u_engine``n``.coarse_last, dut.u_engine``n``.coarse_past16, dut.u_engine``n``.slot_idle}
 
   wire [CORE_SIGNALS-1:0]   core_control;
   wire [FABRIC_SIGNALS-1:0] fabric_control;
@@ -79,14 +79,14 @@ module ime_reset_tb;
 
   assign core_control[2:0] = {scan_phase, ctu_ready};
   assign core_control[3] = res_valid;
-  assign core_control[9:4] = `ENGINE_CONTROL(0);
-  assign core_control[15:10] = `ENGINE_CONTROL(1);
-  assign core_control[21:16] = `ENGINE_CONTROL(2);
-  assign core_control[27:22] = `ENGINE_CONTROL(3);
-  assign core_control[33:28] = `ENGINE_CONTROL(4);
-  assign core_control[39:34] = `ENGINE_CONTROL(5);
-  assign core_control[45:40] = `ENGINE_CONTROL(6);
-  assign core_control[51:46] = `ENGINE_CONTROL(7);
+  assign core_control[13:4] = `ENGINE_CONTROL(0);
+  assign core_control[23:14] = `ENGINE_CONTROL(1);
+  assign core_control[33:24] = `ENGINE_CONTROL(2);
+  assign core_control[43:34] = `ENGINE_CONTROL(3);
+  assign core_control[53:44] = `ENGINE_CONTROL(4);
+  assign core_control[63:54] = `ENGINE_CONTROL(5);
+  assign core_control[73:64] = `ENGINE_CONTROL(6);
+  assign core_control[83:74] = `ENGINE_CONTROL(7);
   assign fabric_control = {refill_valid, ref_ready};
 
   assign engine_clk = {dut.u_engine7.clk, dut.u_engine6.clk, dut.u_engine5.clk, dut.u_engine4.clk,
@@ -96,15 +96,16 @@ module ime_reset_tb;
 
   // Name a control output by its bit
   function automatic string core_name(int index);
-    string names [6];
-    names = '{"slot_idle", "coarse_past16", "coarse_last", "coarse_valid", "ctu_release", "best_valid"};
+    string names [10];
+    names = '{"slot_idle", "coarse_past16", "coarse_last", "coarse_valid", "ctu_release", "best_valid",
+              "cmd_valid", "slot_valid", "refw_valid", "best_ready"};
     if (index == 0)
       return "ctu_ready";
     if (index <= 2)
       return $sformatf("scan_phase[%0d]", index - 1);
     if (index == 3)
       return "res_valid";
-    return $sformatf("u_engine%0d.%s", (index - 4) / 6, names[(index - 4) % 6]);
+    return $sformatf("u_engine%0d.%s", (index - 4) / 10, names[(index - 4) % 10]);
   endfunction
 
   function automatic string fabric_name(int index);
