@@ -168,6 +168,10 @@ foreach inst [$block getInsts] {
 if {[llength $unclocked]} {
     error "[llength $unclocked] scan flops reach no clock port: [lrange $unclocked 0 4]"
 }
+if {[dict exists $groups {}] && [dict size $groups] > 1} {
+    set names [lmap entry [dict get $groups {}] {netlist_name [[lindex $entry 1 0] getName]}]
+    error "[llength $names] scan flops reach a clock port without a shift phase: [lrange $names 0 4]"
+}
 puts "Found [llength [join [dict values $groups]]] scan flops in [dict size $groups] clock groups, [llength $skipped] kept off the chains"
 
 # Take as this level's own chains the scan ports that drive nothing yet
@@ -364,16 +368,24 @@ foreach entry [lsort -integer -index 0 $plan] {
 }
 puts [format "Scan wire %.0f um in all, %.0f um on the longest chain" $wire_total $wire_longest]
 
-# Remove the scan tie and any constant cell that drives nothing now
-foreach net [lsort -unique [concat $tie_net $old_constants]] {
+# Remove the scan tie, and every buffer or constant cell of the old outputs that drives nothing now
+set pending [concat $tie_net $old_constants]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
         continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [[lindex $iterms 0] getInst]
-        odb::dbNet_destroy $net
+    if {[llength $iterms] != 1 || ![regexp {^(BUF|TIE)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
     }
+    set driver [[lindex $iterms 0] getInst]
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
 }
 
 # Connect the supplies of the new buffers and legalize
@@ -401,10 +413,11 @@ proc port_load {bterm} {
 }
 
 # Describe one chain in JSON
-proc chain_record {chain instance phase clock functional length inversion cells} {
+proc chain_record {chain instance inner phase clock functional length inversion cells} {
     set quoted [join [lmap cell $cells {string cat \" $cell \"}] {, }]
-    return [format {{"chain": %d, "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "instance": "%s", "phase": %s, "clock": "%s", "functional_clock": "%s", "length": %d, "inversion": %d, "lockup_latches": [], "cells": [%s]}} \
-        $chain $chain $chain $instance [expr {$phase eq {} ? "null" : $phase}] $clock $functional $length $inversion $quoted]
+    return [format {{"chain": %d, "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "instance": "%s", "instance_chain": %s, "phase": %s, "clock": "%s", "functional_clock": "%s", "length": %d, "inversion": %d, "lockup_latches": [], "cells": [%s]}} \
+        $chain $chain $chain $instance [expr {$inner eq {} ? "null" : $inner}] [expr {$phase eq {} ? "null" : $phase}] \
+        $clock $functional $length $inversion $quoted]
 }
 
 # Describe this level's own chains
@@ -416,7 +429,7 @@ foreach entry $plan {
     set length [llength $cells]
     set clock [expr {$group eq {} ? $domain : "shift_clk$group"}]
     dict incr phase_flops $group $length
-    dict set records $chain [chain_record $chain {} $group $clock $domain $length [expr {$length % 2}] $cells]
+    dict set records $chain [chain_record $chain {} {} $group $clock $domain $length [expr {$length % 2}] $cells]
 }
 
 # Describe the chains of each hardened block from its own description
@@ -429,7 +442,7 @@ foreach bterm [$block getBTerms] {
         error "scan_in\[$chain\] reaches no chain of this level or of a block"
     }
     set inst [$load getInst]
-    set channel [open build/[[$inst getMaster] getName]/reports/scan_chains.json]
+    set channel [open [file dirname $build]/[[$inst getMaster] getName]/reports/scan_chains.json]
     set inner_description [json::json2dict [read $channel]]
     close $channel
     set record {}
@@ -442,7 +455,7 @@ foreach bterm [$block getBTerms] {
     set instance [netlist_name [$inst getName]]
     set length [dict get $record length]
     dict incr phase_flops $phase $length
-    dict set records $chain [chain_record $chain $instance $phase shift_clk$phase clk_core $length \
+    dict set records $chain [chain_record $chain $instance $inner $phase shift_clk$phase clk_core $length \
         [dict get $record inversion] [lmap cell [dict get $record cells] {string cat $instance / $cell}]]
 }
 
