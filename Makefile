@@ -75,7 +75,8 @@ $(call stage,$(1),2_1_floorplan.odb,1_synth.v,Floorplan,flow/scripts/floorplan.t
 $(call stage,$(1),2_2_scan.odb,2_1_floorplan.odb,Floorplan,flow/scripts/scan_swap.tcl,$(call openroad,scan_swap))
 $(call stage,$(1),2_3_pdn.odb,2_2_scan.odb,Floorplan,flow/scripts/pdn.tcl $($(1)_FLOW)/pdn.tcl,$(call openroad,pdn))
 $(call stage,$(1),3_3_place_gp.odb,2_3_pdn.odb,Placement,flow/scripts/global_place.tcl,$(call openroad,global_place))
-$(call stage,$(1),3_4_place_resized.odb,3_3_place_gp.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
+$(call stage,$(1),3_3_scan_stitch.odb,3_3_place_gp.odb,Placement,flow/scripts/scan_stitch.tcl,$(call openroad,scan_stitch))
+$(call stage,$(1),3_4_place_resized.odb,3_3_scan_stitch.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
 $(call stage,$(1),3_5_place_dp.odb,3_4_place_resized.odb,Placement,flow/scripts/detail_place.tcl,$(call openroad,detail_place))
 
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
@@ -100,6 +101,14 @@ endef
 $(eval $(call level,ime_engine))
 $(eval $(call level,wendover_ime))
 
+# Scan chains of one level: the target check and the shift simulation
+LEVEL ?= ime_engine
+scan-check: $(BUILD)/$(LEVEL)/3_3_scan_stitch.odb
+	LEVEL=$(LEVEL) ODB=$< CHAINS=$(BUILD)/$(LEVEL)/reports/scan_chains.json \
+	    openroad -no_init -no_splash -exit -threads 1 tests/scan/check_chains.tcl
+scan-sim: $(BUILD)/$(LEVEL)/3_3_scan_stitch.odb
+	LEVEL=$(LEVEL) ODB=$< CHAINS=$(BUILD)/$(LEVEL)/reports/scan_chains.json OUT=$(BUILD)/scan/$(LEVEL) tests/scan/run.sh
+
 # Targets by level
 engine: ime_engine-place ime_engine-views
 top: wendover_ime-place
@@ -108,5 +117,5 @@ ci-engine: ci-ime_engine
 ci:
 	tests/ci.sh
 
-.PHONY: engine top views ci-engine ci FORCE
+.PHONY: engine top views ci-engine ci scan-check scan-sim FORCE
 FORCE:

@@ -1,6 +1,6 @@
 # Placement repair
 source flow/scripts/setup.tcl
-read_db $build/3_3_place_gp.odb
+read_db $build/3_3_scan_stitch.odb
 source flow/scripts/constrain.tcl
 estimate_parasitics -placement
 
