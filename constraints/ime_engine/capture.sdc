@@ -22,10 +22,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load every boundary pin like a top-level register
-set data_inputs [get_ports {rst_n engine_id* cmd_* slot_valid slot_coarse* slot_fine* refw_* best_ready scan_in*}]
-set data_outputs [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-set_load 5 $data_outputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
 
 # Budgets against the mean clock arrival at the registers
 # Each side of the boundary gets 40% of the period from its register to the pin (377 ps),
