@@ -214,12 +214,14 @@ module ime_engine (
     .row          (ctu_row)
   );
 
+  // Feed the decimator from the ports, so that the last word of a CTU is pushed before a coarse
+  // search that starts in the next cycle
   ime_ctu_decimator u_decimator (
     .clk        (clk),
     .rst_n      (rst_n),
-    .word_valid (word_valid),
-    .word_index (word_index),
-    .word_data  (word_data),
+    .word_valid (cmd_valid),
+    .word_index (cmd_index),
+    .word_data  (cmd_data),
     .rotate     (ctu_rotate),
     .head_row   (decimated_row)
   );

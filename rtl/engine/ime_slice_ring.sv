@@ -27,6 +27,7 @@ module ime_slice_ring (
   logic [1:0]         hold_part;
   logic [2:0][63:0]   hold_data;
   logic [191:0]       kept;
+  logic [7:0]         ring_base;
   logic [7:0]         word_base;
   logic               writing;
   logic [7:0]         sram_address;
@@ -35,14 +36,18 @@ module ime_slice_ring (
 
   // Keep this engine's C + 15 rows of a slice word
   assign kept = engine_odd ? word_data[8*C +: 192] : word_data[191:0];
-  assign word_base = word_restart ? 8'd0 : write_base;
+  assign word_base = word_restart ? 8'd0 : ring_base;
 
   // Advance the ring by one column a word
+  // The base handed to the search counts the word of this cycle, since a slot can start while
+  // the last word of a refill still sits in the engine's input register.
+  assign write_base = !word_valid ? ring_base : (word_base == 8'd237) ? 8'd0 : word_base + 8'd3;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      write_base <= 8'd0;
-    else if (word_valid)
-      write_base <= (word_base == 8'd237) ? 8'd0 : word_base + 8'd3;
+      ring_base <= 8'd0;
+    else
+      ring_base <= write_base;
   end
 
   // Hold one word while its three parts are written
