@@ -105,9 +105,13 @@ module ime_slice_ring (
   );
 
   // Collect the three words of the next column
+  // Select the part with a constant index, because Yosys turns a variable part-select write
+  // into a shift that its written Verilog gives as a part-select from a negative bit.
   always_ff @(posedge clk) begin
-    if (load_pending)
-      staging[64*load_part +: 64] <= read_data;
+    for (int part = 0; part < 3; part++) begin
+      if (load_pending && load_part == 2'(part))
+        staging[64*part +: 64] <= read_data;
+    end
   end
 
   assign column = staging[8*N-1:0];
