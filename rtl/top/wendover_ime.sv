@@ -505,7 +505,7 @@ module wendover_ime (
 
   ime_predictor_history u_history (
     .clk(core_clk[1]),
-    .reset_n(core_reset_n & fabric_reset_in_core_n),
+    .reset_n(core_reset_n),
     .store_valid(store_valid),
     .store_reference(store_reference),
     .store_cx(store_cx),
