@@ -89,10 +89,9 @@ module ime_slot_scheduler (
   // Wait for the windows of the pending fine search, unless its pass has failed
   assign fine_clear = !fine_pending || record_windows_complete[fine_index] || record_error[fine_index];
 
-  // Start a coarse search only when every earlier pass has sent its result, except the one whose
-  // fine search runs in the same slot. After a flush that is none, so the flushed pass is kept first.
+  // Start a coarse search only when every pass before the previous one has sent its result
   assign passes_unsent = next_seq - oldest_seq;
-  assign next_ready = record_live[next_index] && record_seq[next_index] == next_seq && record_loaded[next_index] && (record_slice_complete[next_index] || record_error[next_index]) && passes_unsent <= 3'(fine_pending);
+  assign next_ready = record_live[next_index] && record_seq[next_index] == next_seq && record_loaded[next_index] && (record_slice_complete[next_index] || record_error[next_index]) && passes_unsent <= 3'd1;
 
   assign start_fine_only = engines_idle && fine_pending && record_flushed[fine_index] && fine_clear;
   assign start_coarse = engines_idle && next_ready && fine_clear && !(fine_pending && record_flushed[fine_index]);
