@@ -1,5 +1,11 @@
 # ime_engine power grid
 
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
 # Find the top of the macro row, where the SAD array and its registers begin
 set array_bottom 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -18,9 +24,10 @@ add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Halve the M6 pitch over the SAD array, where the switching current is highest
-set array_offset [expr {$array_bottom - $core_bottom + 2.7 + 0.513}]
-set array_straps [expr {int(($core_top - $array_bottom - 2.7) / 5.4)}]
+# Halve the M6 pitch over the SAD array, where the switching current is highest, with a second
+# set of straps midway between the first
+set array_offset [expr {0.513 + 2.7 + 5.4 * ceil(($array_bottom - $core_bottom - 0.513 - 2.7) / 5.4)}]
+set array_straps [expr {int(($core_top - $core_bottom - $array_offset - 1.0) / 5.4) + 1}]
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $array_offset -number_of_straps $array_straps
 
 # Join the layers
@@ -29,5 +36,7 @@ add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M5 M6}
 
 # Reach the SRAM supply pins on M4 from the M5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

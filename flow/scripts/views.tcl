@@ -1,7 +1,15 @@
 # Block views
 source flow/scripts/setup.tcl
 read_db $build/3_5_place_dp.odb
+
+# Read the constraints without their port drivers
+# A timing model counts a port's driving cell into every arc from that port, which would hide
+# about 25 ps of hold from the top, so set_driving_cell does nothing while the SDC is read.
+rename set_driving_cell kept_set_driving_cell
+proc set_driving_cell {args} {}
 source flow/scripts/constrain.tcl
+rename set_driving_cell {}
+rename kept_set_driving_cell set_driving_cell
 estimate_parasitics -placement
 file mkdir $build/views
 
