@@ -79,6 +79,7 @@ $(call stage,$(1),3_3_scan_stitch.odb,3_3_place_gp.odb,Placement,flow/scripts/sc
 $(call stage,$(1),3_4_place_resized.odb,3_3_scan_stitch.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
 $(call stage,$(1),3_5_place_dp.odb,3_4_place_resized.odb,Placement,flow/scripts/detail_place.tcl,$(call openroad,detail_place))
 
+$(BUILD)/$(1)/stamps/1_synth.v.sha: | $(foreach block,$($(1)_BLOCKS),$(call views,$(block)))
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_3_pdn.odb
 $(1)-place: $(BUILD)/$(1)/3_5_place_dp.odb
