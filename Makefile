@@ -108,7 +108,8 @@ scan-check: $(BUILD)/$(LEVEL)/3_3_scan_stitch.odb
 	LEVEL=$(LEVEL) ODB=$< CHAINS=$(BUILD)/$(LEVEL)/reports/scan_chains.json \
 	    openroad -no_init -no_splash -exit -threads 1 tests/scan/check_chains.tcl
 scan-sim: $(BUILD)/$(LEVEL)/3_3_scan_stitch.odb
-	LEVEL=$(LEVEL) ODB=$< CHAINS=$(BUILD)/$(LEVEL)/reports/scan_chains.json OUT=$(BUILD)/scan/$(LEVEL) tests/scan/run.sh
+	LEVEL=$(LEVEL) ODB=$< CHAINS=$(BUILD)/$(LEVEL)/reports/scan_chains.json OUT=$(BUILD)/scan/$(LEVEL) \
+	    ENGINE_ODB=$(BUILD)/ime_engine/3_3_scan_stitch.odb tests/scan/run.sh
 
 # Targets by level
 engine: ime_engine-place ime_engine-views

@@ -146,11 +146,11 @@ chain's length with its inversion. It then reads every flop and checks it agains
 in the description, captures one functional clock edge, checks that every flop took its
 ``D`` input, and unloads the captured values through ``scan_out``. The run ends with
 ``SCAN SIM PASS`` or ``SCAN SIM FAIL``. At the engine level the clock is the engine's
-``clk`` and a run takes about five minutes.
+``clk`` and a run takes a few minutes.
 
 At the top, the testbench drives both clock pins at 400 MHz as above, and each engine is a
 shift model built from the engine's chain description, with stages that invert like
 ``SDFHx1``. It therefore checks the top's own chains flop by flop, and each engine chain's
-ports, phase and length, while the engine run covers the engine's netlist. So far the
-stitching, the check and the simulation have been run on the engine only, because the top
-has no placed database yet.
+ports, phase and length, while the engine run covers the engine's netlist. The top has so
+far been stitched, checked and simulated only on a trial global placement without its power
+grid, because its own flow does not yet reach global placement.

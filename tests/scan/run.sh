@@ -15,19 +15,21 @@ done
 # Write the stitched netlist from the database
 # The top takes a shift model of the engine, built from the engine netlist's ports and the
 # engine's chain description.
-echo "writing the netlist of $odb"
-echo "read_db $odb; write_verilog $out/$level.v" > "$out/write.tcl"
+write_netlist() {
+    echo "writing the netlist of $1"
+    echo "read_db $1; write_verilog $2" > "$out/write.tcl"
+    openroad -no_init -no_splash -exit -threads 1 "$out/write.tcl" > "$out/write.log" 2>&1 \
+        || { tail -20 "$out/write.log"; echo "SCAN SIM FAIL: the netlist of $1 could not be written"; exit 1; }
+}
+write_netlist "$odb" "$out/$level.v"
 sources=("$out/$level.v" "$out/macros.v" "$out/cells.v")
 block_netlist=
 if [ "$level" != ime_engine ]; then
     [ -f "$engine_odb" ] || { echo "SCAN SIM FAIL: $engine_odb does not exist"; exit 1; }
-    echo "writing the engine netlist of $engine_odb"
-    echo "read_db $engine_odb; write_verilog $out/ime_engine.v" >> "$out/write.tcl"
+    write_netlist "$engine_odb" "$out/ime_engine.v"
     block_netlist=$out/ime_engine.v
     sources+=("$out/blocks.v")
 fi
-openroad -no_init -no_splash -exit -threads 1 "$out/write.tcl" > "$out/write.log" 2>&1 \
-    || { tail -20 "$out/write.log"; echo "SCAN SIM FAIL: the netlist could not be written"; exit 1; }
 
 # Generate the bench and compile it
 tclsh tests/scan/make_bench.tcl "$chains" "$out/$level.v" "$out" $block_netlist
