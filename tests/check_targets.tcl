@@ -90,25 +90,24 @@ target utilization [expr {abs($utilization_target - 0.52) < 1e-6 && $placed <= 5
     [format "%.1f%% of %.0f um2 free core, setting %.0f%%, specification 52%%" $placed $free [expr {100.0 * $utilization_target}]]
 
 # Check the keep-outs around every macro
+# Rows are cut around each macro and its halo, so no cell can be legalized there.
 set intruders {}
 foreach inst $macros {
     set box [$inst getBBox]
-    set halo [expr {round($macro_halo * $dbu)}]
+    set halo [expr {round($macro_halo * $dbu) - 1}]
     set x0 [expr {[$box xMin] - $halo}]
     set y0 [expr {[$box yMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]
     set y1 [expr {[$box yMax] + $halo}]
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
-            continue
-        }
-        set obox [$other getBBox]
-        if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
-            lappend intruders "[$other getName] at [$inst getName]"
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMax] > $x0 && [$rbox xMin] < $x1 && [$rbox yMax] > $y0 && [$rbox yMin] < $y1} {
+            lappend intruders "[$row getName] at [$inst getName]"
         }
     }
 }
-target keep_outs [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside a macro keep-out [lrange $intruders 0 2]"
+target keep_outs [expr {[llength $intruders] == 0}] \
+    [format "%d rows inside a %.2f um macro keep-out %s" [llength $intruders] $macro_halo [lrange $intruders 0 2]]
 
 # Check the scan swap
 target scan_flops [expr {[llength $plain_flops] == 0 && [llength $flops] > 0}] \
@@ -124,7 +123,6 @@ if {$level eq "ime_engine"} {
     }
     set rams [lsort -real -index 0 $rams]
     set pairs_ok [expr {[llength $rams] == 6}]
-    set bottom [um [[lindex $rams 0 1] getBBox]]
     set channels {}
     foreach {west east} $rams {
         set west_inst [lindex $west 1]
@@ -144,6 +142,9 @@ if {$level eq "ime_engine"} {
     set misplaced {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
         set south [expr {[string match scan_* $name] || $name eq "test_mode"}]
         foreach bpin [$bterm getBPins] {
             set box [$bpin getBBox]

@@ -40,7 +40,11 @@ step early-engine signoff run signoff/ime_engine.toml --early build/ime_engine/3
 step early-top signoff run signoff/wendover_ime.toml --early build/wendover_ime/1_synth.v --out build/ci/early-top
 
 # Floorplan and scan targets
-step targets python3 tests/check_targets.py build/ime_engine/3_3_place_gp.odb
+step targets env LEVEL=ime_engine ODB=build/ime_engine/3_3_place_gp.odb openroad -no_init -exit tests/check_targets.tcl
+step scan-check make scan-check LEVEL=ime_engine
+
+# Survivor latency
+step latency make latency
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
