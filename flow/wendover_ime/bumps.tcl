@@ -20,10 +20,25 @@ foreach net {VDD VSS} {
     }
 }
 
+# L outline from the die polygon
+# The inner corner of the L is the one vertex off the bounding box.
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    set x [$point getX]
+    set y [$point getY]
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+        set arm_width [expr {$x / double($dbu)}]
+        set bottom_arm [expr {$y / double($dbu)}]
+    }
+}
+
 # Sites of the bump array
 # Bumps alternate VDD and VSS on one 50 um array. A site counts only when its whole pad lies
 # inside the L, and each bump feeds the M9 straps of its own rail under its pad.
-dict with ::floorplan {}
 set sources {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 for {set column 0} {($column + 0.5) * $bump_pitch + $pad / 2 <= $width} {incr column} {

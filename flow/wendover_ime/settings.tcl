@@ -12,6 +12,7 @@ set flop_cell DFFHQNx1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL*}
 
 # Floorplan
+set max_layer M7
 set macro_halo 2.16
 set core_margin 2.16
 
