@@ -34,3 +34,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and stitched after global placement by the flow's own script"
+
+# Budgets of the engine boundary
+# Every input leaves a top register and every output enters one, so the boundary gets 40% of
+# the period on each side and the spine's wire and buffers the rest.
+[[timing.port]]
+name = "*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
