@@ -111,6 +111,9 @@ scan-sim: $(BUILD)/$(LEVEL)/3_3_scan_stitch.odb
 	LEVEL=$(LEVEL) ODB=$< CHAINS=$(BUILD)/$(LEVEL)/reports/scan_chains.json OUT=$(BUILD)/scan/$(LEVEL) \
 	    ENGINE_ODB=$(BUILD)/ime_engine/3_3_scan_stitch.odb tests/scan/run.sh
 
+# Own verification scripts: reset simulation and survivor latency
+include tests/checks.mk
+
 # Targets by level
 engine: ime_engine-place ime_engine-views
 top: wendover_ime-place
