@@ -7,7 +7,7 @@ for pixels on ``refill_``, takes them back on ``ref_``, and sends one result pac
 on ``res_``. This page gives everything that can be seen at the top ports and at the
 boundary of each ``ime_engine``, with the outcome wherever two requests can meet on one
 address or resource. Constants below are those of ``rtl/ime_pkg.sv``: ``C`` is
-``CAND_ROWS`` (8), ``F`` is ``FINE_ROWS`` = min(7, C), and ``T`` is ``FINE_TOP`` = F / 2
+``CAND_ROWS`` (4), ``F`` is ``FINE_ROWS`` = min(7, C), and ``T`` is ``FINE_TOP`` = F / 2
 rounded down.
 
 Top ports
@@ -397,7 +397,8 @@ reference traffic and of other engines, except the stream of bests, which waits 
      - scan chains
 
 A slot runs the coarse search, if asked, then the fine search, if asked, then streams the
-105 bests of the fine search. The ``slot_`` inputs count only in the cycle of ``slot_valid``:
+105 bests of the fine search. A CTU or reference word given in any cycle before
+``slot_valid`` counts for that slot. The ``slot_`` inputs count only in the cycle of ``slot_valid``:
 the engine keeps what it needs, and the top may change them while the slot runs. ``slot_idle`` falls in the cycle after ``slot_valid`` and rises
 when the last best has been taken.
 
