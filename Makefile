@@ -74,7 +74,8 @@ $(call stage,$(1),2_1_floorplan.odb,1_synth.v,Floorplan,flow/scripts/floorplan.t
     $(addprefix $($(1)_FLOW)/,floorplan.tcl macros.tcl pins.tcl) $($(1)_CONSTRAINTS)/func.sdc,$(call openroad,floorplan))
 $(call stage,$(1),2_2_scan.odb,2_1_floorplan.odb,Floorplan,flow/scripts/scan_swap.tcl,$(call openroad,scan_swap))
 $(call stage,$(1),2_3_pdn.odb,2_2_scan.odb,Floorplan,flow/scripts/pdn.tcl $($(1)_FLOW)/pdn.tcl,$(call openroad,pdn))
-$(call stage,$(1),3_3_place_gp.odb,2_3_pdn.odb,Placement,flow/scripts/global_place.tcl,$(call openroad,global_place))
+$(call stage,$(1),3_3_place_gp.odb,2_3_pdn.odb,Placement,flow/scripts/global_place.tcl \
+    $(wildcard $($(1)_FLOW)/place.tcl),$(call openroad,global_place))
 $(call stage,$(1),3_3_scan_stitch.odb,3_3_place_gp.odb,Placement,flow/scripts/scan_stitch.tcl,$(call openroad,scan_stitch))
 $(call stage,$(1),3_4_place_resized.odb,3_3_scan_stitch.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
 $(call stage,$(1),3_5_place_dp.odb,3_4_place_resized.odb,Placement,flow/scripts/detail_place.tcl,$(call openroad,detail_place))

@@ -9,6 +9,11 @@ global_connect
 
 # Spread the cells
 global_placement -density $place_density
+
+# Place the level's own pipeline registers, where it has a script for them
+if {[file exists $::env(LEVEL_DIR)/place.tcl]} {
+    source $::env(LEVEL_DIR)/place.tcl
+}
 estimate_parasitics -placement
 
 # Report and save
