@@ -37,6 +37,7 @@ step flow-engine make ci-engine
 
 # Constraints and taps before routing
 step early-engine signoff run signoff/ime_engine.toml --early build/ime_engine/3_3_place_gp.odb --out build/ci/early-engine
+step synth-top make wendover_ime-synth
 step early-top signoff run signoff/wendover_ime.toml --early build/wendover_ime/1_synth.v --out build/ci/early-top
 
 # Floorplan and scan targets
