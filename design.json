@@ -58,7 +58,8 @@
       "+test=fabric_reset",
       "+test=latency",
       "+test=late_packet",
-      "+test=idle_reset"
+      "+test=idle_reset",
+      "+test=scan_phase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,7 +51,8 @@
       "+test=fabric_reset",
       "+test=latency",
       "+test=late_packet",
-      "+test=idle_reset"
+      "+test=idle_reset",
+      "+test=scan_phase"
     ],
     "instance": "dut.u_engine0"
   },

@@ -322,7 +322,7 @@ module wendover_ime_tb;
                             core_cycle, ctu_ready, res_valid));
     if (started && !core_settling && ($isunknown(ctu_ready) || $isunknown(scan_phase)))
       bench_error($sformatf("core cycle %0d: ctu_ready or scan_phase is unknown", core_cycle));
-    if (started && !core_settling && scan_phase != 2'd0)
+    if (started && !core_settling && !test_mode && scan_phase != 2'd0)
       bench_error($sformatf("core cycle %0d: scan_phase is %0d outside shift", core_cycle, scan_phase));
   end
 
@@ -591,7 +591,64 @@ module wendover_ime_tb;
     finish_case();
   endtask
 
-  // Clocks, split into whole picoseconds
+  // Park both clocks low between whole cycles
+  task automatic park_clocks();
+    @(negedge clk_core);
+    clocks_parked = 1'b1;
+    #5;
+  endtask
+
+  // Shift a burst at 2.5 ns on both clock pins and follow scan_phase
+  task automatic shift_burst(input int edges);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #1;
+    if (scan_phase !== 2'd0)
+      fail($sformatf("scan_phase is %0d at the start of a burst", scan_phase));
+    core_high_ns = 1.25;
+    core_low_ns = 1.25;
+    fabric_high_ns = 1.25;
+    fabric_low_ns = 1.25;
+    clocks_parked = 1'b0;
+    for (int count = 1; count <= edges; count++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      if (scan_phase !== 2'(count % 4))
+        fail($sformatf("scan_phase is %0d after edge %0d of a burst", scan_phase, count));
+    end
+    park_clocks();
+  endtask
+
+  task automatic run_scan_phase();
+    real functional_high;
+    real functional_low;
+    power_up("reset_b");
+    wait_results();
+    functional_high = core_high_ns;
+    functional_low = core_low_ns;
+    park_clocks();
+    shift_burst(13);
+    scan_en = 1'b0;
+    #1;
+    if (scan_phase !== 2'd0)
+      fail($sformatf("scan_phase is %0d with scan_en low in test mode", scan_phase));
+    shift_burst(6);
+    $display("bench: two shift bursts followed scan_phase from phase 0");
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    #1;
+    core_high_ns = functional_high;
+    core_low_ns = functional_low;
+    fabric_high_ns = fabric_period_ns / 2.0;
+    fabric_low_ns = fabric_period_ns - fabric_high_ns;
+    clocks_parked = 1'b0;
+    core_reset("reset_b");
+    wait_results();
+    finish_case();
+  endtask
+
+  // Clocks, split into whole picoseconds, and parked low on request
+  logic clocks_parked = 1'b0;
   real core_high_ns = 0.472;
   real core_low_ns = 0.471;
   real fabric_high_ns = 0.625;
@@ -600,6 +657,8 @@ module wendover_ime_tb;
   initial begin
     #0.5;
     forever begin
+      if (clocks_parked)
+        wait (!clocks_parked);
       clk_core = 1'b1;
       #(core_high_ns);
       clk_core = 1'b0;
@@ -610,6 +669,8 @@ module wendover_ime_tb;
   initial begin
     #0.8;
     forever begin
+      if (clocks_parked)
+        wait (!clocks_parked);
       clk_fabric = 1'b1;
       #(fabric_high_ns);
       clk_fabric = 1'b0;
@@ -664,6 +725,10 @@ module wendover_ime_tb;
       "idle_reset": begin
         cycle_limit = 60000;
         run_idle_reset();
+      end
+      "scan_phase": begin
+        cycle_limit = 60000;
+        run_scan_phase();
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
