@@ -124,7 +124,7 @@ def config(stream):
 def rows(stream):
     stream.config(5)
     sequence = [(10, 1, 0), (11, 1, 0), (0, 2, 0), (1, 2, 0), (2, 2, 1), (3, 2, 1), (4, 2, 0),
-                None, (5, 2, 0), (0, 0, 1), (1, 0, 1), (11, 7, 0), None]
+                None, (5, 2, 0), (0, 0, 1), (1, 0, 1), (11, 7, 0), None, None]
     for number, item in enumerate(sequence):
         if item is None:
             stream.flush()
@@ -132,7 +132,8 @@ def rows(stream):
             stream.add_pass(*item, random_motion(stream.seed, number, 120))
     return ("Row starts, reference changes and picture edges: configuration lambda 5, passes",
             "(10,1,r0) (11,1,r0) (0,2,r0) (1,2,r0) (2,2,r1) (3,2,r1) (4,2,r0), flush, (5,2,r0)",
-            "(0,0,r1) (1,0,r1) (11,7,r0), flush. Each change of row or reference, and the",
+            "(0,0,r1) (1,0,r1) (11,7,r0), flush, flush. The second flush finds no pass",
+            "waiting and has no effect. Each change of row or reference, and the",
             "pass after the flush, refills the slice whole. No pass here finds a kept result",
             "of its own reference at (cx - 2, cy), so every predictor is (0, 0).")
 
