@@ -115,6 +115,14 @@ scan-sim: $(BUILD)/$(LEVEL)/3_3_scan_stitch.odb
 # Own verification scripts: reset simulation and survivor latency
 include tests/checks.mk
 
+# Layout pictures of the placed levels, committed under doc/images
+pictures: $(BUILD)/ime_engine/3_5_place_dp.odb $(BUILD)/wendover_ime/3_5_place_dp.odb
+	@mkdir -p doc/images
+	BUILD_DIR=$(BUILD)/ime_engine PICTURE_ODB=$(BUILD)/ime_engine/3_5_place_dp.odb PICTURE=doc/images/ime_engine.png \
+	    PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+	BUILD_DIR=$(BUILD)/wendover_ime PICTURE_ODB=$(BUILD)/wendover_ime/3_5_place_dp.odb PICTURE=doc/images/wendover_ime.png \
+	    PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
 # Targets by level
 engine: ime_engine-place ime_engine-views
 top: wendover_ime-place
@@ -123,5 +131,5 @@ ci-engine: ci-ime_engine
 ci:
 	tests/ci.sh
 
-.PHONY: engine top views ci-engine ci scan-check scan-sim FORCE
+.PHONY: engine top views ci-engine ci scan-check scan-sim pictures FORCE
 FORCE:
