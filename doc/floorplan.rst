@@ -6,8 +6,8 @@ edge, the hub sits above E0 at the junction of the two arms, the spine runs east
 hub above E1 to E6, and E7 stands above the hub, mirrored so that its interface pins face
 down. The scripts in ``flow/wendover_ime`` draw all of it from the size of the engine's
 abstract, so every figure below follows the engine when its outline changes. The figures
-given here are those that the scripts print for an engine of 130 x 154 um, the estimate of
-the specification, and they are estimates until the engine's own abstract is read.
+given here are those that the scripts print for the placed engine's abstract of
+152.064 x 185.76 um.
 
 Margins
 -------
@@ -83,7 +83,7 @@ M4 has 20.8 tracks per um (48 nm pitch) and M6 15.6 (64 nm). The top's own M6 st
 0.288 um pair every 8.64 um, take 8% of M6, so 35.2 tracks per um are left. At 65% of them
 the spine carries 22.9 wires per um, and 1,080 wires need 47.2 um, which the script rounds
 up to 175 rows (47.25 um). The bottom arm is then the south strip, an engine and the spine,
-207.73 um.
+239.49 um.
 
 Hub and notch pins
 ------------------
@@ -98,37 +98,37 @@ Bounding box
 
 Three conditions set the box. Call its width ``B``, so its height is ``B / 2.5``.
 
-- The engine row needs ``B >= 7 W + 6 x 4.32 + 2 x 2.16`` (940.2 um), with two halos as the
-  narrowest channel.
+- The engine row needs ``B >= 7 W + 6 x 4.32 + 2 x 2.16`` (1,094.69 um), with two halos as
+  the narrowest channel.
 - The left arm needs ``B / 2.5 >=`` south strip + 2 ``H`` + least hub + north strip
-  (392.78 um, so ``B >= 981.95`` um).
+  (456.3 um, so ``B >= 1,140.75`` um).
 - The notch must be 40% of the box and still leave the left arm ``a`` (E7, its halo and
-  the result channel, 147.28 um) and the bottom arm ``h`` (207.73 um). The notch is
+  the result channel, 169.34 um) and the bottom arm ``h`` (239.49 um). The notch is
   ``(B - a) x (B / 2.5 - h) = 0.16 B^2``, so ``0.24 B^2 - (h + 0.4 a) B + a h >= 0``, whose
-  larger root is ``B = 981.07`` um.
+  larger root is ``B = 1,130.66`` um.
 
-The script takes the largest of the three and rounds the height up to a whole row. For the
-estimated engine the left arm's height binds.
+The script takes the largest of the three and rounds the height up to a whole row. For this
+engine the left arm's height binds.
 
-.. list-table:: Outline for a 130 x 154 um engine
+.. list-table:: Outline for a 152.064 x 185.76 um engine
    :header-rows: 1
 
    * - item
      - size
    * - bounding box
-     - 982.125 x 392.85 um (2.5:1)
+     - 1,140.75 x 456.3 um (2.5:1)
    * - notch
-     - 833.652 x 185.12 um, 40.0% of the box
+     - 960.282 x 216.81 um, 40.0% of the box
    * - inside the L
-     - 231,500 um2
+     - 312,325 um2
    * - bottom arm height
-     - 207.73 um
+     - 239.49 um
    * - left arm width
-     - 148.473 um, of which 14.15 um is the result channel
+     - 180.468 um, of which 24.08 um is the result channel
    * - hub
-     - 148.473 x 65.41 um, its top 18.16 um above the notch corner
+     - 180.468 x 65.34 um, its top 18.09 um above the notch corner
    * - engine channels
-     - 11.30 um, spread evenly and never over 12 um
+     - 11.952 to 12.0 um, spread evenly and never over 12 um
 
 The die is a six-vertex polygon, and the core is the same L inset by the core margin. Rows,
 taps and the power grid follow the polygon, so nothing is drawn in the notch. Should a
@@ -165,6 +165,35 @@ the track grid, mirrored copies included.
      - west, beside the hub
      - M4 and M6
 
+Pipeline registers
+------------------
+
+The spine copies of the broadcast, the per-engine registers beside them and the return stages
+of E3 to E6 are pure pipeline registers: each takes its data from a register or an engine
+output and feeds only register data pins and engine inputs, through nothing but repeaters.
+Global placement pulls such a register towards whichever end has more nets, which left the
+middle copy beside the hub and the east copy 250 um short of E6. After global placement,
+``flow/wendover_ime/place.tcl`` finds these registers by that rule, moves each to the centre
+of the box around its driver and its loads (taking the latest place of a neighbouring
+pipeline register), repeats this until the chain settles, and legalizes. About 1,960
+registers are moved. Each stage then spans about half the distance between its two ends.
+
+.. list-table:: Where the spine stages settle
+   :header-rows: 1
+
+   * - stage
+     - x (um)
+   * - hub registers (placed by global placement)
+     - about 260
+   * - middle copy
+     - about 520
+   * - west copy (E0, E7, E1, E2)
+     - about 290, east of the hub
+   * - centre copy (E3, E4)
+     - about 630
+   * - east copy (E5, E6)
+     - about 795
+
 Power grid
 ----------
 
@@ -198,7 +227,7 @@ Power grid
 
 The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, to
 keep the via spacing rules. VDD and VSS bumps alternate on one 50 um array from (25, 25) um.
-A site is used when its whole 16 um pad lies inside the L, which for the estimated engine
-gives 44 bumps of each rail. Each bump becomes eight source points on each M9 strap of its
+A site is used when its whole 16 um pad lies inside the L, which gives 64 VDD and 63 VSS
+bumps. The power script reads the L from the die polygon, so it runs in a session of its own. Each bump becomes eight source points on each M9 strap of its
 rail under its pad, and the power script writes them to ``reports/bumps.toml`` in the
 build directory as a ``[power]`` table that you can give sign-off as ``power.sources``.
