@@ -94,6 +94,10 @@ coarse search and ±3 in the fine search.
 Below seven rows the fine search narrows its vertical range instead of sweeping twice,
 because two sweeps would take 3,724 cycles and a pass would no longer fit in 4,096.
 
+The block is built with ``C`` = 4. The first synthesis gave 61,067 cells an engine at eight
+rows and 43,804 at four, so four rows came nearest the planned 27,000 (run 001). The coarse
+search then covers -64 to +60 pixels vertically and the fine search -2 to +1.
+
 Slots
 -----
 
@@ -102,28 +106,31 @@ A slot runs the coarse search of the newest pass ``k``, then the fine search of 
 in step. They are started together by ``slot_valid``, so every event of a slot reaches the
 top in the same cycle from every engine.
 
-.. list-table:: Slot at ``C`` = 8
+.. list-table:: Slot at ``C`` = 4, the built size
    :header-rows: 1
 
    * - step
      - cycles
      - ends at about
-   * - load the first 16 slice columns (3 words each)
-     - 48
-     - 48
-   * - coarse search, 65 offsets x 16 cycles
-     - 1,040
-     - 1,100
-   * - fine search, 7 offsets x 4 strips x 70 rows
-     - 1,960
-     - 3,060
+   * - load the first 16 slice columns, one a 16-cycle period
+     - 256
+     - 256
+   * - coarse search, 65 offsets x 16 cycles, and the selection pipeline
+     - 1,054
+     - 1,310
+   * - fine search, 7 offsets x 4 strips x 67 rows
+     - 1,876
+     - 3,190
    * - stream of the 105 bests
      - 105
-     - 3,170
+     - 3,300
 
-The searches and the bests take about 3,170 cycles, which leaves about 930 cycles (23%) of
-a 4,096-cycle slot. In steady operation the slot is bounded by the window refills rather
-than by this, as derived under Refills.
+The first 16 columns load on the same 16-cycle schedule as the offsets, which keeps the
+reference block at one 2:1 multiplexer a flop. The searches and the bests take about 3,300
+cycles. The sustained workload of the bench measures 3,701 cycles a pass in steady state
+(``FIGURE ctu_cycles``), which leaves 395 cycles (9.6%) of the 4,096. The difference to the
+slot is the loading of the next CTU, which waits for the fine search to release its
+buffer.
 
 The command decoder starts a slot when all of these hold:
 
@@ -142,10 +149,11 @@ so that the last pass of a row gets its result without waiting for the next pass
 flush, the fine search of the newest pass waits for the next pass packet.
 
 The CTU buffers alternate between passes. The CTU of pass ``k + 1`` is written into the
-buffer of pass ``k - 1`` strip by strip as the fine search of pass ``k - 1`` releases the
-strips, after the coarse search of pass ``k`` has ended. Its last strip is released near the
-end of the fine search, so the source must be ready to deliver the last 64 words of a CTU
-during the stream of bests to avoid delaying the next slot.
+buffer of pass ``k - 1`` once the fine search of pass ``k - 1`` releases it, after the coarse
+search of pass ``k`` has ended. A CTU buffer has a single port, so the engine releases its
+four strips in the four cycles after the last read of the fine search, and the source must
+be ready to deliver the 256 words of a CTU during the stream of bests to avoid delaying the
+next slot.
 
 **Throughput.** At 0.943 ns a 4,096-cycle pass takes 3.863 us, so one unit completes about
 258,900 passes a second. A 4K picture holds 60 x 34 = 2,040 CTUs, and 4K60 with two
@@ -168,13 +176,13 @@ each pair (three slice memory writes and a free cycle for the coarse search), so
 about 256 cycles. They must be written before the next slot starts, about 2,900 cycles
 later.
 
-**Windows.** The eight window requests of pass ``k`` follow its selection. Their 1,680
-words (8 windows x 70 rows x 3 words) take 2,227 core cycles at one word per fabric cycle,
+**Windows.** The eight window requests of pass ``k`` follow its selection. Their 1,608
+words (8 windows x 67 rows x 3 words) take 2,131 core cycles at one word per fabric cycle,
 and all of them must be written before the slot that runs the fine search of pass ``k``
 starts, because the top never writes a window pair that a pending fine search reads. The
-first request leaves at about cycle 1,120 of the slot, so the windows are complete at about
-cycle 3,350 plus the cache's latency. A 4,096-cycle slot therefore leaves the cache about
-750 core cycles (710 ns) to start answering (estimate). This, not the searches, is the
+first request leaves at about cycle 1,330 of the slot, so the windows are complete at about
+cycle 3,460 plus the cache's latency. A 4,096-cycle slot therefore leaves the cache about
+630 core cycles (590 ns) to start answering (estimate). This, not the searches, is the
 binding margin of the slot.
 
 **Whole slice.** A new row or reference, the first pass after a flush and the first pass
@@ -215,21 +223,21 @@ is at the engine boundary to the first ``refill_valid`` at the port.
    * - total
      - 16
 
-.. list-table:: Reference port load per pass at ``C`` = 8
+.. list-table:: Reference port load per pass at ``C`` = 4
    :header-rows: 1
 
    * - traffic
      - words of 256 bits
-   * - windows, 8 x 70 rows x 3 words
-     - 1,680
+   * - windows, 8 x 67 rows x 3 words
+     - 1,608
    * - slice steps, 4 requests x 16 columns
      - 64
    * - total
-     - 1,744
+     - 1,672
    * - capacity in 4,096 core cycles (3,863 ns at 1.25 ns)
      - 3,090
 
-The port is loaded to 56%, and to 65% in a pass with a whole-slice refill (2,000 words).
+The port is loaded to 54%, and to 62% in a pass with a whole-slice refill (1,928 words).
 The refill port carries 12 requests a pass.
 
 Stalls and picture edges
@@ -482,7 +490,7 @@ chain. These rules apply:
      - chains
      - capacity at 600
    * - engine, each
-     - about 8,000
+     - 8,061 at ``C`` = 4
      - 20
      - 12,000
    * - top
@@ -490,7 +498,7 @@ chain. These rules apply:
      - 20
      - 12,000
    * - whole block
-     - about 73,400
+     - about 73,900
      - 180
      -
 
