@@ -7,9 +7,10 @@ review showed, and row 11 its note on clock-group balance. Rows 12 to 17 are cas
 on a second reading of the specification. Each row gives the failing case, the fix now in
 the specification (or the reason for none), and the test or run that will cover it.
 
-A row stays open until every run in its last column has passed. Bench runs are those of the
-top-level testbench. Model tests are those of the reference model in tests/model, which
-pass (31 tests) but check the model only.
+A row stays open until every run in its covering column has passed. Bench runs are those
+of the top-level testbench, which pass (11 runs) on the RTL and on the RTL as Yosys reads
+it. Model tests are those of the reference model in tests/model, which pass (31 tests).
+Rows 18 to 26 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,8 @@ pass (31 tests) but check the model only.
      - A register block of 16 columns by ``C + 15`` rows beside the array moves one column
        per offset, loading three slice words. An offset costs 16 cycles and the coarse
        search about 1,100.
-     - bench ``workload``: cycles a pass and coarse cycles reported
-     - open
+     - bench ``workload``: 3,701 cycles a pass (``FIGURE ctu_cycles``)
+     - closed
    * - 2
      - The spine and the gap between E0 and E7 left 11 to 12 um for 600 to 1,100
        horizontal wires against about 400 M4 and M6 tracks, so global route would overflow
@@ -39,16 +40,16 @@ pass (31 tests) but check the model only.
      - The hub is the junction of the arms, and the spine and hub heights follow a wire
        count at their busiest cut at 65% of the M4 and M6 tracks. The count is about 1,050
        wires, so the spine is about 44 um.
-     - top global route without overflow, floorplan and scan target check (channel widths,
-       spine height against the count)
+     - top global route without overflow, floorplan and scan target check (channel
+       widths, spine height against the count)
      - open
    * - 3
      - At ``C`` from 4 to 6 the fine search needed two sweeps, 3,724 cycles, and a pass took
        more than 4,950.
      - high
      - Below seven rows the fine range narrows to ``F`` = min(7, ``C``) rows in one sweep.
-     - bench ``workload`` at the chosen ``C``, model test of the narrowed ranges
-     - open
+     - bench ``workload`` at ``C`` = 4, model test of the narrowed ranges
+     - closed
    * - 4
      - The slice columns of pass ``k + 1`` were requested after the windows of pass ``k``
        and arrived about 4,110 cycles after the coarse search, later than the next coarse
@@ -56,16 +57,16 @@ pass (31 tests) but check the model only.
      - medium
      - Slice requests leave at ``coarse_past16`` once the next header is decoded. The
        survivor latency counts to the first window request.
-     - bench ``workload`` (stall count of the coarse search), bench ``latency`` (long
-       cache latency), bench ``late_packet``
-     - open
+     - bench ``workload``, ``latency`` (600 fabric cycles of cache latency) and
+       ``late_packet``
+     - closed
    * - 5
      - With lambda 1, pass 1, pass 2, lambda 2, pass 3, the fine search of pass 2 runs in
        slot 3 and used lambda 2.
      - medium
      - Every configuration value is captured with its pass and travels with it.
      - bench ``config`` against the model, model test of lambda capture
-     - open
+     - closed
    * - 6
      - A core reset while the cache owed about 1,470 words made the next refill take stale
        words and shifted every later one. A fabric reset lost slice columns that stay in
@@ -74,9 +75,9 @@ pass (31 tests) but check the model only.
      - The fabric side counts owed words and discards them after a core reset. A fabric
        reset resets the cache too. Either reset refills the slice whole, and passes that
        lost words carry the error flag.
-     - bench ``core_reset`` and ``fabric_reset``, each in mid-traffic with an access in
-       the first cycle after the reset
-     - open
+     - bench ``core_reset`` (840 words owed at the reset) and ``fabric_reset``, each in
+       mid-traffic with an access in the first cycle after the reset
+     - closed
    * - 7
      - Johnson-counter shift clocks of 50% duty had two phases high at once, so switching
        the muxes gave half the scan flops an extra edge. Capture pulses moved the counter,
@@ -85,23 +86,24 @@ pass (31 tests) but check the model only.
      - Shift clocks are pulses of four phase clock gates and rest low. The counter is
        cleared while ``scan_en`` is low and kept off the chains. Mode pins change with the
        clocks parked low. Crossings into a later phase pass a lockup latch.
-     - scan shift simulation (shift, capture, shift), shift hold at FF in sign-off timing
-       and in flat timing
+     - engine scan shift simulation (shift, capture, shift) passes; shift hold at FF in
+       sign-off timing and in flat timing not run yet
      - open
    * - 8
      - The engine clock gates reset to closed, so no engine flop saw an edge during reset
        and all stayed unknown.
      - high
      - The gate's enable is forced on while the core reset is asserted.
-     - four-state reset simulation, bench ``idle_reset``
-     - open
+     - four-state reset simulation on both netlists (every engine takes ten clock edges
+       in reset), bench ``idle_reset``
+     - closed
    * - 9
      - Separate VDD and VSS grids offset by 25 um put bumps 35.4 um apart, off the 50 um
        pitch, and doubled the bumps that the IR split assumed.
      - medium
      - One 50 um array with VDD and VSS alternating. The split is 0.4% engine and 2.0% top
        at the measured peak.
-     - sign-off ``ir`` at both levels, shift IR drop script
+     - sign-off ``ir`` at both levels, shift IR drop script: not run yet
      - open
    * - 10
      - Six 84 um macros need 504 um of column height, but two side columns of a 175 um
@@ -109,15 +111,16 @@ pass (31 tests) but check the model only.
      - medium
      - The six 256x128 macros stand as three facing pairs along the die edge, each pair
        sharing a pin channel.
-     - engine placement with legal macros, engine global route without overflow at the
-       macro pins, floorplan and scan target check (macro orientation)
+     - engine placement with legal macros and the target check (three facing pairs, 16
+       um pin channels); engine global route not run yet
      - open
    * - 11
      - The hub's FIFOs hold about 4,600 flops, so clock groups drawn by location alone
        would put far more than a quarter of the top on one phase.
      - low
      - The four top groups are balanced by flop count, at most 2,400 scan flops each.
-     - floorplan and scan target check (phase shares, chain lengths)
+     - scan chain check on the placed top (phase shares, chain lengths): run only on a
+       trial placement so far
      - open
    * - 12
      - A core reset arrives while a request waits on ``refill_`` with ``refill_ready``
@@ -127,25 +130,24 @@ pass (31 tests) but check the model only.
      - The request stays until accepted and its words are counted as owed. Requests still
        in the FIFO are never sent. No new request leaves until nothing is owed.
      - bench ``core_reset`` with ``refill_ready`` low at the reset
-     - open
+     - closed
    * - 13
      - A core reset lands inside a pass packet on ``ctu_`` and a result packet on
        ``res_``. Pixel words could be taken as headers, or a result packet resumed midway.
      - medium
      - Every pass in flight is dropped without a result. The next word on ``res_`` is a
        header, and the first ``ctu_`` word accepted is decoded as a header.
-     - bench ``core_reset`` (reset inside both packets, a header in the first cycle after),
-       bench ``idle_reset``
-     - open
+     - bench ``core_reset`` and ``idle_reset``
+     - closed
    * - 14
      - With ``res_ready`` low for long, a coarse search that started early would use
        (0, 0) or the kept predictor depending on the stall, and a fine search that started
        early would overwrite bests not yet taken.
      - high
-     - A coarse search starts only after every pass before ``k - 1`` has sent its result.
-       A slot starts only when every engine shows ``slot_idle``.
-     - bench ``stalls`` against the model
-     - open
+     - A slot starts only after the bests of the slot before it are merged and the history
+       updated, and only when every engine shows ``slot_idle``.
+     - bench ``stalls`` (a 1,500-cycle ``res_ready`` stall) against the model
+     - closed
    * - 15
      - A CTU in column 0 asks for slice columns from ``X = -32`` and for windows left of the
        picture. Without a rule the block would need the picture size or skip candidates.
@@ -153,7 +155,7 @@ pass (31 tests) but check the model only.
      - Coordinates are signed and the cache clamps them. Every candidate is legal. A CTU
        past the picture edge is padded by the source.
      - bench ``rows`` (passes at the picture edges), model test of clamped decimation
-     - open
+     - closed
    * - 16
      - With the counter left where the last burst stopped, the first chains to shift
        would vary from burst to burst, and ``scan_phase`` could be read one edge off.
@@ -161,9 +163,8 @@ pass (31 tests) but check the model only.
      - The counter is cleared asynchronously while ``scan_en`` or ``test_mode`` is low, so
        every burst starts with phase 0. ``scan_phase`` names the phase of the next rising
        edge of ``clk_core``.
-     - scan shift simulation (first pulse of every burst, ``scan_phase`` against the phase
-       clocks)
-     - open
+     - bench ``scan_phase`` (two bursts, each from phase 0), scan shift simulation
+     - closed
    * - 17
      - Slice requests of the next pass written into the refill FIFO just before the
        selection would sit ahead of the first window request and push it past 16 cycles,
@@ -171,6 +172,77 @@ pass (31 tests) but check the model only.
      - high
      - Slice requests are held back from ``coarse_last`` until the first window request
        is in the FIFO. One slice request serves an engine pair.
-     - survivor latency assertion in the RTL in every bench run, bench ``late_packet``
-       and ``latency``
+     - survivor latency measurement (at most 11.8 cycles, also with headers held back),
+       the RTL's latency assertion in every bench run, bench ``late_packet``
+     - closed
+   * - 18
+     - The plan counted 27,000 cells an engine, but the first synthesis gave 61,067 at
+       eight candidate rows, because the engine holds about 8,000 to 11,000 flops.
+     - medium
+     - ``CAND_ROWS`` is 4, the accepted value nearest the plan (43,804 cells at the first
+       synthesis). The count stays over the plan and is listed as open.
+     - run 001 (cells at every value of ``C``)
      - open
+   * - 19
+     - The top's first synthesis held 9,415 scan flops, about 2,450 a clock group, but four
+       chains of 600 a group hold only 2,400.
+     - medium
+     - The top has 20 chains, five a group, so 180 scan ports in all.
+     - scan chain check (chain lengths)
+     - closed
+   * - 20
+     - Releasing a CTU strip during the last fine offset lets the next CTU's words collide
+       with reads of the other strips, because a CTU buffer has one port.
+     - medium
+     - The engine releases a buffer's four strips after the fine search's last read.
+     - bench ``workload`` (3,701 cycles a pass with the later release)
+     - closed
+   * - 21
+     - A slot started one cycle after the last slice word reached an engine, while that
+       word still sat in the engine's input register, so the coarse search started one
+       column late. The last CTU row could reach the decimated CTU after the search began.
+     - high
+     - A word given in any cycle before ``slot_valid`` counts for the slot: the ring's base
+       includes the word of the current cycle, and the decimator takes words from the
+       ports.
+     - bench ``workload`` and ``rows`` against the model
+     - closed
+   * - 22
+     - A variable part-select (``staging[64*load_part +: 64]``) is read by Yosys as a
+       shift by a negative amount, which Verilator then reads as zero, so the netlist and
+       the RTL disagree.
+     - high
+     - The select is a loop over the three parts with constant selects.
+     - the mutant check's run with no mutant on (the RTL as Yosys reads it), in CI
+     - closed
+   * - 23
+     - The spine's busiest cut carries about 1,080 wires, not the plan's 600, so a 30 um
+       spine would overflow.
+     - high
+     - The floorplan script counts the wires from the engine's pins and sizes the spine at
+       65% of the M4 and M6 tracks, 47.25 um.
+     - top global route without overflow
+     - open
+   * - 24
+     - A fabric reset that cleared the predictor history made the predictors of later
+       passes depend on when the reset landed.
+     - medium
+     - A fabric reset keeps the history, and a pass with the error flag is never kept.
+     - read in the RTL only: the bench's fabric case runs at lambda 0 and cannot see it
+     - open
+   * - 25
+     - In capture the engine clock gate's test enable (``scan_en``) is low, so an idle
+       engine gets a capture pulse only if its functional enable, which the scan load sets,
+       is on.
+     - low
+     - None in the design. The test program must load the enable with the pattern.
+     - scan shift simulation at the top with engine netlists: not run yet
+     - open
+   * - 26
+     - A whole-slice refill at one word every four cycles takes 1,280 cycles, not the plan's
+       600, since the words of one engine pair come in a row.
+     - low
+     - None. It comes once a row, about 21 cycles a pass on a 4K row, within the 236 cycles
+       of headroom.
+     - bench ``rows`` (changes of row and reference)
+     - closed
