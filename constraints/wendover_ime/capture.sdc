@@ -75,5 +75,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*] scan_phase[*]}]
 # scan_en is low during capture, so a scan input reaches only deselected SI pins, and the tester
 # reads the scan outputs only in the shift that follows. The delays only give the tester's
 # window of half a core period.
-set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*] scan_phase[*]}]
+# The chains of the fabric groups start on clk_fabric flops, so a scan input is bounded like the
+# other crossings rather than cut, which would leave those crossings unbounded.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}]
