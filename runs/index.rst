@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is setup at SS with 5% OCV and the
+specification's uncertainty; a dash is a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - cells
+   * - :doc:`001 <001-cand-rows>`
+     - 03973f6
+     - engine
+     - synthesis at each ``CAND_ROWS``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 43,804 to 61,067
+   * - :doc:`002 <002-engine-placed>`
+     - c9de9c4
+     - engine
+     - detailed placement
+     - -26.9 ps
+     - -0.06 ns
+     - -
+     - -
+     - -
+     - 6,772 um2
+     - 48,317
+   * - :doc:`003 <003-top-placed>`
+     - b85325e
+     - top
+     - detailed placement
+     - -220 ps
+     - -46.5 ns
+     - -
+     - -
+     - -
+     - 7,621 um2
+     - 52,628
