@@ -29,8 +29,8 @@ step() {
 step model python3 -m unittest discover -s tests/model -t . -v
 
 # Function at both levels
-step signoff-top signoff run signoff/wendover_ime.toml --only lock,design,bench,mutants --out build/ci/signoff-top
-step signoff-engine signoff run signoff/ime_engine.toml --only lock,design,bench,mutants --out build/ci/signoff-engine
+step signoff-top signoff run signoff/wendover_ime.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top
+step signoff-engine signoff run signoff/ime_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-engine
 
 # Engine flow through global placement
 step flow-engine make ci-engine
