@@ -16,6 +16,7 @@ puts $channel "gui::set_display_controls {Instances/Physical/*} visible false"
 puts $channel "gui::set_display_controls {Shape Types/Routing/*} visible false"
 puts $channel "gui::set_display_controls {Misc/Instances/Names} visible true"
 puts $channel "gui::set_display_controls {Misc/Scale bar} visible true"
+puts $channel "gui::set_display_controls {Misc/Detailed view} visible true"
 puts $channel "save_image -resolution $::env(PICTURE_RESOLUTION) $image"
 close $channel
 gui::show "source $view" false
