@@ -11,5 +11,6 @@ search engines in an L-shaped top built in ASAP7.
    specification
    interface
    floorplan
+   scan
    integration
    design_review
