@@ -315,8 +315,8 @@ Engine boundary
 ---------------
 
 Every ``ime_engine`` input comes from a register in the top and every output leaves from a
-register in the engine, except the clock, the reset, the test inputs and ``engine_id``, which
-is tied. Each side has 40% of the core period for its part of a boundary path. The engines run in
+register in the engine, except the clock, the test inputs and ``engine_id``, which is tied.
+Each side has 40% of the core period for its part of a boundary path. The engines run in
 step: from ``slot_valid`` on, the cycle of every event below is independent of the data, of
 reference traffic and of other engines, except the stream of bests, which waits for
 ``best_ready``.
@@ -332,7 +332,8 @@ reference traffic and of other engines, except the stream of bests, which waits 
      - the engine clock from its clock gate in the top
    * - ``rst_n``
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low. The engine registers it before use, so its logic enters
+       and leaves reset one cycle after the pin, and ``clk`` must run for that cycle too.
    * - ``engine_id``
      - 3
      - the engine's index ``e``, tied in the top

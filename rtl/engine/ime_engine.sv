@@ -55,6 +55,7 @@ module ime_engine (
   localparam int N = ime_pkg::SLICE_ROWS;
   localparam int F = ime_pkg::FINE_ROWS;
 
+  logic                   reset_n;
   logic                   word_valid;
   logic                   word_buffer;
   logic [7:0]             word_index;
@@ -120,9 +121,16 @@ module ime_engine (
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
+  // Register the reset before it fans out
+  // The top registers it beside the engine as well, so the engine leaves reset two cycles after
+  // the top's logic, and the top keeps the engine clock running until it has.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Register the CTU and reference words
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       word_valid <= 1'b0;
       reference_valid <= 1'b0;
     end else begin
@@ -157,7 +165,7 @@ module ime_engine (
 
   ime_search_control u_control (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .slot_valid        (slot_valid),
     .slot_coarse       (slot_coarse),
     .slot_fine         (slot_fine),
@@ -203,7 +211,7 @@ module ime_engine (
   // Memories and reference block
   ime_ctu_buffers u_ctu_buffers (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .word_valid   (word_valid),
     .word_buffer  (word_buffer),
     .word_index   (word_index),
@@ -218,7 +226,7 @@ module ime_engine (
   // search that starts in the next cycle
   ime_ctu_decimator u_decimator (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .word_valid (cmd_valid),
     .word_index (cmd_index),
     .word_data  (cmd_data),
@@ -228,7 +236,7 @@ module ime_engine (
 
   ime_slice_ring u_slice (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .engine_odd   (engine_id[0]),
     .word_valid   (reference_valid && !reference_kind),
     .word_restart (reference_restart),
@@ -242,7 +250,7 @@ module ime_engine (
 
   ime_window_banks u_windows (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .word_valid    (reference_valid && reference_kind),
     .word_restart  (reference_restart),
     .word_pair     (reference_pair),
@@ -267,7 +275,7 @@ module ime_engine (
   // SAD array and cost paths
   ime_sad_array u_array (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .ctu_row        (fine_mode ? ctu_row : decimated_row),
     .reference_rows (candidate_rows),
     .row_valid      (row_valid),
@@ -283,7 +291,7 @@ module ime_engine (
 
   ime_coarse_select u_coarse (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .start      (coarse_start),
     .active     (coarse_active),
     .engine_id  (engine_id),
@@ -305,7 +313,7 @@ module ime_engine (
 
   ime_shape_adder u_shapes (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .start       (fine_start),
     .active      (fine_active),
     .sum8        (sum8),
@@ -319,7 +327,7 @@ module ime_engine (
 
   ime_best_store u_best (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .start        (slot_accept && slot_fine),
     .lambda       (fine_lambda),
     .mv_x         (fine_mv_x),

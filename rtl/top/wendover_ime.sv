@@ -32,6 +32,7 @@ module wendover_ime (
   localparam int BROADCAST_BITS = 329;
   localparam int ENGINE_BITS = 17;
   localparam int RETURN_BITS = 66;
+  localparam logic [7:0][1:0] ENGINE_GROUP = {2'd0, 2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0};
 
   // Clocks
   logic       shifting;
@@ -46,6 +47,9 @@ module wendover_ime (
   logic fabric_reset_n;
   logic core_reset_in_fabric_n;
   logic fabric_reset_in_core_n;
+  logic [2:0] engine_clock_hold_n;
+  logic       engine_clock_reset_n;
+  logic [7:0] engine_reset_n;
 
   // Pass records
   logic [2:0]      oldest_seq;
@@ -308,7 +312,7 @@ module wendover_ime (
     .shift_clk(shift_clk[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(engine_clock_reset_n),
     .enable(engine_enable),
     .engine_clk(engine_clk[0])
   );
@@ -318,7 +322,7 @@ module wendover_ime (
     .shift_clk(shift_clk[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(engine_clock_reset_n),
     .enable(engine_enable),
     .engine_clk(engine_clk[1])
   );
@@ -328,7 +332,7 @@ module wendover_ime (
     .shift_clk(shift_clk[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(engine_clock_reset_n),
     .enable(engine_enable),
     .engine_clk(engine_clk[2])
   );
@@ -338,7 +342,7 @@ module wendover_ime (
     .shift_clk(shift_clk[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(engine_clock_reset_n),
     .enable(engine_enable),
     .engine_clk(engine_clk[3])
   );
@@ -348,7 +352,7 @@ module wendover_ime (
     .shift_clk(shift_clk[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(engine_clock_reset_n),
     .enable(engine_enable),
     .engine_clk(engine_clk[4])
   );
@@ -358,7 +362,7 @@ module wendover_ime (
     .shift_clk(shift_clk[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(engine_clock_reset_n),
     .enable(engine_enable),
     .engine_clk(engine_clk[5])
   );
@@ -368,7 +372,7 @@ module wendover_ime (
     .shift_clk(shift_clk[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(engine_clock_reset_n),
     .enable(engine_enable),
     .engine_clk(engine_clk[6])
   );
@@ -378,7 +382,7 @@ module wendover_ime (
     .shift_clk(shift_clk[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(engine_clock_reset_n),
     .enable(engine_enable),
     .engine_clk(engine_clk[7])
   );
@@ -411,6 +415,26 @@ module wendover_ime (
     .test_mode(test_mode),
     .reset_out_n(fabric_reset_in_core_n)
   );
+
+  // Copy the core reset beside each engine, on the clock group of its neighbourhood
+  for (genvar engine = 0; engine < 8; engine++) begin : g_engine_reset
+    ime_pipe_register #(
+      .WIDTH(1)
+    ) u_copy (
+      .clk(core_clk[ENGINE_GROUP[engine]]),
+      .data_in(core_reset_n),
+      .data_out(engine_reset_n[engine])
+    );
+  end
+
+  // Keep the engine clocks forced on for three cycles after the core reset ends
+  // An engine's flops see the reset two cycles late, through the copy above and the engine's own
+  // register, and they must take their reset and its release while the clock still runs.
+  always_ff @(posedge core_clk[0]) begin
+    engine_clock_hold_n <= {engine_clock_hold_n[1:0], core_reset_n};
+  end
+
+  assign engine_clock_reset_n = core_reset_n & engine_clock_hold_n[2];
 
   // Commands and pass records
   ime_command_decoder u_decoder (
@@ -1150,7 +1174,7 @@ module wendover_ime (
   // Engines
   ime_engine u_engine0 (
     .clk(engine_clk[0]),
-    .rst_n(core_reset_n),
+    .rst_n(engine_reset_n[0]),
     .engine_id(3'd0),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -1201,7 +1225,7 @@ module wendover_ime (
 
   ime_engine u_engine1 (
     .clk(engine_clk[1]),
-    .rst_n(core_reset_n),
+    .rst_n(engine_reset_n[1]),
     .engine_id(3'd1),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -1252,7 +1276,7 @@ module wendover_ime (
 
   ime_engine u_engine2 (
     .clk(engine_clk[2]),
-    .rst_n(core_reset_n),
+    .rst_n(engine_reset_n[2]),
     .engine_id(3'd2),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -1303,7 +1327,7 @@ module wendover_ime (
 
   ime_engine u_engine3 (
     .clk(engine_clk[3]),
-    .rst_n(core_reset_n),
+    .rst_n(engine_reset_n[3]),
     .engine_id(3'd3),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -1354,7 +1378,7 @@ module wendover_ime (
 
   ime_engine u_engine4 (
     .clk(engine_clk[4]),
-    .rst_n(core_reset_n),
+    .rst_n(engine_reset_n[4]),
     .engine_id(3'd4),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -1405,7 +1429,7 @@ module wendover_ime (
 
   ime_engine u_engine5 (
     .clk(engine_clk[5]),
-    .rst_n(core_reset_n),
+    .rst_n(engine_reset_n[5]),
     .engine_id(3'd5),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -1456,7 +1480,7 @@ module wendover_ime (
 
   ime_engine u_engine6 (
     .clk(engine_clk[6]),
-    .rst_n(core_reset_n),
+    .rst_n(engine_reset_n[6]),
     .engine_id(3'd6),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -1507,7 +1531,7 @@ module wendover_ime (
 
   ime_engine u_engine7 (
     .clk(engine_clk[7]),
-    .rst_n(core_reset_n),
+    .rst_n(engine_reset_n[7]),
     .engine_id(3'd7),
     .test_mode(test_mode),
     .scan_en(scan_en),
