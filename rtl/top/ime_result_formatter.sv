@@ -59,8 +59,15 @@ module ime_result_formatter (
   logic         buffer_empty;
   logic [43:0]  buffer_head;
   logic         output_free;
+  logic         output_open;
   logic         load_header;
   logic         load_shape;
+  logic         push;
+  logic [127:0] push_data;
+  logic         push_last;
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic         skid_last;
   logic [6:0]   shape_index;
   logic         res_last;
   packet_state_t packet_state;
@@ -137,7 +144,8 @@ module ime_result_formatter (
   end
 
   // Send a header once the pass's fine search has started, then its shapes in order
-  assign output_free = !res_valid || res_ready;
+  // Words are offered only while the skid entry is empty, so nothing here waits on res_ready.
+  assign output_free = !skid_valid;
   assign load_header = packet_state == PACKET_IDLE && output_free && record_live[oldest_index] && record_fine_started[oldest_index];
   assign load_shape = packet_state == PACKET_SHAPES && output_free && !buffer_empty;
 
@@ -170,39 +178,67 @@ module ime_result_formatter (
     end
   end
 
-  // Fill the output register
+  // Build the word to send
+  assign push = load_header || load_shape;
+  assign push_last = load_shape && shape_index == LAST_SHAPE;
+
+  always_comb begin
+    push_data = '0;
+    if (load_header) begin
+      push_data[127:124] = ime_pkg::RESULT_HEADER;
+      push_data[7:0] = record_cx[oldest_index];
+      push_data[15:8] = record_cy[oldest_index];
+      push_data[16] = record_reference[oldest_index];
+      push_data[17] = record_error[oldest_index];
+    end else begin
+      push_data[127:124] = ime_pkg::RESULT_SHAPE;
+      push_data[6:0] = shape_index;
+      push_data[25:16] = buffer_head[19:10];
+      push_data[41:32] = buffer_head[9:0];
+      push_data[71:48] = buffer_head[43:20];
+    end
+  end
+
+  // Drive the port from its own register, with one skid entry behind it
+  // res_ready reaches only these registers. A word pushed while the port is stalled waits in
+  // the skid entry, which also closes output_free until the port has taken it.
+  assign output_open = !res_valid || res_ready;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
       res_last <= 1'b0;
-    end else if (load_header || load_shape) begin
-      res_valid <= 1'b1;
-      res_last <= load_shape && shape_index == LAST_SHAPE;
-    end else if (res_ready) begin
-      res_valid <= 1'b0;
-      res_last <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (output_open) begin
+      res_valid <= skid_valid || push;
+      res_last <= skid_valid ? skid_last : push_last;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_header) begin
-      res_data <= '0;
-      res_data[127:124] <= ime_pkg::RESULT_HEADER;
-      res_data[7:0] <= record_cx[oldest_index];
-      res_data[15:8] <= record_cy[oldest_index];
-      res_data[16] <= record_reference[oldest_index];
-      res_data[17] <= record_error[oldest_index];
-    end else if (load_shape) begin
-      res_data <= '0;
-      res_data[127:124] <= ime_pkg::RESULT_SHAPE;
-      res_data[6:0] <= shape_index;
-      res_data[25:16] <= buffer_head[19:10];
-      res_data[41:32] <= buffer_head[9:0];
-      res_data[71:48] <= buffer_head[43:20];
+    if (output_open && (skid_valid || push)) begin
+      res_data <= skid_valid ? skid_data : push_data;
     end
   end
 
-  assign result_done = res_valid && res_ready && res_last;
+  always_ff @(posedge clk) begin
+    if (push) begin
+      skid_data <= push_data;
+      skid_last <= push_last;
+    end
+  end
+
+  // Close the packet in the cycle after its last word has left
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_done <= 1'b0;
+    end else begin
+      result_done <= res_valid && res_ready && res_last;
+    end
+  end
 
   // Keep the 64x64 result of a pass without error for later predictors
   assign store_valid = load_shape && shape_index == 7'(ime_pkg::SHAPE_64X64) && !record_error[oldest_index];
