@@ -83,6 +83,8 @@ module ime_command_decoder (
   logic [7:0]     strip_free;
   logic           ctu_pending;
   logic           strip_open;
+  logic           word_open;
+  logic           word_gate;
   logic [3:0][2:0] slice_done_count;
   logic [3:0][3:0] window_done_count;
 
@@ -129,7 +131,21 @@ module ime_command_decoder (
 
   // Load a strip only once the engines have released it and the decimated CTU is free
   assign strip_open = strip_free[{word_buffer, word_index[7:6]}] && (word_index != 8'd0 || !ctu_pending);
-  assign word_valid = held && in_pixels && (word_index[5:0] != 6'd0 || strip_open);
+  assign word_open = word_index[5:0] != 6'd0 || strip_open;
+
+  // Register the gate, so that word_valid reaches the dispatcher straight from registers
+  // The gate is one cycle old, which is exact for every word: whatever closes it changes only
+  // when a word is taken, and the held register is empty in the cycle after a take. An opening
+  // (a release or the end of a coarse search) is seen one cycle late.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_gate <= 1'b0;
+    end else begin
+      word_gate <= word_open;
+    end
+  end
+
+  assign word_valid = held && in_pixels && word_gate;
   assign word_buffer = alloc_seq[0] ^ 1'b1;
   assign word_data = held_data;
 
