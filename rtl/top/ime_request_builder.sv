@@ -53,6 +53,7 @@ module ime_request_builder (
   logic [1:0]      window_index;
   logic [2:0]      window_survivor;
   logic            window_go;
+  logic            window_settled;
   logic            window_hold;
   logic            can_write;
   logic [9:0]      chosen_x;
@@ -76,7 +77,9 @@ module ime_request_builder (
   assign can_write = !refill_full && !route_full && fabric_reset_n;
 
   // Send the eight window requests of a selection, in survivor order
-  assign window_go = window_active && !record_error[window_index] && can_write;
+  // Each request waits a cycle after the survivor pointer moves, while chosen_x and chosen_y
+  // take the new survivor, so the request does not start at the survivor registers.
+  assign window_go = window_active && window_settled && !record_error[window_index] && can_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -94,6 +97,14 @@ module ime_request_builder (
       if (window_survivor == 3'd7) begin
         window_active <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_settled <= 1'b0;
+    end else begin
+      window_settled <= !selected && !window_go;
     end
   end
 
@@ -128,8 +139,11 @@ module ime_request_builder (
   end
 
   // Place the window 16-pixel aligned around its survivor
-  assign chosen_x = survivor_x[window_survivor];
-  assign chosen_y = survivor_y[window_survivor];
+  always_ff @(posedge clk) begin
+    chosen_x <= survivor_x[window_survivor];
+    chosen_y <= survivor_y[window_survivor];
+  end
+
   assign window_x_sum = {2'd0, record_cx[window_index], 6'd0} + {{6{chosen_x[9]}}, chosen_x} - 16'd3;
   assign window_x = {window_x_sum[15:4], 4'd0};
   assign window_y = {2'd0, record_cy[window_index], 6'd0} + {{6{chosen_y[9]}}, chosen_y} - 16'(ime_pkg::FINE_TOP);
