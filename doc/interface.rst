@@ -314,9 +314,10 @@ from its phase clock's mean arrival, and ``scan_phase`` has half a ``clk_core`` 
 Engine boundary
 ---------------
 
-Every ``ime_engine`` input comes from a register in the top and every output leaves from a
-register in the engine, except the clock, the test inputs and ``engine_id``, which is tied.
-Each side has 40% of the core period for its part of a boundary path. The engines run in
+Every ``ime_engine`` input comes from a register in the top and goes into a register in the
+engine, and every output leaves from a register in the engine, except the clock, the test
+inputs and ``engine_id``, which is tied. Each side has 40% of the core period for its part of a
+boundary path. The engines run in
 step: from ``slot_valid`` on, the cycle of every event below is independent of the data, of
 reference traffic and of other engines, except the stream of bests, which waits for
 ``best_ready``.
@@ -360,7 +361,8 @@ reference traffic and of other engines, except the stream of bests, which waits 
      - a reference word: a slice column (kind 0) or a window word (kind 1) for window pair ``refw_win``
    * - ``best_ready``
      - 1
-     - the merge takes the current best
+     - take token: the engine gives up the best on its outputs in the cycle after
+       ``best_ready``, and the merge must take it in that cycle
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -400,8 +402,8 @@ reference traffic and of other engines, except the stream of bests, which waits 
 A slot runs the coarse search, if asked, then the fine search, if asked, then streams the
 105 bests of the fine search. A CTU or reference word given in any cycle before
 ``slot_valid`` counts for that slot. The ``slot_`` inputs count only in the cycle of ``slot_valid``:
-the engine keeps what it needs, and the top may change them while the slot runs. ``slot_idle`` falls in the cycle after ``slot_valid`` and rises
-when the last best has been taken.
+the engine keeps what it needs, and the top may change them while the slot runs. ``slot_idle``
+falls two cycles after ``slot_valid`` and rises when the last best has been taken.
 
 **CTU buffers.** Word ``cmd_index`` goes to row ``cmd_index % 64`` of strip ``cmd_index / 64``
 of buffer ``cmd_buf``, and into the decimated CTU, which holds one CTU for the next coarse

@@ -74,6 +74,12 @@ module ime_engine (
   logic [7:0]             fine_lambda;
   logic [9:0]             fine_pred_x;
   logic [9:0]             fine_pred_y;
+  logic                   slot_start;
+  logic                   slot_run_coarse;
+  logic                   slot_run_fine;
+  logic                   slot_fine_buffer;
+  logic                   slot_fine_pair;
+  logic                   best_take;
   logic                   slot_accept;
 
   logic                   coarse_start;
@@ -149,9 +155,24 @@ module ime_engine (
     reference_data <= refw_data;
   end
 
-  // Keep the settings of the slot
+  // Register the slot and keep its settings
+  // Every input is registered here, the slot as well as the words, so a word given in the
+  // cycle before slot_valid still reaches the engine's logic a cycle ahead of the slot. The
+  // settings are loaded on slot_valid itself, since the top gives it only while slot_idle is high.
   always_ff @(posedge clk) begin
-    if (slot_accept) begin
+    if (!reset_n) begin
+      slot_start <= 1'b0;
+    end else begin
+      slot_start <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      slot_run_coarse <= slot_coarse;
+      slot_run_fine <= slot_fine;
+      slot_fine_buffer <= slot_fine_buf;
+      slot_fine_pair <= slot_fine_win;
       coarse_lambda <= slot_coarse_lambda;
       coarse_pred_x <= slot_coarse_pred_x;
       coarse_pred_y <= slot_coarse_pred_y;
@@ -166,12 +187,12 @@ module ime_engine (
   ime_search_control u_control (
     .clk               (clk),
     .rst_n             (reset_n),
-    .slot_valid        (slot_valid),
-    .slot_coarse       (slot_coarse),
-    .slot_fine         (slot_fine),
-    .slot_fine_buf     (slot_fine_buf),
-    .slot_fine_win     (slot_fine_win),
-    .slot_alignment    (slot_fine_mv_x[3:0] - 4'd3),
+    .slot_valid        (slot_start),
+    .slot_coarse       (slot_run_coarse),
+    .slot_fine         (slot_run_fine),
+    .slot_fine_buf     (slot_fine_buffer),
+    .slot_fine_win     (slot_fine_pair),
+    .slot_alignment    (fine_mv_x[3:0] - 4'd3),
     .slice_base        (slice_base),
     .coarse_done       (coarse_done),
     .stream_done       (stream_done),
@@ -222,14 +243,12 @@ module ime_engine (
     .row          (ctu_row)
   );
 
-  // Feed the decimator from the ports, so that the last word of a CTU is pushed before a coarse
-  // search that starts in the next cycle
   ime_ctu_decimator u_decimator (
     .clk        (clk),
     .rst_n      (reset_n),
-    .word_valid (cmd_valid),
-    .word_index (cmd_index),
-    .word_data  (cmd_data),
+    .word_valid (word_valid),
+    .word_index (word_index),
+    .word_data  (word_data),
     .rotate     (ctu_rotate),
     .head_row   (decimated_row)
   );
@@ -325,10 +344,19 @@ module ime_engine (
     .emit_sad    (emit_sad)
   );
 
+  // Register the take token, so a best leaves in the cycle after best_ready
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      best_take <= 1'b0;
+    end else begin
+      best_take <= best_ready;
+    end
+  end
+
   ime_best_store u_best (
     .clk          (clk),
     .rst_n        (reset_n),
-    .start        (slot_accept && slot_fine),
+    .start        (slot_accept && slot_run_fine),
     .lambda       (fine_lambda),
     .mv_x         (fine_mv_x),
     .mv_y         (fine_mv_y),
@@ -341,7 +369,7 @@ module ime_engine (
     .stream_start (stream_start),
     .stream_done  (stream_done),
     .best_valid   (best_valid),
-    .best_ready   (best_ready),
+    .best_ready   (best_take),
     .best_shape   (best_shape),
     .best_cost    (best_cost),
     .best_mv_x    (best_mv_x),

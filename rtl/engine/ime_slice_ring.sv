@@ -39,16 +39,14 @@ module ime_slice_ring (
   assign word_base = word_restart ? 8'd0 : ring_base;
 
   // Advance the ring by one column a word
-  // The base handed to the search counts the word of this cycle, since a slot can start while
-  // the last word of a refill still sits in the engine's input register.
-  assign write_base = !word_valid ? ring_base : (word_base == 8'd237) ? 8'd0 : word_base + 8'd3;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       ring_base <= 8'd0;
-    else
-      ring_base <= write_base;
+    else if (word_valid)
+      ring_base <= (word_base == 8'd237) ? 8'd0 : word_base + 8'd3;
   end
+
+  assign write_base = ring_base;
 
   // Hold one word while its three parts are written
   // Reads take one cycle in every four at most (cycles 0, 4 and 8 of a 16-cycle offset) and a

@@ -31,6 +31,7 @@ module ime_merge_stage #(
 );
 
   logic        stage_reset_n;
+  logic        take_pending;
   logic        taken_valid;
   logic [23:0] taken_cost;
   logic [9:0]  taken_x;
@@ -43,13 +44,16 @@ module ime_merge_stage #(
   end
 
   // Delay the token by one stage, so that each engine streams one cycle after the one before
+  // The engine registers best_ready, so its best is taken from its outputs a cycle later.
   always_ff @(posedge clk) begin
     if (!stage_reset_n) begin
       best_ready <= 1'b0;
+      take_pending <= 1'b0;
       taken_valid <= 1'b0;
     end else begin
       best_ready <= ready_in;
-      taken_valid <= best_ready && best_valid;
+      take_pending <= best_ready;
+      taken_valid <= take_pending && best_valid;
     end
   end
 
