@@ -41,6 +41,17 @@ endef
 
 openroad = openroad -no_init -no_splash -exit -threads $(THREADS) flow/scripts/$(1).tcl
 
+# Repair after the tree sees the slow and the fast corner at once
+REPAIR_CORNERS := SS FF
+
+# Stream a routed level to GDS with KLayout, the platform's layer map and the cells' own layout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+stream = klayout -zz -r flow/scripts/stream.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def \
+    -rd out_file=$(BUILD)/$(1)/6_final.gds -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+    -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+        $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef $(PLATFORM_DIR)/lef/fakeregfile*.lef)" \
+    -rd gds_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
+
 # Print the settings that a stage reads
 # Synthesis reads everything ahead of the floorplan settings, and any other stage its own section.
 # $(1) level, $(2) section
@@ -79,11 +90,21 @@ $(call stage,$(1),3_3_place_gp.odb,2_3_pdn.odb,Placement,flow/scripts/global_pla
 $(call stage,$(1),3_3_scan_stitch.odb,3_3_place_gp.odb,Placement,flow/scripts/scan_stitch.tcl,$(call openroad,scan_stitch))
 $(call stage,$(1),3_4_place_resized.odb,3_3_scan_stitch.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
 $(call stage,$(1),3_5_place_dp.odb,3_4_place_resized.odb,Placement,flow/scripts/detail_place.tcl,$(call openroad,detail_place))
+$(call stage,$(1),4_cts.odb,3_5_place_dp.odb,Clock tree,flow/scripts/cts.tcl,CORNERS="$(REPAIR_CORNERS)" $(call openroad,cts))
+$(call stage,$(1),5_1_grt.odb,4_cts.odb,Routing,flow/scripts/global_route.tcl,CORNERS="$(REPAIR_CORNERS)" $(call openroad,global_route))
+$(call stage,$(1),5_2_route.odb,5_1_grt.odb,Routing,flow/scripts/detail_route.tcl,$(call openroad,detail_route))
+$(call stage,$(1),6_final.odb,5_2_route.odb,Final,flow/scripts/final.tcl flow/scripts/stream.py,\
+    CORNERS="$(REPAIR_CORNERS)" $(call openroad,final) && $(call stream,$(1)))
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+	@test -f $$@
 
 $(BUILD)/$(1)/stamps/1_synth.v.sha: | $(foreach block,$($(1)_BLOCKS),$(call views,$(block)))
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_3_pdn.odb
 $(1)-place: $(BUILD)/$(1)/3_5_place_dp.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.gds
 
 # Check the flow through global placement in every mode
 ci-$(1): $(BUILD)/$(1)/3_3_place_gp.odb
@@ -97,7 +118,7 @@ $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(
 	@test -f $$@
 $(1)-views: $(call views,$(1))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views ci-$(1)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views ci-$(1)
 endef
 
 $(eval $(call level,ime_engine))

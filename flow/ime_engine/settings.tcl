@@ -20,3 +20,12 @@ set core_margin 1.08
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t
+set clock_wire_layer M5
+set setup_margin 5
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25

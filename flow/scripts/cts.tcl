@@ -1,0 +1,108 @@
+# Clock tree synthesis
+source flow/scripts/setup.tcl
+read_db $build/3_5_place_dp.odb
+source flow/scripts/constrain.tcl
+set block [ord::get_db_block]
+
+# Buffer the scan enable
+# Case analysis holds scan_en constant in every mode, so placement repair leaves its net of about
+# 8,000 pins undriven. It is repaired here with the case released, ahead of the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Estimate clock wires on the layer that the tree is routed on
+# The platform's clock estimate (51 ohm/um) is nearly three times that of M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the macro clock pins off the clock net
+# The tree builder would give the macros a tree of their own, clocked apart from the registers
+# that talk to them, so they join the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]]} {
+            set iterm [sta::sta_to_db_pin $pin]
+            lappend macro_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "Took [llength $macro_clock_pins] macro clock pins off the tree"
+
+# Build the register tree
+clock_tree_synthesis -root_buf ${clock_buffer}_$vt_tag -buf_list ${clock_buffer}_$vt_tag \
+    -sink_clustering_enable -repair_clock_nets
+
+# Hang each macro clock pin on the nearest leaf of the register tree
+proc center_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+            set clocks_registers 1
+        }
+    }
+    if {$driver ne "" && $clocks_registers} {
+        lappend leaves [list $net {*}[center_of [$driver getBBox]]]
+    }
+}
+foreach iterm $macro_clock_pins {
+    lassign [center_of [$iterm getBBox]] pin_x pin_y
+    set nearest ""
+    set nearest_distance inf
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    $iterm connect $nearest
+    puts [format "Clocked %s/%s from %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+}
+estimate_parasitics -placement
+
+# Count port budgets from the built tree
+# The SDC measures the mean clock arrival at the registers once the tree exists, so it is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_clock_skew
+report_clock_latency
+
+# Repair setup, then hold with the scan enable free
+# Shift mode differs from the functional one inside the engine only by scan_en, and hold does not
+# depend on the period, so timing both values at once repairs the worst hold of both modes.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report and save
+source flow/scripts/report.tcl
+foreach corner $corners {
+    puts "Worst paths at $corner"
+    report_checks -path_delay min_max -scenes $corner -format end
+}
+write_db $build/4_cts.odb

@@ -1,0 +1,38 @@
+# Detailed routing
+source flow/scripts/setup.tcl
+read_db $build/5_1_grt.odb
+set ::clock_tree_built 1
+source flow/scripts/constrain.tcl
+
+# Route along the global routes, within the layers that constrain.tcl set
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/maze.log -verbose 1
+
+# Repair antennas where the technology has rules
+# The ASAP7 technology LEF defines no antenna rules, so the check is skipped there.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr antenna_layers
+    }
+}
+if {$antenna_layers} {
+    if {[repair_antennas]} {
+        detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+    }
+    check_antennas -report_file $build/reports/antennas.rpt
+} else {
+    puts "No layer has an antenna rule, so antenna repair is skipped"
+}
+
+# Fill every gap in the rows, taps kept
+set fill_masters {}
+foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${kind}_ASAP7_75t_$vt_tag
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+# Report and save
+source flow/scripts/report.tcl
+write_db $build/5_2_route.odb

@@ -1,0 +1,37 @@
+# Global routing
+source flow/scripts/setup.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+source flow/scripts/constrain.tcl
+
+# Route signals up to the level's top layer
+# Every layer keeps a share of its tracks for the detailed router's pin access and vias.
+set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair slew, capacitance and fanout on the routed wires
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+# Repair setup, then hold with the scan enable free, as after the tree
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Report and save
+source flow/scripts/report.tcl
+foreach corner $corners {
+    puts "Worst paths at $corner"
+    report_checks -path_delay min_max -scenes $corner -format end
+}
+write_db $build/5_1_grt.odb
