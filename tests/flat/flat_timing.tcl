@@ -1,0 +1,148 @@
+# Flat timing of the top and its engines
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+file mkdir $out
+set engines {u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5 u_engine6 u_engine7}
+
+proc fail {message} {
+    puts "FLAT FAIL $::mode $::corner: $message"
+    exit 1
+}
+
+# Check the inputs
+set sdc constraints/wendover_ime/$mode.sdc
+foreach file [list $::env(TOP_NETLIST) $::env(ENGINE_NETLIST) $::env(TOP_SPEF) $::env(ENGINE_SPEF) $sdc] {
+    if {![file exists $file]} {
+        fail "$file does not exist"
+    }
+}
+
+# Read the libraries of the corner
+# The SRAM views are typical only and serve at both corners.
+suppress_msg 1212
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,OA,SIMPLE}_${vt}_${corner}_nldm_211120.lib.gz]] {
+        read_liberty $lib
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Link both levels flat
+# No engine view is read, so every engine instance links to the engine's own netlist.
+read_verilog $::env(ENGINE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design wendover_ime
+foreach engine $engines {
+    set cell [get_cells -quiet $engine]
+    if {![llength $cell] || [get_property $cell is_hierarchical] != 1} {
+        fail "$engine is not linked to the engine netlist"
+    }
+}
+puts "linked [llength [get_cells -hierarchical *]] instances"
+
+# Read the mode's constraints
+# Clocks are propagated unless the views come from before the clock tree. The SDC goes ahead of
+# the parasitics, because OpenSTA times a load set after read_spef wrongly until the SPEF is read again.
+set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+sta::redirect_file_begin $out/sdc.log
+set failed [catch {read_sdc $sdc} message]
+sta::redirect_file_end
+if {$failed} {
+    fail "$sdc stopped: $message"
+}
+set channel [open $out/sdc.log]
+set sdc_log [read $channel]
+close $channel
+set unmatched [regexp -all -inline -line {^Warning.*$} $sdc_log]
+puts "constraints: $sdc, $clocks clocks, [llength $unmatched] warnings"
+foreach line $unmatched {
+    puts $line
+}
+
+# Read the parasitics of each level
+read_spef $::env(TOP_SPEF)
+foreach engine $engines {
+    read_spef -path $engine $::env(ENGINE_SPEF)
+}
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set channel [open $out/annotation.rpt]
+set annotation [split [read $channel] \n]
+close $channel
+
+# Count the unannotated drivers that have a load
+# Unused SRAM outputs drive nets without loads, which carry no parasitics and time nothing.
+set unannotated 0
+foreach line $annotation {
+    set name [string trim $line]
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        incr unannotated
+    }
+}
+puts "parasitics: [string trim [lindex $annotation 0]] $unannotated of them drive a load"
+
+# Check that every endpoint is constrained
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $out/check_setup.rpt
+set channel [open $out/check_setup.rpt]
+set setup_check [string trim [read $channel]]
+close $channel
+check_setup -verbose -no_input_delay -multiple_clock > $out/check_notes.rpt
+set channel [open $out/check_notes.rpt]
+foreach line [split [read $channel] \n] {
+    if {[string match Warning* $line]} {
+        puts "note: $line"
+    }
+}
+close $channel
+
+# Report setup and hold
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out/hold.rpt
+set results {}
+foreach {side label} {max setup min hold} {
+    set wns [worst_slack -$side]
+    set tns [total_negative_slack -$side]
+    if {![string is double -strict $wns] || ![string is double -strict $tns]} {
+        fail "no $label slack"
+    }
+    dict set results $label [list $wns $tns]
+}
+
+# Judge the session
+set problems {}
+if {$unannotated} {
+    lappend problems "$unannotated nets without parasitics"
+}
+if {[llength $unmatched]} {
+    lappend problems "[llength $unmatched] warnings from the SDC"
+}
+if {$setup_check ne ""} {
+    lappend problems "check_setup: [lindex [split $setup_check \n] 0]"
+}
+dict for {label slacks} $results {
+    if {[lindex $slacks 0] < 0} {
+        lappend problems "negative $label slack"
+    }
+}
+set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
+lassign [dict get $results setup] setup_wns setup_tns
+lassign [dict get $results hold] hold_wns hold_tns
+puts [format "FLAT %s %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps%s" $verdict $mode $corner \
+    $setup_wns $setup_tns $hold_wns $hold_tns [expr {[llength $problems] ? "; [join $problems {; }]" : ""}]]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
