@@ -68,6 +68,7 @@ module ime_result_formatter (
   logic         skid_valid;
   logic [127:0] skid_data;
   logic         skid_last;
+  logic [127:0] next_data;
   logic [6:0]   shape_index;
   logic         res_last;
   packet_state_t packet_state;
@@ -200,8 +201,9 @@ module ime_result_formatter (
   end
 
   // Drive the port from its own register, with one skid entry behind it
-  // res_ready reaches only these registers. A word pushed while the port is stalled waits in
-  // the skid entry, which also closes output_free until the port has taken it.
+  // res_ready reaches only these registers, and only as the select between holding and loading.
+  // A word pushed while the port is stalled waits in the skid entry, which also closes
+  // output_free until the port has taken it.
   assign output_open = !res_valid || res_ready;
 
   always_ff @(posedge clk) begin
@@ -218,9 +220,11 @@ module ime_result_formatter (
     end
   end
 
+  assign next_data = skid_valid ? skid_data : push_data;
+
   always_ff @(posedge clk) begin
-    if (output_open && (skid_valid || push)) begin
-      res_data <= skid_valid ? skid_data : push_data;
+    if (output_open) begin
+      res_data <= next_data;
     end
   end
 
