@@ -277,7 +277,9 @@ Resets
 
 Both resets may be asserted at any time, for at least three cycles of their own clock, and
 are released on their own. Each is taken in through a synchronizer, so the logic behind it
-leaves reset two or three cycles after the pin rises. Until then its ports accept nothing:
+leaves reset two or three cycles after the pin rises. The engines take the core reset
+through two more registers, one beside each engine in the top and one inside it, and leave
+reset two cycles after the top's core logic, before any traffic can reach them. Until then its ports accept nothing:
 ``ctu_ready`` and ``res_valid`` are low in a core reset, ``ref_ready`` and ``refill_valid``
 are low in a fabric reset. A valid that is high in the first cycle after the reset ends is
 taken as soon as the block is ready.

@@ -51,3 +51,25 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - -
      - 7,621 um2
      - 52,628
+   * - :doc:`004 <004-rtl-paths>`
+     - 1821b25
+     - engine
+     - detailed placement
+     - -0.12 ps
+     - -0.0001 ns
+     - -
+     - -
+     - -
+     - 6,730 um2
+     - 47,596
+   * - :doc:`004 <004-rtl-paths>`
+     - 1821b25
+     - top
+     - detailed placement
+     - -63.2 ps
+     - -0.063 ns
+     - -
+     - -
+     - -
+     - 7,558 um2
+     - 52,571
