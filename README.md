@@ -9,7 +9,7 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The placed top (run 003): seven engines along the south edge, E7 above the hub, the hub and spine cells between them, the notch empty](doc/images/wendover_ime.png)
+![The placed top (run 004): seven engines along the south edge, E7 above the hub, the hub and spine cells between them, the notch empty](doc/images/wendover_ime.png)
 
 The block is **not signed off**. Both levels are placed on the designed floorplan; neither
 is routed yet, and no full sign-off run has been made.
@@ -18,14 +18,14 @@ is routed yet, and no full sign-off run has been made.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput | at most 4,096 cycles a pass | 3,701 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, 4922950 |
-| survivor latency | at most 16 core cycles | 11.8 cycles at worst | `make latency`, 4922950 |
-| core clock, engine | 0.943 ns at SS with OCV | WNS -26.9 ps after placement, ideal clocks | run 002, c9de9c4 |
-| core clock, top | 0.943 ns at SS with OCV | WNS -220 ps after placement, ideal clocks | run 003, b85325e |
+| throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, 1821b25 |
+| survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, 1821b25 |
+| core clock, engine | 0.943 ns at SS with OCV | WNS -0.12 ps after placement, ideal clocks | run 004, 1821b25 |
+| core clock, top | 0.943 ns at SS with OCV | WNS -63.2 ps after placement, ideal clocks, on one scan input in `func`; functional paths +7.5 ps | run 004, 1821b25 |
 | hold at SS and FF | met in every mode | not run | |
-| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 43,374 an engine, 31,482 the top (synthesis) | runs 002, 003 |
+| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 43,374 an engine, 31,826 the top (synthesis) | runs 002, 004 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 13.9% engine, 9.8% top | runs 002, 003 |
+| SLVT | at most 32% of cells | 13.0% engine, 9.2% top | run 004 |
 | engine utilization | 52% | 45.4% before the clock tree | run 002 |
 | channels between engines | at most 12 um | 11.95 to 12.00 um | run 003 |
 | outline | 2.5:1 box, 40% notch | 1,140.75 x 456.3 um, notch 40.0% | run 003 |
@@ -45,9 +45,9 @@ simulation on both netlists; the survivor latency measurement.
 Open, each with its cause in [runs/](runs/index.rst) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- The top misses the clock by 220 ps after placement, on RTL paths (the reset to the
-  engines, the result port, the engine's input depth and two hub paths). The engine misses by
-  27 ps on its input depth.
+- The top misses the clock by 63 ps after placement on one test path: a top scan chain
+  starts at a spine register far from its `scan_in` pin. Every functional path meets. The
+  engine misses by 0.12 ps.
 - Cells: the engine is 61% over the planned 27,000 at the smallest accepted size, and the
   top 5% over its ceiling of 30,000.
 - Clock trees, routing, GDS, the hand-off views, `make signoff`, IR drop, hold and flat
