@@ -75,5 +75,8 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*] scan_phase[*]}]
 # the tester's window of half a core period.
 set_false_path -to [get_ports {scan_out[*] scan_phase[*]}]
 # The chains of the fabric groups start on clk_fabric flops, so a scan input is bounded like the
-# other crossings rather than cut, which would leave those crossings unbounded.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# other crossings rather than cut, which would leave those crossings unbounded. The bound is the
+# 2.5 ns window that the tester gives a scan input in shift, not a core period, because with
+# scan_en low no path from a scan input is functional, and a top chain's first flop can lie
+# across the spine from its pin on the west edge.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {scan_in[*]}]
