@@ -73,3 +73,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - -
      - 7,558 um2
      - 52,571
+   * - :doc:`005 <005-scan-input-bound>`
+     - 9c61b3d
+     - top
+     - run 004's placement, timed again
+     - +7.5 ps
+     - 0
+     - -
+     - -
+     - -
+     - 7,558 um2
+     - 52,571

@@ -21,7 +21,7 @@ is routed yet, and no full sign-off run has been made.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, 1821b25 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, 1821b25 |
 | core clock, engine | 0.943 ns at SS with OCV | WNS -0.12 ps after placement, ideal clocks | run 004, 1821b25 |
-| core clock, top | 0.943 ns at SS with OCV | WNS -63.2 ps after placement, ideal clocks, on one scan input in `func`; functional paths +7.5 ps | run 004, 1821b25 |
+| core clock, top | 0.943 ns at SS with OCV | WNS +7.5 ps after placement, ideal clocks, in `func` | runs 004 and 005, 9c61b3d |
 | hold at SS and FF | met in every mode | not run | |
 | cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 43,374 an engine, 31,826 the top (synthesis) | runs 002, 004 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
@@ -45,9 +45,8 @@ simulation on both netlists; the survivor latency measurement.
 Open, each with its cause in [runs/](runs/index.rst) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- The top misses the clock by 63 ps after placement on one test path: a top scan chain
-  starts at a spine register far from its `scan_in` pin. Every functional path meets. The
-  engine misses by 0.12 ps.
+- After placement the top meets 0.943 ns in `func` (+7.5 ps) and the engine misses by
+  0.12 ps, both with ideal clocks. Shift and capture timing and hold are not run at the top.
 - Cells: the engine is 61% over the planned 27,000 at the smallest accepted size, and the
   top 5% over its ceiling of 30,000.
 - Clock trees, routing, GDS, the hand-off views, `make signoff`, IR drop, hold and flat
