@@ -2,9 +2,11 @@
 
 # Shift-mode IR drop of both levels
 # The top takes each engine's power from the engine's run, so the engine goes first. Both read the
-# routed databases unless told otherwise.
+# routed databases unless told otherwise, and extract them when no SPEF is given.
 IR_ENGINE_ODB ?= $(BUILD)/ime_engine/6_final.odb
 IR_TOP_ODB ?= $(BUILD)/wendover_ime/6_final.odb
+IR_ENGINE_SPEF ?=
+IR_TOP_SPEF ?=
 IR_BUMPS ?= $(dir $(IR_TOP_ODB))reports/bumps.toml
 IR_CORNER ?= SS
 IR_OUT ?= $(BUILD)/ir
@@ -12,13 +14,14 @@ ir_shift = openroad -no_init -no_splash -exit -threads 2 tests/ir/shift_ir.tcl 2
 
 ir-shift:
 	@mkdir -p $(IR_OUT)/ime_engine $(IR_OUT)/wendover_ime
+	@rm -f $(IR_OUT)/ime_engine/power.txt
 	@failed=0; \
 	echo "=== shift IR drop of ime_engine"; \
 	export CORNER=$(IR_CORNER); set -o pipefail; \
-	LEVEL=ime_engine ODB=$(IR_ENGINE_ODB) OUT=$(IR_OUT)/ime_engine \
+	LEVEL=ime_engine ODB=$(IR_ENGINE_ODB) SPEF=$(IR_ENGINE_SPEF) OUT=$(IR_OUT)/ime_engine \
 	    $(call ir_shift,ime_engine) | grep -v STA-1212 || failed=1; \
 	echo "=== shift IR drop of wendover_ime"; \
-	LEVEL=wendover_ime ODB=$(IR_TOP_ODB) OUT=$(IR_OUT)/wendover_ime BUMPS=$(IR_BUMPS) \
+	LEVEL=wendover_ime ODB=$(IR_TOP_ODB) SPEF=$(IR_TOP_SPEF) OUT=$(IR_OUT)/wendover_ime BUMPS=$(IR_BUMPS) \
 	    ENGINE_POWER=$(IR_OUT)/ime_engine/power.txt $(call ir_shift,wendover_ime) | grep -v STA-1212 || failed=1; \
 	grep -h "^IR SHIFT" $(IR_OUT)/*/shift_ir.log; \
 	exit $$failed
@@ -30,6 +33,8 @@ FLAT_TOP_SPEF ?= $(BUILD)/wendover_ime/6_final.spef
 FLAT_ENGINE_SPEF ?= $(BUILD)/ime_engine/6_final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_OUT ?= $(BUILD)/flat
+export FLAT_MODES ?= func shift capture
+export FLAT_CORNERS ?= SS FF
 
 flat-timing:
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \

@@ -45,7 +45,7 @@ foreach engine $engines {
         fail "$engine is not linked to the engine netlist"
     }
 }
-puts "linked [llength [get_cells -hierarchical *]] instances"
+puts "linked: [llength [get_cells -hierarchical *]] instances"
 
 # Read the mode's constraints
 # Clocks are propagated unless the views come from before the clock tree. The SDC goes ahead of
@@ -57,6 +57,18 @@ set failed [catch {read_sdc $sdc} message]
 sta::redirect_file_end
 if {$failed} {
     fail "$sdc stopped: $message"
+}
+
+# Free the engine clock gates' test enables in shift
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every engine
+# register unclocked. With SE at 0 the gate's enable decides, and the clock passes on both edges.
+if {$mode eq "shift"} {
+    set test_enables [get_pins -quiet u_engine_clock*.u_gate.u_cell/SE]
+    if {[llength $test_enables] != [llength $engines]} {
+        fail "found [llength $test_enables] engine clock gates, not [llength $engines]"
+    }
+    set_case_analysis 0 $test_enables
+    puts "note: the engine clock gates' SE pins are held at 0 for OpenSTA"
 }
 set channel [open $out/sdc.log]
 set sdc_log [read $channel]

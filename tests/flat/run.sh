@@ -8,6 +8,8 @@ export ENGINE_NETLIST=${ENGINE_NETLIST:-build/ime_engine/6_final.v}
 export TOP_SPEF=${TOP_SPEF:-build/wendover_ime/6_final.spef}
 export ENGINE_SPEF=${ENGINE_SPEF:-build/ime_engine/6_final.spef}
 export CLOCKS=${CLOCKS:-propagated}
+modes=${FLAT_MODES:-func shift capture}
+corners=${FLAT_CORNERS:-SS FF}
 mkdir -p "$out"
 echo "flat timing of $TOP_NETLIST with $ENGINE_NETLIST in u_engine0 to u_engine7"
 echo "parasitics $TOP_SPEF and $ENGINE_SPEF, $CLOCKS clocks"
@@ -15,8 +17,8 @@ echo "parasitics $TOP_SPEF and $ENGINE_SPEF, $CLOCKS clocks"
 # Run one session per mode and corner
 failed=0
 lines=()
-for mode in func shift capture; do
-    for corner in SS FF; do
+for mode in $modes; do
+    for corner in $corners; do
         session=$out/${mode}_$corner
         mkdir -p "$session"
         echo "=== $mode $corner"

@@ -57,7 +57,9 @@ if {$level eq "ime_engine"} {
 }
 
 # Read the database
-read_db $odb
+if {[catch {read_db $odb} message]} {
+    fail "$odb could not be read: $message"
+}
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -70,7 +72,9 @@ set ::clock_tree_built $routed
 puts "read $odb ([expr {$routed ? "routed" : "placed"}])"
 
 # Read the shift constraints
-read_sdc constraints/$level/shift.sdc
+if {[catch {read_sdc constraints/$level/shift.sdc} message]} {
+    fail "constraints/$level/shift.sdc stopped: $message"
+}
 sta::update_generated_clks
 
 # Give M8 and M9 the resistance that the platform leaves out
