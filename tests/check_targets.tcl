@@ -1,8 +1,4 @@
 # Floorplan and scan target check
-#
-# Run as: LEVEL=ime_engine ODB=build/ime_engine/3_3_place_gp.odb openroad -no_init -exit tests/check_targets.tcl
-# Holds a placed database and the level's flow settings to the specification's floorplan and
-# scan targets. Exits non-zero on any miss, and on anything that it cannot read.
 
 set level $::env(LEVEL)
 set odb_file $::env(ODB)
