@@ -68,7 +68,7 @@ if {$mode eq "shift"} {
         fail "found [llength $test_enables] engine clock gates, not [llength $engines]"
     }
     set_case_analysis 0 $test_enables
-    puts "note: the engine clock gates' SE pins are held at 0 for OpenSTA"
+    puts "note: the engine clock gates' SE pins are held at 0 for OpenSTA, which warns of it (1521)"
 }
 set channel [open $out/sdc.log]
 set sdc_log [read $channel]
@@ -80,39 +80,50 @@ foreach line $unmatched {
 }
 
 # Read the parasitics of each level
+sta::redirect_file_begin $out/spef.log
 read_spef $::env(TOP_SPEF)
 foreach engine $engines {
     read_spef -path $engine $::env(ENGINE_SPEF)
 }
+sta::redirect_file_end
+set channel [open $out/spef.log]
+set spef_warnings [regexp -all -inline -line {^Warning.*$} [read $channel]]
+close $channel
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set channel [open $out/annotation.rpt]
 set annotation [split [read $channel] \n]
 close $channel
 
-# Count the unannotated drivers that have a load
+# Count the unannotated drivers that have a load, up to a thousand
 # Unused SRAM outputs drive nets without loads, which carry no parasitics and time nothing.
 set unannotated 0
 foreach line $annotation {
+    if {$unannotated >= 1000} {
+        break
+    }
     set name [string trim $line]
     set driver [get_pins -quiet $name]
-    if {![llength $driver]} {
-        set driver [get_ports -quiet $name]
-    }
-    if {[llength $driver] != 1} {
+    if {[llength $driver] == 1} {
+        set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+        set net [get_nets -quiet $name]
+    } else {
         continue
     }
-    set net [get_nets -quiet -of_objects $driver]
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
         incr unannotated
     }
 }
-puts "parasitics: [string trim [lindex $annotation 0]] $unannotated of them drive a load"
+puts "parasitics: [llength $spef_warnings] warnings, [string trim [lindex $annotation 0]] [expr {$unannotated >= 1000 ? "at least " : ""}]$unannotated of them drive a load"
+foreach line [lrange $spef_warnings 0 9] {
+    puts $line
+}
 
 # Check that every endpoint is constrained
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $out/check_setup.rpt
 set channel [open $out/check_setup.rpt]
-set setup_check [string trim [read $channel]]
+set setup_check [string trim [join [lsearch -all -inline -not -regexp [split [read $channel] \n] {^Warning 1521:}] \n]]
 close $channel
 check_setup -verbose -no_input_delay -multiple_clock > $out/check_notes.rpt
 set channel [open $out/check_notes.rpt]
@@ -138,6 +149,9 @@ foreach {side label} {max setup min hold} {
 
 # Judge the session
 set problems {}
+if {[llength $spef_warnings]} {
+    lappend problems "[llength $spef_warnings] warnings from the SPEF"
+}
 if {$unannotated} {
     lappend problems "$unannotated nets without parasitics"
 }
