@@ -32,7 +32,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Engines
 # Join each engine's M6 supply pins to the M7 straps above it; the engine brings its own grid.
-define_pdn_grid -macro -cells ime_engine -name engines -voltage_domains CORE -halo {2.16 2.16 2.16 2.16} \
+# The grid's halo is half the rows' halo of 2.16 um, because pdngen ends the M5 straps about
+# 0.5 um short of a halo: with equal halos the first row beside an engine kept its bottom rail
+# without a single via for 70 um, and the top's VSS drop in shift read 14.9%.
+define_pdn_grid -macro -cells ime_engine -name engines -voltage_domains CORE -halo {1.08 1.08 1.08 1.08} \
     -grid_over_boundary
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
