@@ -136,6 +136,9 @@ scan-sim: $(BUILD)/$(LEVEL)/3_3_scan_stitch.odb
 # Own verification scripts: reset simulation and survivor latency
 include tests/checks.mk
 
+# Own sign-off scripts: shift-mode IR drop and flat timing
+include tests/signoff.mk
+
 # Layout pictures of the placed levels, committed under doc/images
 pictures: $(BUILD)/ime_engine/3_5_place_dp.odb $(BUILD)/wendover_ime/3_5_place_dp.odb
 	@mkdir -p doc/images
