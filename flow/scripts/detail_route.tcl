@@ -24,15 +24,6 @@ if {$antenna_layers} {
     puts "No layer has an antenna rule, so antenna repair is skipped"
 }
 
-# Fill every gap in the rows, taps kept
-set fill_masters {}
-foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${kind}_ASAP7_75t_$vt_tag
-}
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
-
 # Report and save
 source flow/scripts/report.tcl
 write_db $build/5_2_route.odb

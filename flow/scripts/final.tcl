@@ -1,6 +1,6 @@
 # Final database
 source flow/scripts/setup.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
 source flow/scripts/constrain.tcl
 
