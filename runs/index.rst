@@ -84,3 +84,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - -
      - 7,558 um2
      - 52,571
+   * - :doc:`006 <006-engine-routed>`
+     - 235f819
+     - engine
+     - detailed route (database lost in fill)
+     - +4.0 ps at global route
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 2
+     - 7,279 um2
+     - 51,874
