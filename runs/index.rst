@@ -95,3 +95,25 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 2
      - 7,279 um2
      - 51,874
+   * - :doc:`007 <007-clean-build-and-shift-ir>`
+     - 91903f7
+     - engine
+     - detailed placement
+     - -0.12 ps
+     - -0.0001 ns
+     - -
+     - -
+     - -
+     - 6,730 um2
+     - 47,596
+   * - :doc:`007 <007-clean-build-and-shift-ir>`
+     - 91903f7
+     - top
+     - detailed placement
+     - +2.9 ps
+     - 0
+     - -
+     - -
+     - -
+     - 7,559 um2
+     - 52,582
