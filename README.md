@@ -11,8 +11,9 @@ ASAP7 as an L around the encoder's reference cache.
 
 ![The placed top (run 004): seven engines along the south edge, E7 above the hub, the hub and spine cells between them, the notch empty](doc/images/wendover_ime.png)
 
-The block is **not signed off**. Both levels are placed on the designed floorplan; neither
-is routed yet, and no full sign-off run has been made.
+The block is **not signed off**. Both levels are placed on the designed floorplan. The
+engine has been through its clock tree and a first detailed route (two spacing markers
+left); the top is not routed, and no full sign-off run has been made.
 
 ## Targets
 
@@ -20,17 +21,17 @@ is routed yet, and no full sign-off run has been made.
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, 1821b25 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, 1821b25 |
-| core clock, engine | 0.943 ns at SS with OCV | WNS -0.12 ps after placement, ideal clocks | run 004, 1821b25 |
-| core clock, top | 0.943 ns at SS with OCV | WNS +7.5 ps after placement, ideal clocks, in `func` | runs 004 and 005, 9c61b3d |
-| hold at SS and FF | met in every mode | not run | |
-| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 43,374 an engine, 31,826 the top (synthesis) | runs 002, 004 |
+| core clock, engine | 0.943 ns at SS with OCV | WNS -0.12 ps after placement, ideal clocks; +4.0 ps after the clock tree at global route (RTL 3684846) | runs 007, 006 |
+| core clock, top | 0.943 ns at SS with OCV | WNS +2.9 ps after placement, ideal clocks, in `func` | run 007, 91903f7 |
+| hold at SS and FF | met in every mode | engine +10.0 ps at FF at global route; top not run | run 006 |
+| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,478 an engine, 31,826 the top (synthesis) | run 007 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 13.0% engine, 9.2% top | run 004 |
 | engine utilization | 52% | 45.4% before the clock tree | run 002 |
 | channels between engines | at most 12 um | 11.95 to 12.00 um | run 003 |
 | outline | 2.5:1 box, 40% notch | 1,140.75 x 456.3 um, notch 40.0% | run 003 |
 | scan chains | at most 600 flops, no phase over 30% | at most 584 flops, 25% a phase | run 003, `make scan-check` |
-| static IR drop | under 3% at 1.25x peak, each mode | not run | |
+| static IR drop | under 3% at 1.25x peak, each mode (0.5% engine, 2.5% top) | shift: engine 0.30%, top 2.16% (estimates on placed databases); functional not run | run 007 |
 | port budgets, clock skew | as the specification | not run (no clock tree) | |
 
 ## What is closed and what is open
@@ -45,12 +46,17 @@ simulation on both netlists; the survivor latency measurement.
 Open, each with its cause in [runs/](runs/index.rst) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- After placement the top meets 0.943 ns in `func` (+7.5 ps) and the engine misses by
+- After placement the top meets 0.943 ns in `func` (+2.9 ps) and the engine misses by
   0.12 ps, both with ideal clocks. Shift and capture timing and hold are not run at the top.
+- Flat timing of the placed levels (ideal clocks, placement parasitics) misses by 204 ps in
+  `func` at SS and by 5.1 ps of hold at FF, and finds unconstrained endpoints in `shift` and
+  `capture`; the causes are not yet read.
+- The engine's first route left two M4 spacing markers where the best-per-shape and slice
+  memories stand on a 256x128 SRAM, and was lost in the fill step (run 006).
 - Cells: the engine is 61% over the planned 27,000 at the smallest accepted size, and the
   top 5% over its ceiling of 30,000.
-- Clock trees, routing, GDS, the hand-off views, `make signoff`, IR drop, hold and flat
-  timing are not built yet.
+- The top's clock tree and routing, GDS of both levels, the hand-off views from routed
+  databases, `make signoff` and the functional IR drop are not built yet.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
   netlists only.
 
@@ -62,6 +68,8 @@ Open, each with its cause in [runs/](runs/index.rst) and
 | `make engine`, `make top` | each level through placement, with its views; checkpoints in `build/<level>/` |
 | `make scan-check LEVEL=...`, `make scan-sim LEVEL=...` | the scan chain check and the scan shift simulation |
 | `make reset-sim`, `make latency` | the four-state reset simulation and the survivor latency |
+| `make ir-shift`, `make flat-timing` | the shift-mode IR drop and flat timing across both levels (routed databases by default) |
+| `make ime_engine-final` | the engine's clock tree, routing, fill, final database and GDS |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` from the reference model |
 
