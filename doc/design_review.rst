@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (11 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (31 tests).
-Rows 18 to 26 were found while the design was built.
+Rows 18 to 28 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,8 @@ Rows 18 to 26 were found while the design was built.
      - medium
      - One 50 um array with VDD and VSS alternating. The split is 0.4% engine and 2.0% top
        at the measured peak.
-     - sign-off ``ir`` at both levels, shift IR drop script: not run yet
+     - shift IR drop script on the placed levels (0.30% engine, 2.16% top, estimates,
+       run 007); sign-off ``ir`` at both levels not run yet
      - open
    * - 10
      - Six 84 um macros need 504 um of column height, but two side columns of a 175 um
@@ -246,3 +247,18 @@ Rows 18 to 26 were found while the design was built.
        of headroom.
      - bench ``rows`` (changes of row and reference)
      - closed
+   * - 27
+     - pdngen ends the top's M5 straps about 0.5 um short of a macro's halo, so with the
+       grid's halo equal to the rows' halo the first row above the engines kept its VSS rail
+       without a via for 70 um, and the shift IR drop of the top read 14.9%.
+     - high
+     - The grid's halo around the engines is half the rows' halo, 1.08 um.
+     - shift IR drop script on the placed top: 2.16% against 2.5% (run 007, an estimate)
+     - closed
+   * - 28
+     - The best-per-shape and slice memories stand directly on a 256x128 SRAM, and the
+       router left two M4 spacing markers between their lowest pins and the SRAM below.
+     - medium
+     - To come: a gap between the stacked memories in the engine's macro placement.
+     - engine detailed route without markers
+     - open

@@ -53,7 +53,7 @@ Open, each with its cause in [runs/](runs/index.rst) and
   `capture`; the causes are not yet read.
 - The engine's first route left two M4 spacing markers where the best-per-shape and slice
   memories stand on a 256x128 SRAM, and was lost in the fill step (run 006).
-- Cells: the engine is 61% over the planned 27,000 at the smallest accepted size, and the
+- Cells: the engine is 57% over the planned 27,000 at the smallest accepted size, and the
   top 5% over its ceiling of 30,000.
 - The top's clock tree and routing, GDS of both levels, the hand-off views from routed
   databases, `make signoff` and the functional IR drop are not built yet.
