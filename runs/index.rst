@@ -117,3 +117,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - -
      - 7,559 um2
      - 52,582
+   * - :doc:`008 <008-mutants>`
+     - 26cc2df
+     - both
+     - CI: bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
