@@ -128,3 +128,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - -
      - -
      - -
+   * - :doc:`009 <009-flat-placed>`
+     - ae1f762
+     - both, flat
+     - detailed placement
+     - -189.3 ps (capture)
+     - -0.35 ns
+     - -5.1 ps at FF
+     - -
+     - -
+     - -
+     - -

@@ -48,9 +48,10 @@ Open, each with its cause in [runs/](runs/index.rst) and
 
 - After placement the top meets 0.943 ns in `func` (+2.9 ps) and the engine misses by
   0.12 ps, both with ideal clocks. Shift and capture timing and hold are not run at the top.
-- Flat timing of the placed levels (ideal clocks, placement parasitics) misses by 204 ps in
-  `func` at SS and by 5.1 ps of hold at FF, and finds unconstrained endpoints in `shift` and
-  `capture`; the causes are not yet read.
+- Flat timing of the placed levels (ideal clocks, placement parasitics, run 009) misses
+  setup by 0.1 ps in `func` and by 189 ps in `capture`, on the test-mode reset path to the
+  engine reset copies, and hold by 5.1 ps at FF before hold repair, and finds unconstrained
+  endpoints in `shift` and `capture`.
 - The engine's first route left two M4 spacing markers where the best-per-shape and slice
   memories stand on a 256x128 SRAM, and was lost in the fill step (run 006).
 - Cells: the engine is 57% over the planned 27,000 at the smallest accepted size, and the
