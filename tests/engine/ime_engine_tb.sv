@@ -105,7 +105,7 @@ module ime_engine_tb;
   coarse_t coarse_seen [2];
   logic coarse_seen_valid = 1'b0;
 
-  // Golden helpers
+  // Golden model functions
   function automatic int code_length(int v);
     int k;
     int n;
