@@ -58,7 +58,7 @@ Open, each with its cause in [runs/](runs/index.rst) and
   top 5% over its ceiling of 30,000.
 - The top's clock tree and routing, GDS of both levels, the hand-off views from routed
   databases, `make signoff` and the functional IR drop are not built yet.
-- Seven mutants survive the bench within the check's bars; run 008 gives each its reason,
+- Mutants survive the bench within the check's bars (4 at the top, 5 at the engine); run 008 gives each its reason,
   and the cases that would catch three of them are still to be written.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
   netlists only.
