@@ -1,7 +1,7 @@
 # wendover-ime build
 
 SHELL := /bin/bash
-THREADS ?= 4
+THREADS ?= 6
 BUILD ?= build
 export TMPDIR := /tmp
 
@@ -20,8 +20,10 @@ CORNERS := SS TT FF
 TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 COMMON_SCRIPTS = flow/scripts/setup.tcl flow/scripts/constrain.tcl flow/scripts/report.tcl
 
-# Views of a hardened level
-views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+# Views of a hardened level, from its placement (views_placed) or its final database (views)
+# A parent is synthesized and placed against the placed views, and builds its clock tree and
+# routes against the final ones, whose clock latency is the routed tree's.
+views = $(BUILD)/$(1)/$(or $(2),views)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(or $(2),views)/$(1)_$(corner).lib)
 
 # Run a tool for one stage, keeping its log
 # $(1) level, $(2) stage, $(3) command
@@ -29,7 +31,8 @@ define run
 @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 @echo "=== $(1) $(2)"
 @export LEVEL_DIR=$($(1)_FLOW) BUILD_DIR=$(BUILD)/$(1) SDC=$($(1)_CONSTRAINTS)/func.sdc \
-    STAGE=$(subst /,_,$(2)) THREADS=$(THREADS) RTL_FILES="$($(1)_RTL)"; \
+    STAGE=$(subst /,_,$(2)) THREADS=$(THREADS) RTL_FILES="$($(1)_RTL)" \
+    BLOCK_VIEWS=$(if $(filter 4_% 5_% 6_%,$(2)),views,views_placed); \
 start=$$SECONDS; \
 if ( $(3) ) > $(BUILD)/$(1)/logs/$(subst /,_,$(2)).log 2>&1; then \
     echo "--- $(1) $(2) done in $$((SECONDS - start)) s"; \
@@ -80,7 +83,7 @@ endef
 # $(1) level
 define level
 $(call stage,$(1),1_synth.v,,Synthesis,$($(1)_RTL) flow/scripts/synth.tcl \
-    $(foreach block,$($(1)_BLOCKS),$(call views,$(block))),yosys -c flow/scripts/synth.tcl)
+    $(foreach block,$($(1)_BLOCKS),$(call views,$(block),views_placed)),yosys -c flow/scripts/synth.tcl)
 $(call stage,$(1),2_1_floorplan.odb,1_synth.v,Floorplan,flow/scripts/floorplan.tcl $(COMMON_SCRIPTS) \
     $(addprefix $($(1)_FLOW)/,floorplan.tcl macros.tcl pins.tcl) $($(1)_CONSTRAINTS)/func.sdc,$(call openroad,floorplan))
 $(call stage,$(1),2_2_scan.odb,2_1_floorplan.odb,Floorplan,flow/scripts/scan_swap.tcl,$(call openroad,scan_swap))
@@ -90,7 +93,8 @@ $(call stage,$(1),3_3_place_gp.odb,2_3_pdn.odb,Placement,flow/scripts/global_pla
 $(call stage,$(1),3_3_scan_stitch.odb,3_3_place_gp.odb,Placement,flow/scripts/scan_stitch.tcl,$(call openroad,scan_stitch))
 $(call stage,$(1),3_4_place_resized.odb,3_3_scan_stitch.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
 $(call stage,$(1),3_5_place_dp.odb,3_4_place_resized.odb,Placement,flow/scripts/detail_place.tcl,$(call openroad,detail_place))
-$(call stage,$(1),4_cts.odb,3_5_place_dp.odb,Clock tree,flow/scripts/cts.tcl,CORNERS="$(REPAIR_CORNERS)" $(call openroad,cts))
+$(call stage,$(1),4_cts.odb,3_5_place_dp.odb,Clock tree,flow/scripts/cts.tcl $(wildcard $($(1)_FLOW)/cts.tcl) \
+    $(foreach block,$($(1)_BLOCKS),$(call views,$(block))),CORNERS="$(REPAIR_CORNERS)" $(call openroad,cts))
 $(call stage,$(1),5_1_grt.odb,4_cts.odb,Routing,flow/scripts/global_route.tcl,CORNERS="$(REPAIR_CORNERS)" $(call openroad,global_route))
 $(call stage,$(1),5_2_route.odb,5_1_grt.odb,Routing,flow/scripts/detail_route.tcl,$(call openroad,detail_route))
 $(call stage,$(1),5_3_fill.odb,5_2_route.odb,Routing,flow/scripts/fill.tcl,$(call openroad,fill))
@@ -99,7 +103,8 @@ $(call stage,$(1),6_final.odb,5_3_fill.odb,Final,flow/scripts/final.tcl flow/scr
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/stamps/1_synth.v.sha: | $(foreach block,$($(1)_BLOCKS),$(call views,$(block)))
+$(BUILD)/$(1)/stamps/1_synth.v.sha: | $(foreach block,$($(1)_BLOCKS),$(call views,$(block),views_placed))
+$(BUILD)/$(1)/stamps/4_cts.odb.sha: | $(foreach block,$($(1)_BLOCKS),$(call views,$(block)))
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_3_pdn.odb
 $(1)-place: $(BUILD)/$(1)/3_5_place_dp.odb
@@ -113,13 +118,18 @@ ci-$(1): $(BUILD)/$(1)/3_3_place_gp.odb
 	    SDC=$($(1)_CONSTRAINTS)/$$$$mode.sdc $(call openroad,ci_checks) || failed=1; done; exit $$$$failed)
 
 # Write the abstract and a timing view at each corner, one session a corner
-$(call stage,$(1),views/$(1).lef,3_5_place_dp.odb,Views,flow/scripts/views.tcl,\
-    for corner in $(CORNERS); do CORNERS=$$$$corner $(call openroad,views) || exit 1; done)
+$(call stage,$(1),views_placed/$(1).lef,3_5_place_dp.odb,Views,flow/scripts/views.tcl,\
+    for corner in $(CORNERS); do VIEW_DIR=views_placed CORNERS=$$$$corner $(call openroad,views) || exit 1; done)
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views_placed/$(1)_$(corner).lib): $(BUILD)/$(1)/views_placed/$(1).lef
+	@test -f $$@
+$(call stage,$(1),views/$(1).lef,6_final.odb,Views,flow/scripts/views.tcl,\
+    for corner in $(CORNERS); do VIEW_DIR=views CORNERS=$$$$corner $(call openroad,views) || exit 1; done)
 $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
 	@test -f $$@
+$(1)-views-placed: $(call views,$(1),views_placed)
 $(1)-views: $(call views,$(1))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views ci-$(1)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-views-placed ci-$(1)
 endef
 
 $(eval $(call level,ime_engine))
@@ -149,8 +159,8 @@ pictures: $(BUILD)/ime_engine/3_5_place_dp.odb $(BUILD)/wendover_ime/3_5_place_d
 	    PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # Targets by level
-engine: ime_engine-place ime_engine-views
-top: wendover_ime-place
+engine: ime_engine-final ime_engine-views
+top: wendover_ime-final
 views: ime_engine-views
 ci-engine: ci-ime_engine
 ci:

@@ -38,8 +38,10 @@ foreach {west east} $row_macros pair {0 1 2} {
     place_macro -macro_name $east -location [list [expr {$pair_left + $pair_pitch - $ram_width}] $row_bottom] -orientation R0
 }
 
-# Stand the slice and the best-per-shape memory on the row, at either side of the SAD array
-set side_bottom [expr {0.048 * ceil(($row_bottom + $ram_height) / 0.048)}]
+# Stand the slice and the best-per-shape memory above the row, at either side of the SAD array
+# The gap of two halos keeps the upper macro's lowest M4 pin clear of the lower macro's
+# obstruction; stacked directly, the router left a spacing marker at each (run 006).
+set side_bottom [expr {0.048 * ceil(($row_bottom + $ram_height + 2 * $macro_halo) / 0.048)}]
 place_macro -macro_name $best_macro -location [list $core_left $side_bottom] -orientation MY
 place_macro -macro_name $slice_macro -location [list [expr {$core_right - $ram_width}] $side_bottom] -orientation R0
 

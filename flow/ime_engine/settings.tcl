@@ -26,6 +26,7 @@ set clock_buffer BUFx12_ASAP7_75t
 set clock_wire_layer M5
 set setup_margin 5
 set hold_margin 10
+set tree_options {}
 
 # Routing
 set route_adjustment 0.25

@@ -22,7 +22,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # that talk to them, so they join the register tree once it is built.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[lsearch -exact $macros [[$inst getMaster] getName]] < 0} {
         continue
     }
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -37,7 +37,7 @@ puts "Took [llength $macro_clock_pins] macro clock pins off the tree"
 
 # Build the register tree
 clock_tree_synthesis -root_buf ${clock_buffer}_$vt_tag -buf_list ${clock_buffer}_$vt_tag \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
 # Hang each macro clock pin on the nearest leaf of the register tree
 proc center_of {box} {
@@ -78,6 +78,12 @@ foreach iterm $macro_clock_pins {
         [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
 }
 estimate_parasitics -placement
+
+# Balance the level's own clock pins, such as a hardened block's, against the tree
+if {[file exists $::env(LEVEL_DIR)/cts.tcl]} {
+    source $::env(LEVEL_DIR)/cts.tcl
+    estimate_parasitics -placement
+}
 
 # Count port budgets from the built tree
 # The SDC measures the mean clock arrival at the registers once the tree exists, so it is read again.

@@ -10,7 +10,7 @@ foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 foreach block $blocks {
-    read_lef build/$block/views/$block.lef
+    read_lef build/$block/$::env(BLOCK_VIEWS)/$block.lef
 }
 
 # Read the netlist

@@ -23,7 +23,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib_dir/$macro.lib
     }
     foreach block $blocks {
-        read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+        read_liberty -corner $corner build/$block/$::env(BLOCK_VIEWS)/${block}_$corner.lib
     }
 }
 set vt_tag [string map {SLVT SL LVT L RVT R} [lindex $vt_list 0]]

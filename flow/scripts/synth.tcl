@@ -22,7 +22,7 @@ foreach macro $macros {
     read_liberty -lib $lib_dir/$macro.lib
 }
 foreach block $blocks {
-    read_liberty -lib build/$block/views/${block}_SS.lib
+    read_liberty -lib build/$block/$::env(BLOCK_VIEWS)/${block}_SS.lib
 }
 
 # Elaborate the RTL

@@ -1,6 +1,16 @@
 # Block views
 source flow/scripts/setup.tcl
-read_db $build/3_5_place_dp.odb
+set corner [lindex $corners 0]
+set view_dir $build/$::env(VIEW_DIR)
+file mkdir $view_dir
+
+# Read the placed database, or the final one with its clock tree and extracted wires
+if {$::env(VIEW_DIR) eq "views"} {
+    read_db $build/6_final.odb
+    set ::clock_tree_built 1
+} else {
+    read_db $build/3_5_place_dp.odb
+}
 
 # Read the constraints without their port drivers
 # A timing model counts a port's driving cell into every arc from that port, which would hide
@@ -10,16 +20,22 @@ proc set_driving_cell {args} {}
 source flow/scripts/constrain.tcl
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
-estimate_parasitics -placement
-file mkdir $build/views
+
+# Load the wires
+if {$::env(VIEW_DIR) eq "views"} {
+    read_spef $build/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the timing view of this session's one corner
-set corner [lindex $corners 0]
-write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
-puts "Wrote the $corner timing view"
+# Each corner has a session of its own, since with several loaded the fast view takes the slow
+# clock-to-output delays and would hide hold misses at the top.
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+puts "Wrote the $corner timing view in $view_dir"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
     puts "Wrote the abstract"
 }

@@ -18,3 +18,11 @@ set core_margin 2.16
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# Levels are balanced across the clock muxes and gates, which stand at different depths.
+set clock_buffer BUFx12_ASAP7_75t
+set clock_wire_layer M5
+set setup_margin 5
+set hold_margin 10
+set tree_options {-balance_levels}
