@@ -87,7 +87,8 @@ $(call stage,$(1),1_synth.v,,Synthesis,$($(1)_RTL) flow/scripts/synth.tcl \
 $(call stage,$(1),2_1_floorplan.odb,1_synth.v,Floorplan,flow/scripts/floorplan.tcl $(COMMON_SCRIPTS) \
     $(addprefix $($(1)_FLOW)/,floorplan.tcl macros.tcl pins.tcl) $($(1)_CONSTRAINTS)/func.sdc,$(call openroad,floorplan))
 $(call stage,$(1),2_2_scan.odb,2_1_floorplan.odb,Floorplan,flow/scripts/scan_swap.tcl,$(call openroad,scan_swap))
-$(call stage,$(1),2_3_pdn.odb,2_2_scan.odb,Floorplan,flow/scripts/pdn.tcl $($(1)_FLOW)/pdn.tcl,$(call openroad,pdn))
+$(call stage,$(1),2_3_pdn.odb,2_2_scan.odb,Floorplan,flow/scripts/pdn.tcl $($(1)_FLOW)/pdn.tcl \
+    $(wildcard $($(1)_FLOW)/bumps.tcl),$(call openroad,pdn))
 $(call stage,$(1),3_3_place_gp.odb,2_3_pdn.odb,Placement,flow/scripts/global_place.tcl \
     $(wildcard $($(1)_FLOW)/place.tcl),$(call openroad,global_place))
 $(call stage,$(1),3_3_scan_stitch.odb,3_3_place_gp.odb,Placement,flow/scripts/scan_stitch.tcl,$(call openroad,scan_stitch))
@@ -165,6 +166,8 @@ views: ime_engine-views
 ci-engine: ci-ime_engine
 ci:
 	tests/ci.sh
+signoff:
+	tests/signoff.sh
 
-.PHONY: engine top views ci-engine ci scan-check scan-sim pictures FORCE
+.PHONY: engine top views ci-engine ci signoff scan-check scan-sim pictures FORCE
 FORCE:

@@ -1,5 +1,5 @@
 # wendover_ime sign-off configuration
-include = "signoff/wendover_ime.limits.toml"
+include = ["signoff/wendover_ime.limits.toml", "signoff/wendover_ime.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -34,6 +34,11 @@ name = "ime_engine"
 lef = "build/ime_engine/views/ime_engine.lef"
 gds = "build/ime_engine/6_final.gds"
 lib = { slow = "build/ime_engine/views/ime_engine_SS.lib", typical = "build/ime_engine/views/ime_engine_TT.lib", fast = "build/ime_engine/views/ime_engine_FF.lib" }
+
+# The bump feed points are written by the power grid stage and committed for sign-off
+[[rebuilt]]
+committed = "signoff/wendover_ime.bumps.toml"
+built = "build/wendover_ime/reports/bumps.toml"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

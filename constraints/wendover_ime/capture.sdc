@@ -31,11 +31,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # Resets
-# In test mode each reset pin bypasses its synchronizer and reaches every register of its domain.
-# The tester moves it only with the clocks parked, so it is bounded to one period of its domain and
-# has no hold check.
-set_max_delay 943 -from [get_ports rst_core_n]
-set_max_delay 1250 -from [get_ports rst_fabric_n]
+# In test mode each reset pin bypasses its synchronizer and reaches every register of its domain,
+# eight engines' reset copies among them. The tester moves it only with the clocks parked and
+# gives it one test clock cycle to settle before the next pulse, as in shift, so it is bounded to
+# 2.5 ns rather than a functional period, and has no hold check.
+set_max_delay 2500 -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
 # Port budgets from the mean clock arrival

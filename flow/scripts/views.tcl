@@ -34,6 +34,15 @@ if {$::env(VIEW_DIR) eq "views"} {
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 puts "Wrote the $corner timing view in $view_dir"
 
+# Record the registers' mean clock latency, which the parent's tree is balanced against
+if {$::env(VIEW_DIR) eq "views"} {
+    set latency [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]
+    set channel [open $view_dir/${design}_$corner.latency w]
+    puts $channel [format %.1f $latency]
+    close $channel
+    puts [format "Mean register clock latency at %s: %.1f ps" $corner $latency]
+}
+
 # Write the abstract once, with the slow corner
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
