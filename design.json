@@ -59,7 +59,8 @@
       "+test=latency",
       "+test=late_packet",
       "+test=idle_reset",
-      "+test=scan_phase"
+      "+test=scan_phase",
+      "+test=blocks_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,7 +52,8 @@
       "+test=latency",
       "+test=late_packet",
       "+test=idle_reset",
-      "+test=scan_phase"
+      "+test=scan_phase",
+      "+test=blocks_reset"
     ],
     "instance": "dut.u_engine0"
   },

@@ -12,6 +12,9 @@ import ime_model
 ROOT = Path(__file__).resolve().parent.parent
 MASK = (1 << 64) - 1
 
+# A mismatched 16x16 block scores 256 x 72 = 18,432 at the true motion, above 2^14
+MISMATCH = 72
+
 
 # Hash the seeds by hand so that the cases never depend on a library's generator
 
@@ -67,11 +70,17 @@ class Stream:
     def flush(self):
         self.words.append(ime_model.flush_header())
 
-    def add_pass(self, cx, cy, reference, motion, override=None):
+    def add_pass(self, cx, cy, reference, motion, override=None, mismatched=()):
         # Scale the vertical motion with the candidate rows, since the coarse range spans 8 x CAND_ROWS decimated rows
         motion = (motion[0], motion[1] * self.cand_rows // 8)
         tx, ty = motion
         clean = self.picture.full(reference, 64 * cx + tx, 64 * cy + ty, 64, 64)
+
+        # Move the pixels of each mismatched 16x16 block 72 levels away from the reference
+        for bx, by in mismatched:
+            block = clean[16 * by:16 * by + 16, 16 * bx:16 * bx + 16]
+            block[:] = np.where(block < 128, block + MISMATCH, block - MISMATCH)
+
         ctu = np.clip(clean + noise(self.seed, len(self.passes)), 0, 255)
         self.words.append(ime_model.pass_header(cx, cy, reference, override))
         self.words.extend(ime_model.ctu_words(ctu))
@@ -166,6 +175,30 @@ def fabric(stream):
             "the predictor history, eight passes along CTU row 2 with reference 1, flush.")
 
 
+def blocks(stream):
+    stream.config(2)
+    stream.add_pass(6, 1, 1, (-37, 34), mismatched=[(0, 2), (2, 2)])
+    stream.add_pass(7, 1, 1, (52, -22), mismatched=[(0, 3), (2, 3)])
+    stream.flush()
+    stream.flush()
+    stream.add_pass(8, 1, 1, (-18, 12), mismatched=[(1, 1), (3, 0)])
+    stream.flush()
+    stream.flush()
+    stream.add_pass(9, 1, 1, (23, -10), mismatched=[(0, 2), (3, 3)])
+    stream.flush()
+    stream.flush()
+    stream.add_pass(10, 1, 1, (-61, -24), mismatched=[(1, 2), (2, 0)])
+    stream.flush()
+    stream.flush()
+    return ("Mismatched blocks and repeated flushes: configuration lambda 2, passes (6,1)",
+            "(7,1), then (8,1), (9,1) and (10,1) each alone, all with reference 1, and two",
+            "flushes after each group. In each CTU two 16x16 blocks are moved 72 levels away",
+            "from the reference, so their SADs at the true motion exceed 2^14 while the rest",
+            "of the CTU still matches. The true vertical motions fall on each of the four",
+            "fine candidate rows. The bench offers each second flush only once the last pass",
+            "has begun its result, and the flush must then have no effect.")
+
+
 CASES = {
     "workload": (workload, 101),
     "config": (config, 102),
@@ -173,6 +206,7 @@ CASES = {
     "reset_a": (reset_a, 104),
     "reset_b": (reset_b, 105),
     "fabric": (fabric, 106),
+    "blocks": (blocks, 107),
 }
 
 

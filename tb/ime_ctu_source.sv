@@ -7,6 +7,7 @@ module ime_ctu_source (
   input  logic         enable,
   input  logic         go,
   input  logic         header_allowed,
+  input  logic         repeat_allowed,
   input  logic         ctu_ready,
   input  longint       cycle,
   output logic         ctu_valid,
@@ -26,6 +27,7 @@ module ime_ctu_source (
   int           count = 0;
   int           index = 0;
   int           pixels_left = 0;
+  logic         after_flush = 1'b0;
 
   assign next_word = words[index][127:0];
   assign next_is_pass = pass_header_next();
@@ -33,6 +35,10 @@ module ime_ctu_source (
 
   function automatic logic pass_header_next();
     return index < count && pixels_left == 0 && words[index][127:124] == PACKET_PASS;
+  endfunction
+
+  function automatic logic repeated_flush_next();
+    return after_flush && index < count && pixels_left == 0 && words[index][127:124] == PACKET_FLUSH;
   endfunction
 
   // Load a case and restart at its first word
@@ -47,6 +53,7 @@ module ime_ctu_source (
       count = count + 1;
     index = 0;
     pixels_left = 0;
+    after_flush = 1'b0;
     passes_sent = 0;
     if (count == 0)
       $display("error: ctu source: no words in %s", path);
@@ -67,6 +74,8 @@ module ime_ctu_source (
   task automatic advance();
     logic [127:0] word;
     word = words[index][127:0];
+    if (pixels_left == 0)
+      after_flush = word[127:124] == PACKET_FLUSH;
     if (pixels_left > 0) begin
       pixels_left = pixels_left - 1;
     end else if (word[127:124] == PACKET_PASS) begin
@@ -74,6 +83,8 @@ module ime_ctu_source (
       passes_sent = passes_sent + 1;
       $display("ctu: pass %0d header (%0d, %0d) ref %0d taken at core cycle %0d",
                passes_sent - 1, word[7:0], word[15:8], word[16], cycle);
+    end else if (word[127:124] == PACKET_FLUSH) begin
+      $display("ctu: flush taken at core cycle %0d", cycle);
     end
     index = index + 1;
   endtask
@@ -86,7 +97,8 @@ module ime_ctu_source (
       if (ctu_valid && ctu_ready)
         advance();
       if (!ctu_valid || ctu_ready) begin
-        if (index < count && go && (!pass_header_next() || header_allowed)) begin
+        if (index < count && go && (!pass_header_next() || header_allowed) &&
+            (!repeated_flush_next() || repeat_allowed)) begin
           ctu_valid <= 1'b1;
           ctu_data <= words[index][127:0];
         end else begin

@@ -50,6 +50,7 @@ module wendover_ime_tb;
   logic         cache_rst_n = 1'b0;
   int           pause_at = 1 << 30;
   logic         late_headers = 1'b0;
+  logic         late_flushes = 1'b0;
   int           ctu_gap = 0;
   int           ref_gap = 0;
   int           refill_stall = 0;
@@ -67,6 +68,7 @@ module wendover_ime_tb;
   logic         refill_go;
   logic         res_go;
   logic         header_allowed;
+  logic         repeat_allowed;
   logic [127:0] source_next_word;
   logic         source_next_is_pass;
   int           passes_sent;
@@ -177,11 +179,15 @@ module wendover_ime_tb;
   assign header_allowed = passes_sent < pause_at &&
                           (!late_headers || passes_sent < 2 || packets_started >= passes_sent - 1);
 
+  // Hold a flush that follows a flush until every pass sent has begun its result
+  assign repeat_allowed = !late_flushes || packets_started >= passes_sent;
+
   ime_ctu_source source (
     .clk            (clk_core),
     .enable         (source_enable),
     .go             (ctu_go),
     .header_allowed (header_allowed),
+    .repeat_allowed (repeat_allowed),
     .ctu_ready      (ctu_ready),
     .cycle          (core_cycle),
     .ctu_valid      (ctu_valid),
@@ -580,6 +586,33 @@ module wendover_ime_tb;
     $display("bench: %0d result packets carried the error flag", errors_flagged);
   endtask
 
+  task automatic run_blocks_reset();
+    int first_word;
+    late_flushes = 1'b1;
+    power_up("blocks");
+    wait_results();
+    finish_case();
+
+    // Start a new row and reset the core while its whole slice is being refilled
+    load_case("reset_a");
+    first_word = words_taken;
+    $display("bench: waiting for the whole-slice refill of reset_a from word %0d", first_word);
+    while (words_taken < first_word + SLICE_COLUMNS * 3 / 2)
+      @(posedge clk_core);
+    core_reset("reset_b");
+    predict_request = first_slice_request(source.first_pass());
+    predict_valid <= 1'b1;
+    $display("bench: core reset after %0d words of the refill", words_taken - first_word);
+
+    // Let the owed words drain
+    @(posedge clk_fabric);
+    while (!drained)
+      @(posedge clk_fabric);
+    $display("bench: owed words taken by fabric cycle %0d", fabric_cycle);
+    wait_results();
+    finish_case();
+  endtask
+
   task automatic run_idle_reset();
     power_up("reset_b");
     wait_results();
@@ -721,6 +754,10 @@ module wendover_ime_tb;
       "fabric_reset": begin
         cycle_limit = 80000;
         run_fabric_reset();
+      end
+      "blocks_reset": begin
+        cycle_limit = 60000;
+        run_blocks_reset();
       end
       "idle_reset": begin
         cycle_limit = 60000;

@@ -9,6 +9,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 import ime_model  # noqa: E402
+import make_cases  # noqa: E402
 
 SYNTHETIC = ime_model.Picture.synthetic()
 
@@ -436,6 +437,30 @@ class FormatTest(unittest.TestCase):
         word = ime_model.window_request(1, 70, -48, -131)
         self.assertEqual(slice_fields(word), {"kind": 2, "reference": 1, "count": 70, "x": -48,
                                               "y": -131})
+
+
+class CaseTest(unittest.TestCase):
+
+    def test_mismatched_blocks(self):
+        build, seed = make_cases.CASES["blocks"]
+        cand_rows = make_cases.read_cand_rows()
+        stream = make_cases.Stream(SYNTHETIC, seed, cand_rows)
+        build(stream)
+        model = ime_model.Model(cand_rows, SYNTHETIC)
+        model.run(stream.words)
+        rows = set()
+        for (cx, cy, reference, motion, _), record in zip(stream.passes, model.passes):
+            tx, ty = motion
+            picture = SYNTHETIC.full(reference, 64 * cx + tx, 64 * cy + ty, 64, 64)
+            sads = np.abs(record.ctu - picture).reshape(4, 16, 4, 16).sum(axis=(1, 3))
+
+            # Expect two blocks between 2^14 and 2^15 and the rest well below
+            self.assertEqual(int(((sads >= 1 << 14) & (sads < 1 << 15)).sum()), 2)
+            self.assertEqual(int((sads < 1 << 12).sum()), 14)
+            best = record.shape_bests[ime_model.SHAPE_64X64]
+            self.assertEqual((best.x, best.y), motion)
+            rows.add(ty % 4)
+        self.assertEqual(rows, {0, 1, 2, 3})
 
 
 if __name__ == "__main__":
