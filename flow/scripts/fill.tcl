@@ -1,6 +1,6 @@
 # Fill
 source flow/scripts/setup.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_2_eco.odb
 set ::clock_tree_built 1
 source flow/scripts/constrain.tcl
 

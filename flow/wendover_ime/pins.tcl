@@ -72,12 +72,13 @@ for {set engine 0} {$engine < 8} {incr engine} {
     }
 }
 
-# CTU ports under E0
-# These rise on M7 over E0 to the hub, clear of the engine's own scan pins on M5.
-set engine0 [$block findInst u_engine0]
-set box [$engine0 getBBox]
+# CTU ports at the foot of the channel between E0 and E1
+# They rise through the channel to the hub. Global routing gave no track over an engine, even
+# on M7 with the engine's obstructions removed, so ports under E0 overflowed every column there.
+set west [[[$block findInst u_engine0] getBBox] xMax]
+set east [[[$block findInst u_engine1] getBBox] xMin]
 set names [concat [port_names ctu_valid] [port_names ctu_ready] [port_names ctu_data*]]
-spread_pins $names south 0 [expr {[$box xMin] / double($dbu) + 4}] [expr {[$box xMax] / double($dbu) - 4}] M7
+spread_pins $names south 0 [expr {$west / double($dbu) + $macro_halo}] [expr {$east / double($dbu) - $macro_halo}] {M5 M7}
 
 # Reference and refill ports on the notch edge beside the hub
 set low [expr {$bottom_arm + $edge}]

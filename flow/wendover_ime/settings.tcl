@@ -17,7 +17,8 @@ set macro_halo 2.16
 set core_margin 2.16
 
 # Placement
-set place_density 0.60
+# The spine's cells are spread wider than the engine's, since the spine's own wires crowd it.
+set place_density 0.50
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t
@@ -29,4 +30,5 @@ set hold_margin 10
 set tree_options {-no_insertion_delay}
 
 # Routing
-set route_adjustment 0.25
+# The top's cells are sparser than the engine's, so fewer tracks are held back for pin access.
+set route_adjustment 0.15
