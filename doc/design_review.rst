@@ -221,7 +221,8 @@ Rows 18 to 28 were found while the design was built.
        spine would overflow.
      - high
      - The floorplan script counts the wires from the engine's pins and sizes the spine at
-       65% of the M4 and M6 tracks, 47.25 um.
+       half of the M4 and M6 tracks, 61.56 um, after a spine at 65% (47.25 um) overflowed
+       in a trial global route.
      - top global route without overflow
      - open
    * - 24

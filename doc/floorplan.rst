@@ -80,10 +80,12 @@ of one engine is six, and the merge chain passes once.
      - 1,080
 
 M4 has 20.8 tracks per um (48 nm pitch) and M6 15.6 (64 nm). The top's own M6 straps, a
-0.288 um pair every 8.64 um, take 8% of M6, so 35.2 tracks per um are left. At 65% of them
-the spine carries 22.9 wires per um, and 1,080 wires need 47.2 um, which the script rounds
-up to 175 rows (47.25 um). The bottom arm is then the south strip, an engine and the spine,
-239.49 um.
+0.288 um pair every 8.64 um, take 8% of M6, so 35.2 tracks per um are left. At half of them
+the spine carries 17.6 wires per um, and 1,080 wires need 61.4 um, which the script rounds
+up to 228 rows (61.56 um). The bottom arm is then the south strip, an engine and the spine,
+253.8 um. A first spine filled to 65% (47.25 um) overflowed horizontally in global routing
+where the spine leaves the hub, because the spine's own cells and repeaters need M2 to M6
+tracks as well.
 
 Hub and notch pins
 ------------------
@@ -91,7 +93,7 @@ Hub and notch pins
 The ``ref_`` and ``refill_`` ports (324) sit on the vertical notch edge beside the hub, on
 M4 and M6 at no more than 65% of their tracks, which takes 13.8 um. With a core margin at
 each end this is 18.09 um, so the hub must be at least the spine plus 18.09 um tall
-(65.34 um), and its top edge stands that far above the notch corner.
+(79.65 um), and its top edge stands that far above the notch corner.
 
 Bounding box
 ------------
@@ -101,14 +103,14 @@ Three conditions set the box. Call its width ``B``, so its height is ``B / 2.5``
 - The engine row needs ``B >= 7 W + 6 x 4.32 + 2 x 2.16`` (1,094.69 um), with two halos as
   the narrowest channel.
 - The left arm needs ``B / 2.5 >=`` south strip + 2 ``H`` + least hub + north strip
-  (456.3 um, so ``B >= 1,140.75`` um).
+  (470.61 um, so ``B >= 1,176.5`` um).
 - The notch must be 40% of the box and still leave the left arm ``a`` (E7, its halo and
-  the result channel, 169.34 um) and the bottom arm ``h`` (239.49 um). The notch is
+  the result channel, 169.34 um) and the bottom arm ``h`` (253.8 um). The notch is
   ``(B - a) x (B / 2.5 - h) = 0.16 B^2``, so ``0.24 B^2 - (h + 0.4 a) B + a h >= 0``, whose
-  larger root is ``B = 1,130.66`` um.
+  larger root is ``B = 1,189.4`` um.
 
 The script takes the largest of the three and rounds the height up to a whole row. For this
-engine the left arm's height binds.
+engine the notch binds.
 
 .. list-table:: Outline for a 152.064 x 185.76 um engine
    :header-rows: 1
@@ -116,19 +118,19 @@ engine the left arm's height binds.
    * - item
      - size
    * - bounding box
-     - 1,140.75 x 456.3 um (2.5:1)
+     - 1,189.35 x 475.74 um (2.5:1)
    * - notch
-     - 960.282 x 216.81 um, 40.0% of the box
+     - 1,019.736 x 221.94 um, 40.0% of the box
    * - inside the L
-     - 312,325 um2
+     - 339,498 um2
    * - bottom arm height
-     - 239.49 um
+     - 253.8 um
    * - left arm width
-     - 180.468 um, of which 24.08 um is the result channel
+     - 169.614 um
    * - hub
-     - 180.468 x 65.34 um, its top 18.09 um above the notch corner
+     - 169.614 x 84.78 um, its top 23.22 um above the notch corner
    * - engine channels
-     - 11.952 to 12.0 um, spread evenly and never over 12 um
+     - 12.0 um, spread evenly and never over 12 um
 
 The die is a six-vertex polygon, and the core is the same L inset by the core margin. Rows,
 taps and the power grid follow the polygon, so nothing is drawn in the notch. Should a
@@ -142,6 +144,13 @@ E0 to E6 stand at the south strip's top edge, E0 at the core margin and the rest
 channels. E7 stands above the hub in orientation MX. ``place_macro`` snaps every engine to
 the track grid, mirrored copies included.
 
+The plan ran the CTU ports under E0 and up over it on M7. OpenROAD's global router gives no
+vertical track over an engine, M7 included, and still none with the engine's obstructions
+taken out of its abstract, so on a trial route of the placed top every one of those columns
+overflowed. The ports therefore stand at the foot of the channel between E0 and E1, which
+is still the south edge's west end and holds about 580 vertical tracks for their 130 wires.
+No top wire crosses an engine.
+
 .. list-table:: Pins
    :header-rows: 1
 
@@ -152,8 +161,8 @@ the track grid, mirrored copies included.
      - south, directly under the engine's own scan pin; E7's on the north edge above it
      - the engine pin's layer
    * - ``ctu_``
-     - south, under E0, spread over its width
-     - M7, so they rise over E0 to the hub
+     - south, at the foot of the channel between E0 and E1
+     - M5 and M7, so they rise through the channel to the hub
    * - ``ref_`` and ``refill_``
      - vertical notch edge beside the hub
      - M4 and M6

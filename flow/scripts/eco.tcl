@@ -5,12 +5,9 @@ set ::clock_tree_built 1
 source flow/scripts/constrain.tcl
 set block [ord::get_db_block]
 
-# Extract the routed wires and read them at every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/eco_before.spef
+# Read the routed wires at every corner
 foreach corner $corners {
-    read_spef -corner $corner $build/reports/eco_before.spef
+    read_spef -corner $corner $build/reports/5_2_route.spef
 }
 source flow/scripts/report.tcl
 

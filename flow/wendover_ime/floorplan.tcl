@@ -38,9 +38,11 @@ foreach mterm [$engine_master getMTerms] {
     }
     incr wires $copies
 }
-# Fill at most 65% of the M4 and M6 tracks, less the M6 taken by the top's own straps.
+# Fill at most half the M4 and M6 tracks, less the M6 taken by the top's own straps.
+# At 65% the placed top's global route overflowed horizontally where the spine leaves the hub,
+# since the spine's cells and repeaters take M2 to M6 tracks of their own.
 set tracks_per_um [expr {1.0 / 0.048 + (1.0 / 0.064) * (1.0 - 2 * (0.288 + 0.064) / 8.64)}]
-set spine [expr {ceil($wires / (0.65 * $tracks_per_um) / $row_height) * $row_height}]
+set spine [expr {ceil($wires / (0.50 * $tracks_per_um) / $row_height) * $row_height}]
 puts "floorplan: $wires wires at the busiest spine cut, spine $spine um"
 
 # Notch pins
