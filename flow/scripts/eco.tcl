@@ -11,23 +11,26 @@ foreach corner $corners {
 }
 source flow/scripts/report.tcl
 
-# Record each net's pins and their places
-proc net_shapes {} {
-    set shapes {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set shapes [$net getName] [lsort $pins]
+# Record each cell's master and place, and each net's pins
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    return $shapes
+    return $places
 }
-set before [net_shapes]
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+                string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+        }
+    }
+    return $pins
+}
+set cells_before [cell_places]
+set nets_before [net_pins]
 
 # Repair slew, setup and hold on the extracted wires
 # Hold is repaired with the scan enable free, as after the tree.
@@ -37,27 +40,78 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# Legalize only the new and resized cells
+# Locking the others keeps their wires and pin access as routed.
+set placed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+    }
+}
 detailed_placement
+foreach inst $placed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or moved
-set changed 0
-set after [net_shapes]
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-        continue
+# Find the new, moved and resized cells and their neighbours
+# A neighbour's pins may lose their access points to a new cell, so its nets are rerouted too.
+set touched {}
+dict for {name place} [cell_places] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+        lappend touched [$block findInst $name]
     }
+}
+set reroute {}
+set near [ord::microns_to_dbu 0.5]
+foreach inst $touched {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] <= [$box xMax] + $near && [$other_box xMax] >= [$box xMin] - $near &&
+            [$other_box yMin] <= [$box yMax] + $near && [$other_box yMax] >= [$box yMin] - $near} {
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set reroute [$net getName] 1
+                }
+            }
+        }
+    }
+}
+
+# Add every net whose pins changed, and take their wires off
+dict for {name pins} [net_pins] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set reroute $name 1
+    }
+}
+foreach name [dict keys $reroute] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr changed
 }
-puts "Rerouting $changed nets"
+set changed [dict size $reroute]
+puts "[llength $touched] cells new, moved or resized; rerouting $changed nets"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Route the changed nets again
-if {$changed} {
+# Should the router still find a pin without access (DRT-1231), every signal wire is taken off and
+# the whole level is routed again along its global routes.
+if {$changed && [catch {detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1} message]} {
+    puts "Detailed routing stopped ($message), so every signal net is routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
 }
 

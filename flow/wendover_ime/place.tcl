@@ -141,4 +141,21 @@ dict for {inst entry} $pipes {
 }
 puts [format "place: %d pipeline registers centred, %.0f um from global placement on average" \
     [dict size $pipes] [expr {$moved / max(1, [dict size $pipes])}]]
+
+# Put each engine's clock mux and gate beside the engine's clock pin
+# Placement ignores clock nets, so these cells landed in the hub, and E6's clock pin then trailed
+# the top's registers by 550 ps after the tree. Beside the pin, the tree reaches the mux as one of
+# its sinks and the engine's branch is no longer than a register's.
+for {set engine 0} {$engine < 8} {incr engine} {
+    set pin [[$block findInst u_engine$engine] findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 + 2 * $dbu}]
+    set y [expr {$engine == 7 ? [$box yMin] - 4 * $dbu : [$box yMax] + 4 * $dbu}]
+    foreach inst [$block getInsts] {
+        if {[string match "u_engine_clock$engine.*" [$inst getName]]} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
 detailed_placement
