@@ -52,8 +52,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 stream = klayout -zz -r flow/scripts/stream.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def \
     -rd out_file=$(BUILD)/$(1)/6_final.gds -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
     -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-        $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef $(PLATFORM_DIR)/lef/fakeregfile*.lef)" \
-    -rd gds_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
+        $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef $(PLATFORM_DIR)/lef/fakeregfile*.lef) \
+        $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block).lef)" \
+    -rd gds_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+        $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/6_final.gds)"
 
 # Print the settings that a stage reads
 # Synthesis reads everything ahead of the floorplan settings, and any other stage its own section.

@@ -29,6 +29,13 @@ name = "fakeram_256x64"
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# The top switches the engine's clock and resets for test, so nothing inside reads test_mode;
+# the port keeps the engine's test controls the same as the top's.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top switches the engine's clock and resets for test; the engine only carries the port"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
