@@ -39,8 +39,11 @@ The misses
       error: result 0 header: got 54632c4ed09605a676bb05eedaad5b82, expected 80000000000000000000000000000503
 
   The bench sampled ``res_valid`` before the design's reset had reached the register that
-  drives it. The bench now counts the valid outputs only after the reset pin of their
-  domain has been low once.
+  drives it. The bench now counts the valid outputs only after the first reset of their
+  domain has ended. A first fix, which counted them from the moment the reset pin fell,
+  still failed from the all-ones start, because the register clears only at a clock edge
+  after the synchronizer. With the second, ``--only bench,gatesim`` passes 15 of 15 and 24
+  of 24.
 - ``clocks``: one clock pin of 8,073 has a slew of 61.7 ps at TT against 60 ps
   (``u_best.written_data[18]_reg/CLK``). The routed repair does not look at clock slew.
 - ``ir``: the functional drop is 0.63% on VDD and 0.56% on VSS, against the engine's share of

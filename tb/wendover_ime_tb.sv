@@ -115,6 +115,31 @@ module wendover_ime_tb;
   assign #(DRIVE_DELAY) dut_refill_ready = refill_ready;
   assign #(DRIVE_DELAY) dut_res_ready = res_ready;
 
+  // Count the valid outputs only once each domain's first reset has ended
+  // A gate-level start leaves every register at a random value, or at one, until its reset has
+  // reached it through the synchronizer.
+  logic dut_refill_valid;
+  logic dut_res_valid;
+  logic core_reset_low = 1'b0;
+  logic fabric_reset_low = 1'b0;
+  logic core_reset_seen = 1'b0;
+  logic fabric_reset_seen = 1'b0;
+
+  always @(dut_rst_core_n)
+    if (dut_rst_core_n === 1'b0)
+      core_reset_low = 1'b1;
+    else if (dut_rst_core_n === 1'b1 && core_reset_low)
+      core_reset_seen = 1'b1;
+
+  always @(dut_rst_fabric_n)
+    if (dut_rst_fabric_n === 1'b0)
+      fabric_reset_low = 1'b1;
+    else if (dut_rst_fabric_n === 1'b1 && fabric_reset_low)
+      fabric_reset_seen = 1'b1;
+
+  assign refill_valid = dut_refill_valid && fabric_reset_seen;
+  assign res_valid = dut_res_valid && core_reset_seen;
+
   // Design under test
   wendover_ime dut (
     .clk_core     (clk_core),
@@ -127,10 +152,10 @@ module wendover_ime_tb;
     .ref_valid    (dut_ref_valid),
     .ref_ready    (ref_ready),
     .ref_data     (dut_ref_data),
-    .refill_valid (refill_valid),
+    .refill_valid (dut_refill_valid),
     .refill_ready (dut_refill_ready),
     .refill_data  (refill_data),
-    .res_valid    (res_valid),
+    .res_valid    (dut_res_valid),
     .res_ready    (dut_res_ready),
     .res_data     (res_data),
     .test_mode    (test_mode),
