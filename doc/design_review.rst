@@ -8,8 +8,8 @@ on a second reading of the specification. Each row gives the failing case, the f
 the specification (or the reason for none), and the test or run that will cover it.
 
 A row stays open until every run in its covering column has passed. Bench runs are those
-of the top-level testbench, which pass (11 runs) on the RTL and on the RTL as Yosys reads
-it. Model tests are those of the reference model in tests/model, which pass (31 tests).
+of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
+it. Model tests are those of the reference model in tests/model, which pass (32 tests).
 Rows 18 to 28 were found while the design was built.
 
 .. list-table::
@@ -40,9 +40,8 @@ Rows 18 to 28 were found while the design was built.
      - The hub is the junction of the arms, and the spine and hub heights follow a wire
        count at their busiest cut at 65% of the M4 and M6 tracks. The count is about 1,050
        wires, so the spine is about 44 um.
-     - top global route without overflow, floorplan and scan target check (channel
-       widths, spine height against the count)
-     - open
+     - the top's global route stage ended with no overflow on the widened spine (run 011)
+     - closed
    * - 3
      - At ``C`` from 4 to 6 the fine search needed two sweeps, 3,724 cycles, and a pass took
        more than 4,950.
@@ -104,7 +103,7 @@ Rows 18 to 28 were found while the design was built.
      - One 50 um array with VDD and VSS alternating. The split is 0.4% engine and 2.0% top
        at the measured peak.
      - shift IR drop script on the placed levels (0.30% engine, 2.16% top, estimates,
-       run 007); sign-off ``ir`` at both levels not run yet
+       run 007); sign-off ``ir`` of the engine misses its 0.4% share at 0.63% (run 012)
      - open
    * - 10
      - Six 84 um macros need 504 um of column height, but two side columns of a 175 um
@@ -112,17 +111,17 @@ Rows 18 to 28 were found while the design was built.
      - medium
      - The six 256x128 macros stand as three facing pairs along the die edge, each pair
        sharing a pin channel.
-     - engine placement with legal macros and the target check (three facing pairs, 16
-       um pin channels); engine global route not run yet
-     - open
+     - engine placement and the target check (three facing pairs, 16 um pin channels), and
+       the engine routed with no marker (run 010)
+     - closed
    * - 11
      - The hub's FIFOs hold about 4,600 flops, so clock groups drawn by location alone
        would put far more than a quarter of the top on one phase.
      - low
      - The four top groups are balanced by flop count, at most 2,400 scan flops each.
-     - scan chain check on the placed top (phase shares, chain lengths): run only on a
-       trial placement so far
-     - open
+     - scan chain check on the placed top: phases 25.0, 25.1, 25.2 and 24.8% of 74,077 scan
+       flops, longest chain 585 (``make scan-check``, run 011's placement)
+     - closed
    * - 12
      - A core reset arrives while a request waits on ``refill_`` with ``refill_ready``
        low. Dropping it breaks valid/ready, and sending it uncounted makes its words
@@ -223,8 +222,8 @@ Rows 18 to 28 were found while the design was built.
      - The floorplan script counts the wires from the engine's pins and sizes the spine at
        half of the M4 and M6 tracks, 61.56 um, after a spine at 65% (47.25 um) overflowed
        in a trial global route.
-     - top global route without overflow
-     - open
+     - the top's global route stage ended with no overflow (run 011)
+     - closed
    * - 24
      - A fabric reset that cleared the predictor history made the predictors of later
        passes depend on when the reset landed.
@@ -260,6 +259,6 @@ Rows 18 to 28 were found while the design was built.
      - The best-per-shape and slice memories stand directly on a 256x128 SRAM, and the
        router left two M4 spacing markers between their lowest pins and the SRAM below.
      - medium
-     - To come: a gap between the stacked memories in the engine's macro placement.
-     - engine detailed route without markers
-     - open
+     - The stacked memories stand two halos (4.32 um) apart in the engine's macro placement.
+     - engine detailed route with no marker, the memories two halos apart (run 010)
+     - closed

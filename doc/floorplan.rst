@@ -240,3 +240,27 @@ A site is used when its whole 16 um pad lies inside the L, which gives 64 VDD an
 bumps. The power script reads the L from the die polygon, so it runs in a session of its own. Each bump becomes eight source points on each M9 strap of its
 rail under its pad, and the power script writes them to ``reports/bumps.toml`` in the
 build directory as a ``[power]`` table that you can give sign-off as ``power.sources``.
+
+Clock trees
+-----------
+
+``clk_core`` enters on the west edge beside the hub. The tree builder draws one H-tree from
+it to the sixteen cells that it drives: the four phase gates, the four core group muxes and
+the eight engine clock muxes. Below each group mux it builds the group's own tree, with a
+subtree under each of the top's clock gates. ``clk_fabric`` has its own tree to the four
+fabric group muxes. The builder's latency balancing is off (``-no_insertion_delay``),
+because it cannot time through the group muxes and padded them with delay buffers.
+
+Each engine's clock mux and gate stand beside the engine's clock pin, so the engine's branch
+ends where the H-tree reaches its mux. The engine's registers sit behind its own tree, whose
+mean latency the engine's views record (241.4 ps at SS). After the tree is built,
+``flow/wendover_ime/cts.tcl`` balances the two levels at SS:
+
+1. It delays the four core group roots with BUFx12 buffers until the latest engine's
+   registers trail the top's mean arrival by less than 20 ps.
+2. It then delays each engine's clock pin that leads the top's mean by more than 10 ps.
+
+At the clock tree stage of run 011 this put nine buffers at each group root, and every engine's
+registers came within 18 ps of the top's mean arrival of about 1.0 ns. The price is a long
+tree, and each engine gate's enable, which leaves the hub, must now arrive ahead of a gate
+clocked about 240 ps before the top's registers.

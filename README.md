@@ -9,74 +9,76 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The placed top (run 004): seven engines along the south edge, E7 above the hub, the hub and spine cells between them, the notch empty](doc/images/wendover_ime.png)
+![The routed top (run 011): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
 
-The block is **not signed off**. Both levels are placed on the designed floorplan. The
-engine has been through its clock tree and a first detailed route (two spacing markers
-left); the top is not routed, and no full sign-off run has been made.
+The block is **not signed off**. Both levels are routed to GDS. The engine has had a full
+sign-off run (run 012), which passes setup and hold in every mode and corner, DRC, LVS,
+routing, equivalence and crossings, and misses four checks. TOP_STATUS
+
+The figures below come from commit COMMIT unless a row names another run.
 
 ## Targets
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, 1821b25 |
-| survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, 1821b25 |
-| core clock, engine | 0.943 ns at SS with OCV | WNS -0.12 ps after placement, ideal clocks; +4.0 ps after the clock tree at global route (RTL 3684846) | runs 007, 006 |
-| core clock, top | 0.943 ns at SS with OCV | WNS +2.9 ps after placement, ideal clocks, in `func` | run 007, 91903f7 |
-| hold at SS and FF | met in every mode | engine +10.0 ps at FF at global route; top not run | run 006 |
-| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,478 an engine, 31,826 the top (synthesis) | run 007 |
+| throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
+| survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, this session |
+| core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
+| core clock, top | 0.943 ns at SS with OCV | TOP_TIMING | run 013 |
+| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 31,826 the top (synthesis) | runs 012, 007 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 13.0% engine, 9.2% top | run 004 |
-| engine utilization | 52% | 45.4% before the clock tree | run 002 |
-| channels between engines | at most 12 um | 11.95 to 12.00 um | run 003 |
-| outline | 2.5:1 box, 40% notch | 1,140.75 x 456.3 um, notch 40.0% | run 003 |
-| scan chains | at most 600 flops, no phase over 30% | at most 584 flops, 25% a phase | run 003, `make scan-check` |
-| static IR drop | under 3% at 1.25x peak, each mode (0.5% engine, 2.5% top) | shift: engine 0.30%, top 2.16% (estimates on placed databases); functional not run | run 007 |
-| port budgets, clock skew | as the specification | not run (no clock tree) | |
+| SLVT | at most 32% of cells | 12.0% engine (final), 7.9% top (clock tree) | runs 010, 011 |
+| engine utilization | 52% | 60.7% of the core with taps and macros (sign-off's figure) | run 012 |
+| channels between engines | at most 12 um | 12.0 um | run 011 |
+| outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
+| scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, this session |
+| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine functional 0.63% (sign-off, estimate); IR_FIGURES | runs 012, 013 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; TOP_CLOCKS | runs 012, 013 |
 
 ## What is closed and what is open
 
-Closed: the full-size RTL of both levels passes its self-checking bench (11 runs) on the
-RTL and on the RTL as Yosys reads it, with coverage and mutants; the reference model and its
-31 tests; constraints for `func`, `shift` and `capture` at both levels, which pass the early
-sign-off checks; the flow through placement at both levels on the designed floorplan, with
-scan swap and stitching; the scan shift simulation of the engine; the four-state reset
-simulation on both netlists; the survivor latency measurement.
+Closed: the full-size RTL of both levels passes its self-checking bench (12 runs) with
+coverage and mutants (4 survivors at the top and 4 at the engine, each explained in run
+008 and in the bench record of this session); the reference model and its 32 tests; the
+engine from RTL to GDS, with every mode timed clean at sign-off, DRC and LVS clean, and its
+gate-level bench passing from random and all-ones starts; the top's floorplan, placement,
+clock tree balanced against the engines, and routing without overflow; the scan chain
+check and the scan shift simulation of both levels; the four-state reset simulation of both
+netlists; the survivor latency.
 
-Open, each with its cause in [runs/](runs/index.rst) and
+Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- After placement the top meets 0.943 ns in `func` (+2.9 ps) and the engine misses by
-  0.12 ps, both with ideal clocks. Shift and capture timing and hold are not run at the top.
-- Flat timing of the placed levels (ideal clocks, placement parasitics, run 009) misses
-  setup by 0.1 ps in `func` and by 189 ps in `capture`, on the test-mode reset path to the
-  engine reset copies, and hold by 5.1 ps at FF before hold repair, and finds unconstrained
-  endpoints in `shift` and `capture`.
-- The engine's first route left two M4 spacing markers where the best-per-shape and slice
-  memories stand on a 256x128 SRAM, and was lost in the fill step (run 006).
+TOP_OPEN
+- Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
+  more M5 and M6 straps), one clock pin of 8,073 has 61.7 ps of slew against 60 ps at TT,
+  and `runs/signoff.csv` has no row yet (run 012).
+- The engine clock gates' enables leave the hub and cross the die to gates that stand ahead
+  of each engine's own tree, so their gating check misses by up to 404 ps. Each engine needs
+  a register for its enable beside its gate (an RTL change).
+- Global routing gives no track over an engine, M7 included, so no top wire crosses an
+  engine; the CTU ports moved from under E0 to the foot of the E0 to E1 channel.
 - Cells: the engine is 57% over the planned 27,000 at the smallest accepted size, and the
-  top 5% over its ceiling of 30,000.
-- The top's clock tree and routing, GDS of both levels, the hand-off views from routed
-  databases, `make signoff` and the functional IR drop are not built yet.
-- Mutants survive the bench within the check's bars (4 at the top, 5 at the engine); run 008 gives each its reason,
-  and the cases that would catch three of them are still to be written.
+  top 6% over its ceiling of 30,000.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
   netlists only.
+- RTL freeze is not declared: the gate enable change above is still to be made.
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model tests, sign-off of function (design, bench, coverage, mutants) at both levels, the engine through global placement, early sign-off of both levels, the floorplan and scan target check, the chain check and the survivor latency |
-| `make engine`, `make top` | each level through placement, with its views; checkpoints in `build/<level>/` |
+| `make engine`, `make top` | each level to GDS, the engine with its views; checkpoints in `build/<level>/` |
+| `make signoff` | every level from a clean build to GDS, `signoff run` on each, and the project's own scripts (several hours) |
 | `make scan-check LEVEL=...`, `make scan-sim LEVEL=...` | the scan chain check and the scan shift simulation |
 | `make reset-sim`, `make latency` | the four-state reset simulation and the survivor latency |
 | `make ir-shift`, `make flat-timing` | the shift-mode IR drop and flat timing across both levels (routed databases by default) |
-| `make ime_engine-final` | the engine's clock tree, routing, fill, final database and GDS |
+| `make <level>-final` | a level's clock tree, routing, routed repair, fill, final database and GDS |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` from the reference model |
 
-A stage is rebuilt when the content of its inputs changes. Set `THREADS` (default 4) to
+A stage is rebuilt when the content of its inputs changes. Set `THREADS` (default 6) to
 pin the thread count. `build/` may be a link to a folder elsewhere.
 
 The tools that the project needs: the `signoff` command installed on the machine (the
