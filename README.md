@@ -13,9 +13,10 @@ ASAP7 as an L around the encoder's reference cache.
 
 The block is **not signed off**. Both levels are routed to GDS. The engine has had a full
 sign-off run (run 012), which passes setup and hold in every mode and corner, DRC, LVS,
-routing, equivalence and crossings, and misses four checks. TOP_STATUS
+routing, equivalence and crossings, and misses four checks. The top is placed, its clock tree is built and balanced against the engines, and it is
+being routed; its sign-off run has not been made yet.
 
-The figures below come from commit COMMIT unless a row names another run.
+The figures below come from commit dede5a1 unless a row names another run.
 
 ## Targets
 
@@ -24,7 +25,7 @@ The figures below come from commit COMMIT unless a row names another run.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, this session |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
-| core clock, top | 0.943 ns at SS with OCV | TOP_TIMING | run 013 |
+| core clock, top | 0.943 ns at SS with OCV | not timed at sign-off yet; -469 ps at global route without the stage's repairs | run 013 |
 | cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 31,826 the top (synthesis) | runs 012, 007 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 12.0% engine (final), 7.9% top (clock tree) | runs 010, 011 |
@@ -32,8 +33,8 @@ The figures below come from commit COMMIT unless a row names another run.
 | channels between engines | at most 12 um | 12.0 um | run 011 |
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, this session |
-| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine functional 0.63% (sign-off, estimate); IR_FIGURES | runs 012, 013 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; TOP_CLOCKS | runs 012, 013 |
+| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine functional 0.63% (sign-off, estimate); top not run on the routed database | runs 012, 013 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top not run | runs 012, 013 |
 
 ## What is closed and what is open
 
@@ -49,7 +50,8 @@ netlists; the survivor latency.
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-TOP_OPEN
+- The top: routing, its GDS, its sign-off run, flat timing across both routed levels and
+  the routed shift IR drop are still to come (run 011).
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
   more M5 and M6 straps), one clock pin of 8,073 has 61.7 ps of slew against 60 ps at TT,
   and `runs/signoff.csv` has no row yet (run 012).
