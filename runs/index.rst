@@ -139,3 +139,36 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - -
      - -
      - -
+   * - :doc:`010 <010-engine-final>`
+     - 80b5edb
+     - engine
+     - final database and GDS, after the routed repair
+     - +0.6 ps
+     - 0
+     - +8.8 ps at FF
+     - 0
+     - 0
+     - 7,203 um2
+     - 48,710
+   * - :doc:`011 <011-top-clock-and-route>`
+     - 80b5edb
+     - top
+     - global route, without the stage's repairs
+     - -469 ps
+     - -29.8 ns
+     - -
+     - 0
+     - -
+     - 8,874 um2
+     - 67,622
+   * - :doc:`012 <012-engine-signoff>`
+     - 80b5edb
+     - engine
+     - full sign-off run (SIGNOFF FAIL, 23 passed)
+     - +0.6 ps
+     - 0
+     - +8.9 ps at FF
+     - -
+     - 0
+     - 7,203 um2
+     - 48,710
