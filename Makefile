@@ -155,6 +155,9 @@ include tests/checks.mk
 # Own sign-off scripts: shift-mode IR drop and flat timing
 include tests/signoff.mk
 
+# Own layout targets of a routed level: make layout-check LEVEL=...
+include tests/layout.mk
+
 # Layout pictures of the placed levels, committed under doc/images
 pictures: $(BUILD)/ime_engine/3_5_place_dp.odb $(BUILD)/wendover_ime/3_5_place_dp.odb
 	@mkdir -p doc/images
