@@ -52,4 +52,18 @@ The misses
   power) is a separate figure.
 - ``record``: ``runs/signoff.csv`` has no row for the engine yet.
 
+Second run
+----------
+
+``signoff run signoff/ime_engine.toml --record`` on the same database, at commit a0aee22 with
+the ``[[allow]]`` entry, the bench fix and the pending rows, took 62 minutes beside the top's
+detailed routing and ended::
+
+    SIGNOFF FAIL ime_engine (not signed off): 25 passed; failed: record; open: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``gatesim`` and ``structure`` now pass. ``record`` wrote the engine's row to
+``runs/signoff.csv`` and failed only because the pending row for it had nothing left under
+it, which is now removed. With that, the engine's verdict is SIGNOFF OPEN on ``ir`` and
+``clocks``.
+
 Not run here: the top's sign-off, and with it ``levels`` at the top.
