@@ -56,7 +56,7 @@ Second run
 ----------
 
 ``signoff run signoff/ime_engine.toml --record`` on the same database, at commit a0aee22 with
-the ``[[allow]]`` entry, the bench fix and the pending rows, took 62 minutes beside the top's
+the ``[[allow]]`` entry, the bench fix and the pending rows, took about an hour beside the top's
 detailed routing and ended::
 
     SIGNOFF FAIL ime_engine (not signed off): 25 passed; failed: record; open: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults
