@@ -11,10 +11,11 @@ ASAP7 as an L around the encoder's reference cache.
 
 ![The routed top (run 011): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
 
-The block is **not signed off**. The engine is routed to GDS, and its full sign-off run
-(run 012) ends SIGNOFF OPEN: 25 checks pass, setup and hold in every mode and corner, DRC,
-LVS, routing, equivalence, crossings and the gate-level bench among them, and two stay open
-on the pending list, the functional IR drop and one clock pin's slew. The top is placed, its clock tree is built and balanced against the engines, and it is
+The block is **not signed off**. The engine is routed to GDS. Its second full sign-off run
+(run 012) passes 25 checks, setup and hold in every mode and corner, DRC, LVS, routing,
+equivalence, crossings and the gate-level bench among them. Two stay open on the pending
+list, the functional IR drop and one clock pin's slew, and the run failed only its record
+check, on a pending row for the record that it made unnecessary and that is now removed. The top is placed, its clock tree is built and balanced against the engines, and it is
 being routed; its sign-off run has not been made yet.
 
 The figures below come from commit dede5a1 unless a row names another run.
