@@ -7,7 +7,8 @@ dict with ::floorplan {}
 set channel [expr {min(12.0, ($width - 2 * $edge - 7 * $engine_width) / 6.0)}]
 set engine_y $port_strip
 for {set engine 0} {$engine < 7} {incr engine} {
-    set x [expr {floor(($edge + $engine * ($engine_width + $channel)) / 0.048) * 0.048}]
+    # Allow for rounding, which otherwise drops some engines a track west of an exact grid point
+    set x [expr {floor(($edge + $engine * ($engine_width + $channel)) / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name u_engine$engine -location [list $x $engine_y] -orientation R0
 }
 puts [format "floorplan: engine channels %.3f um" $channel]

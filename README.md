@@ -32,7 +32,7 @@ The figures below come from commit dede5a1 unless a row names another run.
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 13.7% engine (final, cells without fill, decap and taps), 10.7% top (clock tree) | `make layout-check`, runs 010, 011 |
 | engine utilization | 52% | 44.3% of the core less the macros and keep-outs: the engine is larger than the plan sized it | `make layout-check`, run 010 |
-| channels between engines | at most 12 um | 11.952 to 12.048 um: missed by one track at E1 to E2 and E5 to E6, where `place_macro` snapped engines west | `make layout-check` on the top's clock tree database |
+| channels between engines | at most 12 um | 11.952 to 12.048 um: missed by one track at E1 to E2 and E5 to E6, where the macro script's rounding dropped engines a track west (fixed for the next build) | `make layout-check` on the top's clock tree database |
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, this session |
 | static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine functional 0.63% (sign-off, estimate); top not run on the routed database | runs 012, 013 |
@@ -60,8 +60,9 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 - The engine clock gates' enables leave the hub and cross the die to gates that stand ahead
   of each engine's own tree, so their gating check misses by up to 404 ps. Each engine needs
   a register for its enable beside its gate (an RTL change).
-- Two of the top's channels are one track over 12 um (12.048 um), since `place_macro`
-  snaps some engines west of the script's positions.
+- Two of the top's channels are one track over 12 um (12.048 um): the macro script's
+  `floor()` dropped three engines a track west by rounding. The script is fixed, and the
+  next build of the top will show it.
 - Global routing gives no track over an engine, M7 included, so no top wire crosses an
   engine; the CTU ports moved from under E0 to the foot of the E0 to E1 channel.
 - Cells: the engine is 57% over the planned 27,000 at the smallest accepted size, and the
