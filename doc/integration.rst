@@ -171,12 +171,17 @@ Hand-off views
      - IR drop and hold results for each mode, and the signed-off databases of both
        levels
 
-The Makefile will build every view from the routed databases.
+``make handoff`` gathers these views from the routed databases in ``build/handoff``: the
+top's abstract and its timing views for each mode at SS and FF, each written in a session of
+its own and without port drivers, the GDS, the netlists and SPEF of both levels, the SDC of
+each mode and the scan chain descriptions. The engine's own views (abstract, and Liberty at
+SS, TT and FF) are written from its final database by ``make ime_engine-views``.
 
 Open items
 ----------
 
-- None of the views above exists yet, and neither level is signed off.
+- The engine's views exist and its sign-off run leaves two checks open. The top's views
+  need its routed database, and neither level is signed off.
 - The notch size and the arm widths rest on first estimates of the engine area and of the
   spine's wire count. The bounding box and the notch's share of 40% do not change.
 - Every row of the design review is open until its runs have passed.
