@@ -78,4 +78,34 @@ incremental route after its slew repair (234 buffers)::
     [ERROR GRT-0116] Global routing finished with congestion.
 
 The stage now lets that route through and reports it. For this run, the top was globally
-routed without the stage's repairs, and detailed routing started from there.
+routed without the stage's repairs (no overflow, 13 minutes), and detailed routing started
+from there. With global-route parasitics and no repair after the tree, the top's worst
+setup slack at SS was -469 ps and its total -29.8 ns.
+
+Detailed route
+--------------
+
+Detailed routing ran on 12 threads. Its first pass took 85 minutes and left 35,802 markers,
+spread over every layer from M2 to M6 and most of them on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      145    890      0   1836      0   1896      0    256      0     85      0     10
+    Short                0   4198    182   1453     27   1920     80    248     53    419     23      1
+    eolKeepOut           0   6768      0   1994      0   2688      0    338      0     48      0      3
+
+The second pass had reached 20% (28,786 markers) after 26 minutes when the run was stopped,
+since it could not have ended within the session. The engine's first pass left 13,404
+markers over a denser block, so the top's cells, which sit in the hub and spine with about
+9,100 hold buffers from the tree stage, route far worse than their density suggests. That
+needs a look at the marker map before the next attempt: the hold buffers that the group
+delays forced, and the spine's cell density, are the first suspects.
+
+Not reached
+-----------
+
+The routed repair, fill, final database, GDS and sign-off run of the top, flat timing of the
+routed levels and the top's routed shift IR drop.
+
+An early sign-off run on the top's clock tree database (ideal clocks, no parasitics) passes
+``constrained`` (26 items, every mode), ``exceptions``, ``sdc`` (30 items) and the tap check,
+so the constraints of all three modes leave no endpoint unconstrained.

@@ -153,12 +153,12 @@ specification's uncertainty; a dash is a figure that the run did not reach.
    * - :doc:`011 <011-top-clock-and-route>`
      - 80b5edb
      - top
-     - global route, without the stage's repairs
+     - detailed route, stopped in its second pass (figures at global route)
      - -469 ps
      - -29.8 ns
      - -
      - 0
-     - -
+     - 35,802 after the first pass
      - 8,874 um2
      - 67,622
    * - :doc:`012 <012-engine-signoff>`

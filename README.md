@@ -15,8 +15,10 @@ The block is **not signed off**. The engine is routed to GDS. Its second full si
 (run 012) passes 25 checks, setup and hold in every mode and corner, DRC, LVS, routing,
 equivalence, crossings and the gate-level bench among them. Two stay open on the pending
 list, the functional IR drop and one clock pin's slew, and the run failed only its record
-check, on a pending row for the record that it made unnecessary and that is now removed. The top is placed, its clock tree is built and balanced against the engines, and it is
-being routed; its sign-off run has not been made yet.
+check, on a pending row for the record that it made unnecessary and that is now removed. The top is placed, its clock tree is balanced against the engines, and its global route
+has no overflow, but its detailed route left 35,802 markers after the first pass and was
+stopped in the second (run 011), so the top has no GDS and no sign-off run yet. An early
+sign-off run on its clock tree database passes the constraint checks of every mode.
 
 The figures below come from commit dede5a1 unless a row names another run.
 
@@ -27,7 +29,7 @@ The figures below come from commit dede5a1 unless a row names another run.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, this session |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
-| core clock, top | 0.943 ns at SS with OCV | not timed at sign-off yet; -469 ps at global route without the stage's repairs | run 013 |
+| core clock, top | 0.943 ns at SS with OCV | not timed at sign-off; -469 ps at global route without the stage's repairs | run 011 |
 | cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 31,826 the top (synthesis) | runs 012, 007 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 13.7% engine (final, cells without fill, decap and taps), 10.7% top (clock tree) | `make layout-check`, runs 010, 011 |
@@ -35,8 +37,8 @@ The figures below come from commit dede5a1 unless a row names another run.
 | channels between engines | at most 12 um | 11.952 to 12.048 um: missed by one track at E1 to E2 and E5 to E6, where the macro script's rounding dropped engines a track west (fixed for the next build) | `make layout-check` on the top's clock tree database |
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, this session |
-| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine functional 0.63% (sign-off, estimate); top not run on the routed database | runs 012, 013 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top not run | runs 012, 013 |
+| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.26% on the routed engine; top: shift IR_TOP (placed); all estimates | run 012, `make ir-shift` |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top not run | run 012 |
 
 ## What is closed and what is open
 
@@ -45,15 +47,17 @@ coverage and mutants (4 survivors at the top and 4 at the engine, each explained
 008 and in the bench record of this session); the reference model and its 32 tests; the
 engine from RTL to GDS, with every mode timed clean at sign-off, DRC and LVS clean, and its
 gate-level bench passing from random and all-ones starts; the top's floorplan, placement,
-clock tree balanced against the engines, and routing without overflow; the scan chain
+clock tree balanced against the engines, and global routing without overflow; the scan chain
 check and the scan shift simulation of both levels; the four-state reset simulation of both
 netlists; the survivor latency.
 
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- The top: routing, its GDS, its sign-off run, flat timing across both routed levels and
-  the routed shift IR drop are still to come (run 011).
+- The top: its detailed route does not converge as placed (35,802 markers after 85 minutes,
+  run 011), so its routed repair, GDS, sign-off run, hand-off views, flat timing across
+  both routed levels and the routed shift IR drop are still to come. Its setup at global
+  route, without the stage's repairs, was -469 ps.
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
   more M5 and M6 straps), one clock pin of 8,073 has 61.7 ps of slew against 60 ps at TT,
   and `runs/signoff.csv` has no row yet (run 012).
