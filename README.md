@@ -37,7 +37,7 @@ The figures below come from commit dede5a1 unless a row names another run.
 | channels between engines | at most 12 um | 11.952 to 12.048 um: missed by one track at E1 to E2 and E5 to E6, where the macro script's rounding dropped engines a track west (fixed for the next build) | `make layout-check` on the top's clock tree database |
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, this session |
-| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.26% on the routed engine; top: shift IR_TOP (placed); all estimates | run 012, `make ir-shift` |
+| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.26% on the routed engine; top: shift 1.66% on VDD and 1.71% on VSS on the placed top; all estimates | run 012, `make ir-shift` |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top not run | run 012 |
 
 ## What is closed and what is open
