@@ -20,7 +20,8 @@ has no overflow, but its detailed route left 35,802 markers after the first pass
 stopped in the second (run 011), so the top has no GDS and no sign-off run yet. An early
 sign-off run on its clock tree database passes the constraint checks of every mode.
 
-The figures below come from commit dede5a1 unless a row names another run.
+Each figure below names the run or script that made it; [runs/](runs/index.rst) gives each run's commit, and the
+scripts' figures come from this session's build at commit 2000a17 to 90c3236.
 
 ## Targets
 
