@@ -59,6 +59,10 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   run 011), so its routed repair, GDS, sign-off run, hand-off views, flat timing across
   both routed levels and the routed shift IR drop are still to come. Its setup at global
   route, without the stage's repairs, was -469 ps.
+- Flat timing of this session's placements (ideal clocks) misses setup by 38 ps in `func`
+  and `capture` on the `res_ready` input path and hold by 0.8 ps at FF, and the own flat
+  script finds unconstrained endpoints in `shift` (9,900) and `capture` (4) that sign-off's
+  early run does not; that difference is not yet explained.
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
   more M5 and M6 straps), one clock pin of 8,073 has 61.7 ps of slew against 60 ps at TT,
   and `runs/signoff.csv` has no row yet (run 012).
@@ -85,6 +89,8 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 | `make signoff` | every level from a clean build to GDS, `signoff run` on each, and the project's own scripts (several hours) |
 | `make scan-check LEVEL=...`, `make scan-sim LEVEL=...` | the scan chain check and the scan shift simulation |
 | `make reset-sim`, `make latency` | the four-state reset simulation and the survivor latency |
+| `make layout-check LEVEL=...` | the SLVT share, utilization, channels and clock latency and skew of a routed level |
+| `make handoff` | the top's hand-off views from its routed database, in `build/handoff/` |
 | `make ir-shift`, `make flat-timing` | the shift-mode IR drop and flat timing across both levels (routed databases by default) |
 | `make <level>-final` | a level's clock tree, routing, routed repair, fill, final database and GDS |
 | `make pictures` | the layout pictures in `doc/images/` |
