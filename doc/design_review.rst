@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 28 were found while the design was built.
+Rows 18 to 29 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,8 @@ Rows 18 to 28 were found while the design was built.
        engine gets a capture pulse only if its functional enable, which the scan load sets,
        is on.
      - low
-     - None in the design. The test program must load the enable with the pattern.
+     - None in the design. The test program must load each engine's enable register, a
+       flop of a top chain, with the pattern.
      - scan shift simulation at the top with engine netlists: not run yet
      - open
    * - 26
@@ -262,3 +263,12 @@ Rows 18 to 28 were found while the design was built.
      - The stacked memories stand two halos (4.32 um) apart in the engine's macro placement.
      - engine detailed route with no marker, the memories two halos apart (run 010)
      - closed
+   * - 29
+     - Each engine's clock gate stands at its engine, clocked ahead of the top's registers by
+       the engine's own tree, and its enable came from the hub a millimetre away, so the
+       gating check missed by 404 ps after the top's clock tree.
+     - high
+     - The enable is registered beside each gate on the engine's group clock, and the gate
+       follows the scheduler's enable one cycle late.
+     - bench (12 runs pass at both levels); the top's gating check after its next clock tree
+     - open

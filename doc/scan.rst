@@ -59,7 +59,8 @@ every ``scan_out`` in the low half of the test clock cycle before phase 0.
 
 For a capture, park the clocks low, drop ``scan_en`` and give the functional clocks the
 pulses that the pattern needs. The group and engine clock muxes then select ``clk_core``
-and ``clk_fabric``, and the engine clock gates follow their functional enables. Park the
+and ``clk_fabric``, and each engine clock gate follows its enable register, a flop of a top
+chain that the pattern loads. Park the
 clocks again before you raise ``scan_en`` for the next shift.
 
 Inversion

@@ -455,10 +455,12 @@ the first rising edge of a burst pulses phase 0, and capture cycles never move t
 phase that pulses in a tester cycle that begins with ``clk_core`` low. Outside shift it is
 0. The counter and the reset synchronizers are kept off the scan chains.
 
-**Engine clock gates.** Each engine's clock leaves the hub through its own gate: a clock mux
-that selects the engine's shift clock while ``test_mode`` and ``scan_en`` are both high,
-followed by a clock gate that stops the engine between passes, with ``scan_en`` as its test
-enable. The shift clocks join the functional tree here, so every mux switches between two
+**Engine clock gates.** Each engine's clock passes its own gate, which stands beside the
+engine's clock pin: a clock mux that selects the engine's shift clock while ``test_mode`` and
+``scan_en`` are both high, followed by a clock gate that stops the engine between passes,
+with ``scan_en`` as its test enable. The gate's enable is registered beside it on the
+engine's group clock, because the gate is clocked ahead of the top's registers by the
+engine's own tree, so the gate follows the scheduler's enable one cycle late. The shift clocks join the functional tree here, so every mux switches between two
 clocks that are low. Engines ``e`` and ``e + 4`` shift on phase ``e``, so neighbouring
 engines never pulse together.
 

@@ -2,6 +2,7 @@
 
 module ime_engine_clock (
   input  logic clk_core,
+  input  logic group_clk,
   input  logic shift_clk,
   input  logic test_mode,
   input  logic scan_en,
@@ -21,7 +22,12 @@ module ime_engine_clock (
   );
 
   // Keep the clock running through a core reset so that the engine's synchronous reset acts
-  assign gate_enable = enable | ~core_reset_n;
+  // The gate stands at its engine, a millimetre from the scheduler and the reset logic, and is
+  // clocked ahead of the top's registers by the engine's own tree, so its enable is registered
+  // beside it on the engine's group clock. The gate therefore follows the enable a cycle late.
+  always_ff @(posedge group_clk) begin
+    gate_enable <= enable | ~core_reset_n;
+  end
 
   ime_clock_gate u_gate (
     .clk(mux_clk),

@@ -309,6 +309,7 @@ module wendover_ime (
   // Engine clocks, phase e % 4 in shift
   ime_engine_clock u_engine_clock0 (
     .clk_core(clk_core),
+    .group_clk(core_clk[ENGINE_GROUP[0]]),
     .shift_clk(shift_clk[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -319,6 +320,7 @@ module wendover_ime (
 
   ime_engine_clock u_engine_clock1 (
     .clk_core(clk_core),
+    .group_clk(core_clk[ENGINE_GROUP[1]]),
     .shift_clk(shift_clk[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -329,6 +331,7 @@ module wendover_ime (
 
   ime_engine_clock u_engine_clock2 (
     .clk_core(clk_core),
+    .group_clk(core_clk[ENGINE_GROUP[2]]),
     .shift_clk(shift_clk[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -339,6 +342,7 @@ module wendover_ime (
 
   ime_engine_clock u_engine_clock3 (
     .clk_core(clk_core),
+    .group_clk(core_clk[ENGINE_GROUP[3]]),
     .shift_clk(shift_clk[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -349,6 +353,7 @@ module wendover_ime (
 
   ime_engine_clock u_engine_clock4 (
     .clk_core(clk_core),
+    .group_clk(core_clk[ENGINE_GROUP[4]]),
     .shift_clk(shift_clk[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -359,6 +364,7 @@ module wendover_ime (
 
   ime_engine_clock u_engine_clock5 (
     .clk_core(clk_core),
+    .group_clk(core_clk[ENGINE_GROUP[5]]),
     .shift_clk(shift_clk[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -369,6 +375,7 @@ module wendover_ime (
 
   ime_engine_clock u_engine_clock6 (
     .clk_core(clk_core),
+    .group_clk(core_clk[ENGINE_GROUP[6]]),
     .shift_clk(shift_clk[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -379,6 +386,7 @@ module wendover_ime (
 
   ime_engine_clock u_engine_clock7 (
     .clk_core(clk_core),
+    .group_clk(core_clk[ENGINE_GROUP[7]]),
     .shift_clk(shift_clk[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),

@@ -66,9 +66,11 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
   more M5 and M6 straps), one clock pin of 8,073 has 61.7 ps of slew against 60 ps at TT,
   and `runs/signoff.csv` has no row yet (run 012).
-- The engine clock gates' enables leave the hub and cross the die to gates that stand ahead
-  of each engine's own tree, so their gating check misses by up to 404 ps. Each engine needs
-  a register for its enable beside its gate (an RTL change).
+- The engine clock gates' enables left the hub and crossed the die to gates that stand ahead
+  of each engine's own tree, so their gating check missed by 404 ps after the top's clock
+  tree (run 011). The RTL now registers each enable beside its gate on the engine's group
+  clock, and the bench, coverage and mutants pass at both levels with it, but the top has
+  not been built again since, so no layout shows the fix yet.
 - Two of the top's channels are one track over 12 um (12.048 um): the macro script's
   `floor()` dropped three engines a track west by rounding. The script is fixed, and the
   next build of the top will show it.
@@ -78,7 +80,8 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   top 6% over its ceiling of 30,000.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
   netlists only.
-- RTL freeze is not declared: the gate enable change above is still to be made.
+- RTL freeze is not declared: the gate enable change above is the last RTL change that
+  these runs call for, and it waits for a top built with it.
 
 ## Using the repository
 
