@@ -172,3 +172,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0
      - 7,203 um2
      - 48,710
+   * - :doc:`013 <013-gate-enable>`
+     - ba1c0e5
+     - both
+     - bench, coverage and mutants after the gate enable change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -44,8 +44,8 @@ scripts' figures come from this session's build at commit 2000a17 to 90c3236.
 ## What is closed and what is open
 
 Closed: the full-size RTL of both levels passes its self-checking bench (12 runs) with
-coverage and mutants (4 survivors at the top and 4 at the engine, each explained in run
-008 and in the bench record of this session); the reference model and its 32 tests; the
+coverage and mutants (7 survivors of 50 at the top and 4 at the engine, listed with
+their reasons in run 013, two of them not analysed yet); the reference model and its 32 tests; the
 engine from RTL to GDS, with every mode timed clean at sign-off, DRC and LVS clean, and its
 gate-level bench passing from random and all-ones starts; the top's floorplan, placement,
 clock tree balanced against the engines, and global routing without overflow; the scan chain
