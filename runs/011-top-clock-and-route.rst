@@ -96,9 +96,12 @@ spread over every layer from M2 to M6 and most of them on M2::
 The second pass had reached 20% (28,786 markers) after 26 minutes when the run was stopped,
 since it could not have ended within the session. The engine's first pass left 13,404
 markers over a denser block, so the top's cells, which sit in the hub and spine with about
-9,100 hold buffers from the tree stage, route far worse than their density suggests. That
-needs a look at the marker map before the next attempt: the hold buffers that the group
-delays forced, and the spine's cell density, are the first suspects.
+9,100 hold buffers from the tree stage, route far worse than their density suggests. The
+picture of the globally routed top (``doc/images/wendover_ime.png``) shows most of the top's
+cells packed into a block at the hub end of the spine, beside E1, while the spine east of E3
+is nearly empty. The marker map was not read before the run was stopped; that block, the
+hold buffers that the group delays forced, and the CTU port buffers in the E0 to E1 channel
+are the first suspects.
 
 Not reached
 -----------

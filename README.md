@@ -9,19 +9,22 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The routed top (run 011): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
+![The top after global routing (run 011): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
 
 The block is **not signed off**. The engine is routed to GDS. Its second full sign-off run
 (run 012) passes 25 checks, setup and hold in every mode and corner, DRC, LVS, routing,
 equivalence, crossings and the gate-level bench among them. Two stay open on the pending
 list, the functional IR drop and one clock pin's slew, and the run failed only its record
-check, on a pending row for the record that it made unnecessary and that is now removed. The top is placed, its clock tree is balanced against the engines, and its global route
+check, on a pending row for the record that it made unnecessary and that is now removed.
+
+The top is placed, its clock tree is balanced against the engines, and its global route
 has no overflow, but its detailed route left 35,802 markers after the first pass and was
 stopped in the second (run 011), so the top has no GDS and no sign-off run yet. An early
 sign-off run on its clock tree database passes the constraint checks of every mode.
 
-Each figure below names the run or script that made it; [runs/](runs/index.rst) gives each run's commit, and the
-scripts' figures come from this session's build at commit 2000a17 to 90c3236.
+Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
+each run's commit, and the scripts' figures come from the build of commits 2000a17 to
+90c3236.
 
 ## Targets
 
@@ -64,8 +67,8 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   script finds unconstrained endpoints in `shift` (9,900) and `capture` (4) that sign-off's
   early run does not; that difference is not yet explained.
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
-  more M5 and M6 straps), one clock pin of 8,073 has 61.7 ps of slew against 60 ps at TT,
-  and `runs/signoff.csv` has no row yet (run 012).
+  more M5 and M6 straps), and one clock pin of 8,073 has 61.7 ps of slew against 60 ps at
+  TT (run 012).
 - The engine clock gates' enables left the hub and crossed the die to gates that stand ahead
   of each engine's own tree, so their gating check missed by 404 ps after the top's clock
   tree (run 011). The RTL now registers each enable beside its gate on the engine's group
