@@ -16,6 +16,12 @@ wendover_ime_FLOW ?= flow/wendover_ime
 wendover_ime_CONSTRAINTS ?= constraints/wendover_ime
 wendover_ime_BLOCKS = ime_engine
 
+# Threads of each level's stages
+# A stage's stamp holds its thread count, since results repeat exactly only at a fixed count.
+# The top's detailed route is the longest stage of the build, so it gets more of the machine.
+ime_engine_THREADS ?= $(THREADS)
+wendover_ime_THREADS ?= 9
+
 CORNERS := SS TT FF
 TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 COMMON_SCRIPTS = flow/scripts/setup.tcl flow/scripts/constrain.tcl flow/scripts/report.tcl
@@ -31,7 +37,7 @@ define run
 @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 @echo "=== $(1) $(2)"
 @export LEVEL_DIR=$($(1)_FLOW) BUILD_DIR=$(BUILD)/$(1) SDC=$($(1)_CONSTRAINTS)/func.sdc \
-    STAGE=$(subst /,_,$(2)) THREADS=$(THREADS) RTL_FILES="$($(1)_RTL)" \
+    STAGE=$(subst /,_,$(2)) THREADS=$($(1)_THREADS) RTL_FILES="$($(1)_RTL)" \
     BLOCK_VIEWS=$(if $(filter 4_% 5_% 6_%,$(2)),views,views_placed); \
 start=$$SECONDS; \
 if ( $(3) ) > $(BUILD)/$(1)/logs/$(subst /,_,$(2)).log 2>&1; then \
@@ -42,7 +48,8 @@ else \
 fi
 endef
 
-openroad = openroad -no_init -no_splash -exit -threads $(THREADS) flow/scripts/$(1).tcl
+# Every script sets its thread count from THREADS, in flow/scripts/setup.tcl.
+openroad = openroad -no_init -no_splash -exit flow/scripts/$(1).tcl
 
 # Repair after the tree sees the slow and the fast corner at once
 REPAIR_CORNERS := SS FF
@@ -73,7 +80,7 @@ define stage
 $(BUILD)/$(1)/stamps/$(2).sha: $(if $(3),$(BUILD)/$(1)/stamps/$(3).sha) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(5) && $(call settings,$(1),$(4)) && $(if $(3),cat $(BUILD)/$(1)/stamps/$(3).sha &&) \
-	    echo "$(TOOL_VERSIONS) THREADS=$(THREADS)"; } | sha256sum > $$@.new
+	    echo "$(TOOL_VERSIONS) THREADS=$($(1)_THREADS)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/stamps/$(2).sha | $(if $(3),$(BUILD)/$(1)/$(3))

@@ -5,7 +5,12 @@ set ::clock_tree_built 1
 source flow/scripts/constrain.tcl
 
 # Route along the global routes, within the layers that constrain.tcl set
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/maze.log -verbose 1
+# A level may give the router options of its own, such as a last iteration, in its settings.
+if {![info exists route_options]} {
+    set route_options {}
+}
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/maze.log -verbose 1 \
+    {*}$route_options
 
 # Repair antennas where the technology has rules
 # The ASAP7 technology LEF defines no antenna rules, so the check is skipped there.

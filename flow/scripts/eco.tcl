@@ -70,9 +70,31 @@ dict for {name place} [cell_places] {
 }
 set reroute {}
 set near [ord::microns_to_dbu 0.5]
+# Cells are binned by location first, so that each changed cell is compared with its own
+# surroundings only; the top has some 70,000 cells.
+set bin_size [ord::microns_to_dbu 5.0]
+set bins [dict create]
+foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    for {set bx [expr {[$other_box xMin] / $bin_size}]} {$bx <= [$other_box xMax] / $bin_size} {incr bx} {
+        for {set by [expr {[$other_box yMin] / $bin_size}]} {$by <= [$other_box yMax] / $bin_size} {incr by} {
+            dict lappend bins $bx,$by $other
+        }
+    }
+}
 foreach inst $touched {
     set box [$inst getBBox]
-    foreach other [$block getInsts] {
+    set nearby [dict create]
+    for {set bx [expr {([$box xMin] - $near) / $bin_size}]} {$bx <= ([$box xMax] + $near) / $bin_size} {incr bx} {
+        for {set by [expr {([$box yMin] - $near) / $bin_size}]} {$by <= ([$box yMax] + $near) / $bin_size} {incr by} {
+            if {[dict exists $bins $bx,$by]} {
+                foreach other [dict get $bins $bx,$by] {
+                    dict set nearby $other 1
+                }
+            }
+        }
+    }
+    foreach other [dict keys $nearby] {
         set other_box [$other getBBox]
         if {[$other_box xMin] <= [$box xMax] + $near && [$other_box xMax] >= [$box xMin] - $near &&
             [$other_box yMin] <= [$box yMax] + $near && [$other_box yMax] >= [$box yMin] - $near} {
@@ -100,19 +122,22 @@ foreach name [dict keys $reroute] {
 }
 set changed [dict size $reroute]
 puts "[llength $touched] cells new, moved or resized; rerouting $changed nets"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Route the changed nets again
 # Should the router still find a pin without access (DRT-1231), every signal wire is taken off and
 # the whole level is routed again along its global routes.
-if {$changed && [catch {detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1} message]} {
+if {![info exists route_options]} {
+    set route_options {}
+}
+if {$changed && [catch {detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1 {*}$route_options} message]} {
     puts "Detailed routing stopped ($message), so every signal net is routed again"
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1 {*}$route_options
 }
 
 # Report and save

@@ -7,6 +7,12 @@ source flow/scripts/constrain.tcl
 # Route signals up to the level's top layer
 # Every layer keeps a share of its tracks for the detailed router's pin access and vias.
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+# A level may hold back more of some layers, pairs of layer and share in its settings
+if {[info exists route_layer_adjustments]} {
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -18,7 +18,10 @@ set core_margin 2.16
 
 # Placement
 # The spine's cells are spread wider than the engine's, since the spine's own wires crowd it.
-set place_density 0.50
+# At 0.50 (run 011) the hub's cells stood at 0.5 to 0.8 of 20 um bins beside E1 once hold
+# buffers were in, about 400 a bin, and detailed routing left 35,802 markers after its first pass.
+# The top's cells fill under a tenth of the L's free rows, so there is room to spread them.
+set place_density 0.35
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t
@@ -32,3 +35,10 @@ set tree_options {-no_insertion_delay}
 # Routing
 # The top's cells are sparser than the engine's, so fewer tracks are held back for pin access.
 set route_adjustment 0.15
+# In run 011, M2 carried 26% of the routed wire and 15,820 of the 35,802 markers of the first
+# pass: spine wires ran on M2 over the hub's cells and took their pin access. M2 and M3 are
+# held back more, so that long wires go to M4 and above.
+set route_layer_adjustments {M2 0.5 M3 0.35}
+# The router stops after its 16th pass, so that the stage ends in bounded time; markers left
+# then are counted by sign-off's drc.
+set route_options {-droute_end_iter 16}
