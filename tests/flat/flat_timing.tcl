@@ -59,16 +59,19 @@ if {$failed} {
     fail "$sdc stopped: $message"
 }
 
-# Free the engine clock gates' test enables in shift
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every engine
-# register unclocked. With SE at 0 the gate's enable decides, and the clock passes on both edges.
+# Free the clock gates' test enables in shift
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every
+# register behind it unclocked: at the placed top that was 9,900 endpoints, the reference slices'
+# and the formatter's among them. With SE at 0 the gate's enable decides, and the clock passes on
+# both edges. The engine clock gates must be among them.
 if {$mode eq "shift"} {
-    set test_enables [get_pins -quiet u_engine_clock*.u_gate.u_cell/SE]
-    if {[llength $test_enables] != [llength $engines]} {
-        fail "found [llength $test_enables] engine clock gates, not [llength $engines]"
+    set engine_enables [get_pins -quiet u_engine_clock*.u_gate.u_cell/SE]
+    if {[llength $engine_enables] != [llength $engines]} {
+        fail "found [llength $engine_enables] engine clock gates, not [llength $engines]"
     }
+    set test_enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
     set_case_analysis 0 $test_enables
-    puts "note: the engine clock gates' SE pins are held at 0 for OpenSTA, which warns of it (1521)"
+    puts "note: the SE pins of [llength $test_enables] clock gates are held at 0 for OpenSTA, which warns of it (1521)"
 }
 set channel [open $out/sdc.log]
 set sdc_log [read $channel]
@@ -125,6 +128,48 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set channel [open $out/check_setup.rpt]
 set setup_check [string trim [join [lsearch -all -inline -not -regexp [split [read $channel] \n] {^Warning 1521:}] \n]]
 close $channel
+
+# Set apart the endpoints that only inputs without a timed path reach
+# Shift mode declares the functional inputs false paths, so the registers that they alone feed have
+# no path to time. Such an endpoint is counted and named in a note; any other stays a miss.
+set unconstrained {}
+set by_exception {}
+set timed_port [dict create]
+foreach line [split $setup_check \n] {
+    if {![string match "  *" $line]} {
+        continue
+    }
+    set name [string trim $line]
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} {
+        set endpoint [get_ports -quiet $name]
+    }
+    set startpoints [get_fanin -to $endpoint -startpoints_only -flat]
+    set exception [llength $startpoints]
+    foreach startpoint $startpoints {
+        set port [get_full_name $startpoint]
+        if {[string first / $port] >= 0} {
+            set exception 0
+            break
+        }
+        if {![dict exists $timed_port $port]} {
+            dict set timed_port $port [llength [find_timing_paths -from $startpoint -path_delay min_max]]
+        }
+        if {[dict get $timed_port $port]} {
+            set exception 0
+            break
+        }
+    }
+    lappend [expr {$exception ? "by_exception" : "unconstrained"}] $name
+}
+if {[llength $by_exception]} {
+    puts "note: [llength $by_exception] endpoints are reached only from inputs with no timed path, such as [lindex $by_exception 0]"
+}
+set setup_check [lsearch -all -inline -not -regexp [split $setup_check \n] {^(  |Warning: There are [0-9]+ unconstrained endpoints)}]
+if {[llength $unconstrained]} {
+    lappend setup_check "Warning: There are [llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
+}
+set setup_check [string trim [join $setup_check \n]]
 check_setup -verbose -no_input_delay -multiple_clock > $out/check_notes.rpt
 set channel [open $out/check_notes.rpt]
 foreach line [split [read $channel] \n] {
