@@ -69,9 +69,3 @@ foreach engine {0 1 2 3 4 5 6 7} {
     }
     puts [format "Engine %d: %d delay buffers, registers %+.1f ps from the top's mean" $engine $added [expr {-$lead}]]
 }
-
-# Offer the delay cells to the hold repair that follows
-# The platform's *xp* pattern bars the HB cells along with the weak logic cells. Run 011 took
-# 9,099 hold buffers of BUFx2 at the tree, 4,920 of them ahead of scan inputs, and they crowded
-# the hub; one delay cell does the work of several buffers.
-unset_dont_use [get_lib_cells HB*]

@@ -25,6 +25,9 @@ module ime_engine_clock (
   // The gate stands at its engine, a millimetre from the scheduler and the reset logic, and is
   // clocked ahead of the top's registers by the engine's own tree, so its enable is registered
   // beside it on the engine's group clock. The gate therefore follows the enable a cycle late.
+  // Every engine's register has the same input, and those of engines on one group clock were
+  // merged by synthesis into one that drove the far engine's gate, so each copy is kept.
+  (* keep *)
   always_ff @(posedge group_clk) begin
     gate_enable <= enable | ~core_reset_n;
   end
