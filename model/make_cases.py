@@ -70,11 +70,16 @@ class Stream:
     def flush(self):
         self.words.append(ime_model.flush_header())
 
-    def add_pass(self, cx, cy, reference, motion, override=None, mismatched=()):
+    def add_pass(self, cx, cy, reference, motion, override=None, mismatched=(), moved=()):
         # Scale the vertical motion with the candidate rows, since the coarse range spans 8 x CAND_ROWS decimated rows
         motion = (motion[0], motion[1] * self.cand_rows // 8)
         tx, ty = motion
         clean = self.picture.full(reference, 64 * cx + tx, 64 * cy + ty, 64, 64)
+
+        # Copy each moved 16x16 block from its own motion, given in whole pixels
+        for bx, by, (mx, my) in moved:
+            clean[16 * by:16 * by + 16, 16 * bx:16 * bx + 16] = self.picture.full(
+                reference, 64 * cx + 16 * bx + mx, 64 * cy + 16 * by + my, 16, 16)
 
         # Move the pixels of each mismatched 16x16 block 72 levels away from the reference
         for bx, by in mismatched:
@@ -199,6 +204,18 @@ def blocks(stream):
             "has begun its result, and the flush must then have no effect.")
 
 
+def survivors(stream):
+    stream.config(2)
+    stream.add_pass(2, 4, 0, (-64, -50), moved=[(1, 1, (64, -9)), (3, 1, (-48, 39))])
+    stream.flush()
+    return ("Shapes won by late survivors: configuration lambda 2, one pass (2,4) with",
+            "reference 0, flush. The lower 16x16 blocks of the right 16x32 halves of",
+            "quadrants 0 and 1 are copied from the reference at (64, -9) and (-48, 39), one",
+            "row above survivors 5 and 7 at CAND_ROWS 4. Shapes 88 and 92 then find their",
+            "best costs in engines 5 and 7 on fine candidate row 1, where the upper 16x16",
+            "sum of each half is kept for the lower one.")
+
+
 CASES = {
     "workload": (workload, 101),
     "config": (config, 102),
@@ -207,6 +224,7 @@ CASES = {
     "reset_b": (reset_b, 105),
     "fabric": (fabric, 106),
     "blocks": (blocks, 107),
+    "survivors": (survivors, 108),
 }
 
 

@@ -647,6 +647,14 @@ module wendover_ime_tb;
     core_reset("reset_b");
     wait_results();
     finish_case();
+
+    // Reset the idle core again and search a CTU whose shapes are won by late survivors
+    if (owed_words != 0 || owed_requests != 0)
+      fail("the reference cache is still busy after the second flush");
+    $display("bench: second idle reset, case survivors");
+    core_reset("survivors");
+    wait_results();
+    finish_case();
   endtask
 
   // Park both clocks low between whole cycles

@@ -462,6 +462,23 @@ class CaseTest(unittest.TestCase):
             rows.add(ty % 4)
         self.assertEqual(rows, {0, 1, 2, 3})
 
+    def test_late_survivors(self):
+        build, seed = make_cases.CASES["survivors"]
+        cand_rows = make_cases.read_cand_rows()
+        _, top = ime_model.fine_rows(cand_rows)
+        stream = make_cases.Stream(SYNTHETIC, seed, cand_rows)
+        build(stream)
+        model = ime_model.Model(cand_rows, SYNTHETIC)
+        model.run(stream.words)
+        record = model.passes[0]
+
+        # Expect shapes 88 and 92 from fine row 1 of engines 5 and 7
+        for shape, engine in ((88, 5), (92, 7)):
+            best = record.shape_bests[shape]
+            survivor = record.survivors[engine]
+            self.assertEqual(best.engine, engine)
+            self.assertEqual(best.y - 4 * survivor.dy + top, 1)
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
