@@ -157,5 +157,29 @@ for {set engine 0} {$engine < 8} {incr engine} {
             $inst setPlacementStatus PLACED
         }
     }
+
+    # Bring the logic between the enable register and the gate along
+    # The register has only QN, so synthesis put an inverter ahead of the gate's enable. Left
+    # where placement put it, 200 um away, it cost the gating check 685 ps after the tree.
+    set net [[[$block findInst u_engine_clock$engine.u_gate.u_cell] findITerm ENA] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [string match "u_engine_clock$engine.*" [$driver getName]]} {
+            break
+        }
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
 }
 detailed_placement
