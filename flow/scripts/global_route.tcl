@@ -26,13 +26,16 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 estimate_parasitics -global_routing
 
 # Repair setup, then hold with the scan enable free, as after the tree
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+# A level may leave this repair to the routed repair stage (route_repair_timing 0 in its settings).
+if {![info exists route_repair_timing] || $route_repair_timing} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 

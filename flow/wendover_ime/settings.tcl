@@ -39,6 +39,10 @@ set route_adjustment 0.15
 # pass: spine wires ran on M2 over the hub's cells and took their pin access. M2 and M3 are
 # held back more, so that long wires go to M4 and above.
 set route_layer_adjustments {M2 0.5 M3 0.35}
+# The global router stopped inside the setup repair after global routing, with an edge usage of
+# 65535 (GRT-0229), 45 minutes into the stage. Setup and hold are repaired on the routed wires
+# by the routed repair stage instead.
+set route_repair_timing 0
 # The router stops after its 16th pass, so that the stage ends in bounded time; markers left
 # then are counted by sign-off's drc.
 set route_options {-droute_end_iter 16}
