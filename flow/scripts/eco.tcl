@@ -32,6 +32,20 @@ proc net_pins {} {
 set cells_before [cell_places]
 set nets_before [net_pins]
 
+# Take the clock tree's non-default rules off, where a level asks for it
+# The global router's incremental mode can stop in a repair with an edge usage of 65535
+# (GRT-0229) while the tree's nets carry their rule. Their wires stay as routed.
+if {[info exists drop_clock_rules] && $drop_clock_rules} {
+    set rules 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr rules
+        }
+    }
+    puts "Took the non-default rule off $rules nets"
+}
+
 # Repair slew, setup and hold on the extracted wires
 # Hold is repaired with the scan enable free, as after the tree.
 global_route -start_incremental

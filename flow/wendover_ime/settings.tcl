@@ -43,6 +43,9 @@ set route_layer_adjustments {M2 0.5 M3 0.35}
 # 65535 (GRT-0229), 45 minutes into the stage. Setup and hold are repaired on the routed wires
 # by the routed repair stage instead.
 set route_repair_timing 0
+# The same repair ran past that point once the 336 nets of the tree had no non-default rule, so
+# the routed repair takes the rules off before it starts.
+set drop_clock_rules 1
 # The router stops after its 16th pass, so that the stage ends in bounded time; markers left
 # then are counted by sign-off's drc.
 set route_options {-droute_end_iter 16}
