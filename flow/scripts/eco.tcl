@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 source flow/scripts/constrain.tcl
 set block [ord::get_db_block]
 
+# Pass the routed database on unrepaired, where a level skips this stage
+if {[info exists route_eco] && !$route_eco} {
+    puts "The level skips the routed repair (route_eco 0)"
+    write_db $build/5_2_eco.odb
+    return
+}
+
 # Read the routed wires at every corner
 foreach corner $corners {
     read_spef -corner $corner $build/reports/5_2_route.spef
