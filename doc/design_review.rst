@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 29 were found while the design was built.
+Rows 18 to 31 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -270,5 +270,28 @@ Rows 18 to 29 were found while the design was built.
      - high
      - The enable is registered beside each gate on the engine's group clock, and the gate
        follows the scheduler's enable one cycle late.
-     - bench (12 runs pass at both levels); the top's gating check after its next clock tree
+     - bench (12 runs pass at both levels); the gating checks of all eight gates at the top's
+       global route: +78.1 ps setup and +140.6 ps hold at worst (run 014, the flow's timing);
+       sign-off's slack on the routed top
+     - open
+   * - 30
+     - Every engine's enable register has the same input, so synthesis merged the registers of
+       engines on one group clock, and E6's gate took its enable from E5's register across the
+       spine (-484 ps). Kept apart, the register's inverter stayed where global placement left
+       it, 200 um away (-685 ps).
+     - high
+     - ``(* keep *)`` on the register's process, and the placement script moves the logic
+       between the register and its gate beside the gate.
+     - the top's clock tree and global route (run 014)
+     - closed
+   * - 31
+     - Ports are timed from the mean clock arrival, and the top's tree, built without insertion
+       delay, leaves the registers at the ports far from it: ``res_data`` 191 ps early, and the
+       CTU data registers behind their clock gate 75 to 100 ps late. The setup of
+       ``res_ready`` misses by 168 ps after the tree, and sign-off's clock check asks for 5% of
+       the period.
+     - high
+     - None yet. The registers at ports need their clock moved after the tree: delay on the
+       early ones' clock pins, and the late ones' gate fed from an earlier point of the tree.
+     - sign-off's ``clocks`` and ``slack`` on the routed top
      - open
