@@ -11,20 +11,23 @@ ASAP7 as an L around the encoder's reference cache.
 
 ![The top after global routing (run 011): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
 
-The block is **not signed off**. The engine is routed to GDS. Its second full sign-off run
-(run 012) passes 25 checks, setup and hold in every mode and corner, DRC, LVS, routing,
-equivalence, crossings and the gate-level bench among them. Two stay open on the pending
-list, the functional IR drop and one clock pin's slew, and the run failed only its record
-check, on a pending row for the record that it made unnecessary and that is now removed.
+The block is **not signed off**. The engine is routed to GDS, and its latest full sign-off
+run (run 014) is OPEN: 26 checks pass, setup and hold in every mode and corner, DRC, LVS,
+routing, equivalence, crossings and the gate-level bench among them, and two stay on the
+pending list, the functional IR drop and one clock pin's slew.
 
-The top is placed, its clock tree is balanced against the engines, and its global route
-has no overflow, but its detailed route left 35,802 markers after the first pass and was
-stopped in the second (run 011), so the top has no GDS and no sign-off run yet. An early
-sign-off run on its clock tree database passes the constraint checks of every mode.
+The top is rebuilt with the gate enable change of run 013, with each engine's enable register
+kept apart and the inverter after it placed beside its gate (run 014). The engine gating
+checks pass at global route (+78 ps at worst), which ends with no overflow. Its detailed
+route is stopped after the first pass and its routed repair is skipped for now, because the
+router's first pass left 35,802 markers on the top in run 011 and its later passes took longer
+than the first.
+The top's setup misses after the tree are port paths: the tree, built without insertion
+delay, leaves the registers at the ports 50 to 190 ps from the mean clock arrival that the
+ports are timed from.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
-each run's commit, and the scripts' figures come from the build of commits 2000a17 to
-90c3236.
+each run's commit.
 
 ## Targets
 
@@ -47,44 +50,37 @@ each run's commit, and the scripts' figures come from the build of commits 2000a
 ## What is closed and what is open
 
 Closed: the full-size RTL of both levels passes its self-checking bench (12 runs) with
-coverage and mutants (7 survivors of 50 at the top and 4 at the engine, listed with
-their reasons in run 013, two of them not analysed yet); the reference model and its 32 tests; the
-engine from RTL to GDS, with every mode timed clean at sign-off, DRC and LVS clean, and its
-gate-level bench passing from random and all-ones starts; the top's floorplan, placement,
-clock tree balanced against the engines, and global routing without overflow; the scan chain
-check and the scan shift simulation of both levels; the four-state reset simulation of both
-netlists; the survivor latency.
+coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its reason
+in runs 013 and 014); the reference model and its 33 tests; the engine from RTL to GDS, with
+every mode timed clean at sign-off, DRC and LVS clean, and its gate-level bench passing from
+random and all-ones starts; the top's floorplan, placement, clock tree balanced against the
+engines, engine gating checks, and global routing without overflow; the scan chain check and
+the scan shift simulation of both levels; the four-state reset simulation of both netlists;
+the survivor latency.
 
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- The top: its detailed route does not converge as placed (35,802 markers after 85 minutes,
-  run 011), so its routed repair, GDS, sign-off run, hand-off views, flat timing across
-  both routed levels and the routed shift IR drop are still to come. Its setup at global
-  route, without the stage's repairs, was -469 ps.
-- Flat timing of this session's placements (ideal clocks) misses setup by 38 ps in `func`
-  and `capture` on the `res_ready` input path and hold by 0.8 ps at FF, and the own flat
-  script finds unconstrained endpoints in `shift` (9,900) and `capture` (4) that sign-off's
-  early run does not; that difference is not yet explained.
+- The top's detailed route stops after its first pass with markers left, and its routed
+  repair is skipped, so its DRC, LVS and timing at sign-off are not clean (run 014).
+- The top's registers at ports stand 50 to 190 ps from the mean clock arrival that the port
+  budgets count from, so port paths miss setup (-168 ps at the tree) and the clock check's
+  5% window. They need their clocks moved after the tree.
+- The top's setup after global routing is -279 ps and its hold at FF -82 ps, with no routed
+  repair to mend them.
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
   more M5 and M6 straps), and one clock pin of 8,073 has 61.7 ps of slew against 60 ps at
-  TT (run 012).
-- The engine clock gates' enables left the hub and crossed the die to gates that stand ahead
-  of each engine's own tree, so their gating check missed by 404 ps after the top's clock
-  tree (run 011). The RTL now registers each enable beside its gate on the engine's group
-  clock, and the bench, coverage and mutants pass at both levels with it, but the top has
-  not been built again since, so no layout shows the fix yet.
-- Two of the top's channels are one track over 12 um (12.048 um): the macro script's
-  `floor()` dropped three engines a track west by rounding. The script is fixed, and the
-  next build of the top will show it.
+  TT.
+- Flat timing across both routed levels is still to come. On the placed stand-ins of run
+  011 it misses setup by 37 ps in `capture` (the `res_ready` path).
 - Global routing gives no track over an engine, M7 included, so no top wire crosses an
-  engine; the CTU ports moved from under E0 to the foot of the E0 to E1 channel.
+  engine; the CTU ports stand at the foot of the E0 to E1 channel.
 - Cells: the engine is 57% over the planned 27,000 at the smallest accepted size, and the
   top 6% over its ceiling of 30,000.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
   netlists only.
-- RTL freeze is not declared: the gate enable change above is the last RTL change that
-  these runs call for, and it waits for a top built with it.
+- RTL freeze is not declared: the gate enable changes are the last RTL changes that these
+  runs call for, and the freeze waits for a sign-off run of the routed top.
 
 ## Using the repository
 
