@@ -34,18 +34,18 @@ each run's commit.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
-| survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, this session |
+| survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, build of 2000a17 to 90c3236 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
-| core clock, top | 0.943 ns at SS with OCV | not timed at sign-off; -469 ps at global route without the stage's repairs | run 011 |
-| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 31,826 the top (synthesis) | runs 012, 007 |
+| core clock, top | 0.943 ns at SS with OCV | not timed at sign-off yet; -278.9 ps setup at SS and -82.2 ps hold at FF at global route, flow timing | run 014 |
+| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 31,706 the top (synthesis) | runs 012, 014 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 13.7% engine (final, cells without fill, decap and taps), 10.7% top (clock tree) | `make layout-check`, runs 010, 011 |
+| SLVT | at most 32% of cells | 13.7% engine (final, cells without fill, decap and taps), 7.6% top (global route) | `make layout-check`, runs 010, 014 |
 | engine utilization | 52% | 44.3% of the core less the macros and keep-outs: the engine is larger than the plan sized it | `make layout-check`, run 010 |
-| channels between engines | at most 12 um | 11.952 to 12.048 um: missed by one track at E1 to E2 and E5 to E6, where the macro script's rounding dropped engines a track west (fixed for the next build) | `make layout-check` on the top's clock tree database |
+| channels between engines | at most 12 um | 12.0 um, every channel (engine positions in the placed top) | run 014 |
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
-| scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, this session |
-| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.26% on the routed engine; top: shift 1.66% on VDD and 1.71% on VSS on the placed top; all estimates | run 012, `make ir-shift` |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top not run | run 012 |
+| scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, build of 2000a17 to 90c3236 |
+| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.26% on the routed engine; top: shift 1.66% on VDD and 1.71% on VSS on the placed top of run 011; all estimates | runs 012, 014, `make ir-shift` |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top: 130 of 197 `clk_core` port registers beyond 47 ps after the second tree of run 014 (own count, not sign-off) | runs 012, 014 |
 
 ## What is closed and what is open
 
