@@ -124,6 +124,38 @@ top's stages, took 70 minutes and ended::
 Detailed routing
 ----------------
 
-The top's detailed route runs one pass (``-droute_end_iter 1``) and the routed repair is
-skipped (``route_eco 0``), so that the top reaches GDS and a full sign-off run with its
-markers and timing misses counted. Its figures are not recorded here yet.
+The top's detailed route stops after its second pass (``-droute_end_iter 1`` counts from
+pass 0) and the routed repair is skipped (``route_eco 0``), so that the top reaches GDS and a
+full sign-off run with its markers and timing misses counted. The route ran the stage script
+by hand in the second build folder, from 22:14, with ``THREADS=9``.
+
+The first pass took 93.5 minutes and left 22,244 markers, against 35,802 in run 011, and M2
+carries 248 mm of wire, against 354 mm:
+
+.. list-table:: Markers after the first pass
+   :header-rows: 1
+
+   * - layers
+     - run 011
+     - run 014
+   * - M1
+     - 153
+     - 211
+   * - M2 and V2
+     - 16,002
+     - 8,463
+   * - M3 and V3
+     - 8,575
+     - 4,196
+   * - M4 and V4
+     - 8,792
+     - 7,352
+   * - V5 to M7
+     - 2,280
+     - 2,022
+   * - total
+     - 35,802
+     - 22,244
+
+The second pass was still running when this record was written, so the top's GDS, its
+sign-off run, flat timing of the routed levels and its routed shift IR drop are not in it.

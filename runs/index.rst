@@ -186,11 +186,11 @@ specification's uncertainty; a dash is a figure that the run did not reach.
    * - :doc:`014 <014-top-gds>`
      - 1afe0cb
      - top
-     - global route (figures), with the engine's sign-off run again (SIGNOFF OPEN, 26 passed)
+     - detailed route, first pass (figures at global route), with the engine's sign-off run again (SIGNOFF OPEN, 26 passed)
      - -279 ps
      - -24.6 ns
      - -82 ps at FF
      - 0
-     - -
+     - 22,244 after the first pass
      - 9,006 um2
      - 69,016

@@ -46,9 +46,9 @@ set route_repair_timing 0
 # The same repair ran past that point once the 336 nets of the tree had no non-default rule, so
 # the routed repair takes the rules off before it starts.
 set drop_clock_rules 1
-# The router's first pass over the top takes about 80 minutes on 9 threads and leaves some
-# 30,000 markers, and the later passes are slower still, so it stops after the first pass for
-# now. The markers left are counted by sign-off's drc.
+# The router's first pass over the top takes about 90 minutes on 9 threads and leaves some
+# 22,000 markers, and the later passes are slower, so it stops after its second pass (passes 0
+# and 1) for now. The markers left are counted by sign-off's drc.
 set route_options {-droute_end_iter 1}
 # With that many markers the routed repair would route the whole top again, so the top skips it
 # for now, and its setup and hold misses after global routing stand.
