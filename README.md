@@ -19,9 +19,10 @@ pending list, the functional IR drop and one clock pin's slew.
 The top is rebuilt with the gate enable change of run 013, with each engine's enable register
 kept apart and the inverter after it placed beside its gate (run 014). The engine gating
 checks pass at global route (+78 ps at worst), which ends with no overflow. Its detailed
-route is stopped after the first pass and its routed repair is skipped for now, because the
-router's first pass left 35,802 markers on the top in run 011 and its later passes took longer
-than the first.
+route now stops after its second pass and its routed repair is skipped for now. The spread
+placement and the layer adjustments took the markers after the first pass from 35,802 (run
+011) to 22,244 (run 014), but a pass still takes about 90 minutes, so the top has no GDS and no
+sign-off run yet.
 The top's setup misses after the tree are port paths: the tree, built without insertion
 delay, leaves the registers at the ports 50 to 190 ps from the mean clock arrival that the
 ports are timed from.
@@ -61,8 +62,10 @@ the survivor latency.
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- The top's detailed route stops after its first pass with markers left, and its routed
-  repair is skipped, so its DRC, LVS and timing at sign-off are not clean (run 014).
+- The top's detailed route leaves 22,244 markers after its first pass and takes about 90
+  minutes a pass (run 014), so the top has no GDS, no sign-off run, no hand-off views, no flat
+  timing of the routed levels and no routed shift IR drop yet. Its routed repair is skipped
+  for now.
 - The top's registers at ports stand 50 to 190 ps from the mean clock arrival that the port
   budgets count from, so port paths miss setup (-168 ps at the tree) and the clock check's
   5% window. They need their clocks moved after the tree.
