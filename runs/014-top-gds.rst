@@ -110,8 +110,10 @@ do not ask for it. The engine's stages from global routing on were run again by 
 a second build folder with ``THREADS=6``: the global route database, the detailed route
 database, the DEF, the netlist, the SPEF but for its date line, and the views equal run 010's
 byte for byte, and the GDS differs only in its time stamps. The global route was run once more
-after the last script change (1afe0cb) and again matched. Run 010's database and GDS therefore
-stand, with the stamps brought up to date.
+after the last change to its script (1afe0cb) and again matched. Run 010's database and GDS
+therefore stand. The routed repair's script changed twice after that (7cab160 and 2693302,
+hooks that the engine does not ask for), so ``make`` runs the engine's repair, fill and final
+stages again; that run had not ended when this record was written.
 
 A full sign-off run of the engine on that database, at commit 1e68944 with ``-j 4`` beside the
 top's stages, took 70 minutes and ended::
