@@ -21,6 +21,10 @@ wendover_ime_BLOCKS = ime_engine
 # The top's detailed route is the longest stage of the build, so it gets more of the machine.
 ime_engine_THREADS ?= $(THREADS)
 wendover_ime_THREADS ?= 9
+# A stage may have a count of its own, LEVEL_STAGE_THREADS. The top's detailed route takes the
+# machine's 15 cores but one, since nothing else runs beside it.
+wendover_ime_5_2_route_THREADS ?= 14
+threads = $(or $($(1)_$(2)_THREADS),$($(1)_THREADS))
 
 CORNERS := SS TT FF
 TOOL_VERSIONS := $(shell yosys -V; openroad -version)
@@ -37,7 +41,7 @@ define run
 @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 @echo "=== $(1) $(2)"
 @export LEVEL_DIR=$($(1)_FLOW) BUILD_DIR=$(BUILD)/$(1) SDC=$($(1)_CONSTRAINTS)/func.sdc \
-    STAGE=$(subst /,_,$(2)) THREADS=$($(1)_THREADS) RTL_FILES="$($(1)_RTL)" \
+    STAGE=$(subst /,_,$(2)) THREADS=$(call threads,$(1),$(subst /,_,$(2))) RTL_FILES="$($(1)_RTL)" \
     BLOCK_VIEWS=$(if $(filter 4_% 5_% 6_%,$(2)),views,views_placed); \
 start=$$SECONDS; \
 if ( $(3) ) > $(BUILD)/$(1)/logs/$(subst /,_,$(2)).log 2>&1; then \
@@ -80,7 +84,7 @@ define stage
 $(BUILD)/$(1)/stamps/$(2).sha: $(if $(3),$(BUILD)/$(1)/stamps/$(3).sha) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(5) && $(call settings,$(1),$(4)) && $(if $(3),cat $(BUILD)/$(1)/stamps/$(3).sha &&) \
-	    echo "$(TOOL_VERSIONS) THREADS=$($(1)_THREADS)"; } | sha256sum > $$@.new
+	    echo "$(TOOL_VERSIONS) THREADS=$(call threads,$(1),$(basename $(2)))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/stamps/$(2).sha | $(if $(3),$(BUILD)/$(1)/$(3))

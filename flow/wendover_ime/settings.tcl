@@ -46,10 +46,11 @@ set route_repair_timing 0
 # The same repair ran past that point once the 336 nets of the tree had no non-default rule, so
 # the routed repair takes the rules off before it starts.
 set drop_clock_rules 1
-# The router's first pass over the top takes about 90 minutes on 9 threads and leaves some
-# 22,000 markers, and the later passes are slower, so it stops after its second pass (passes 0
-# and 1) for now. The markers left are counted by sign-off's drc.
-set route_options {-droute_end_iter 1}
+# The router's first pass over the top took 93 minutes on 9 threads in run 014 and left 22,244
+# markers; its second pass had reached 10% of the top in 24 minutes with 18,534 markers. So the
+# top stops after its first pass (the count starts at 0) for now, and sign-off's drc counts the
+# markers left.
+set route_options {-droute_end_iter 0}
 # With that many markers the routed repair would route the whole top again, so the top skips it
 # for now, and its setup and hold misses after global routing stand.
 set route_eco 0
