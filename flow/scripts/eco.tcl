@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 if {[info exists route_eco] && !$route_eco} {
     puts "The level skips the routed repair (route_eco 0)"
     write_db $build/5_2_eco.odb
-    return
+    exit
 }
 
 # Read the routed wires at every corner
