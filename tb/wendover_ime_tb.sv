@@ -700,6 +700,14 @@ module wendover_ime_tb;
       fail($sformatf("scan_phase is %0d with scan_en low in test mode", scan_phase));
     shift_burst(6);
     $display("bench: two shift bursts followed scan_phase from phase 0");
+    // Shifting moves every scan flop of both domains in a netlist with chains, so both resets
+    // are asserted before the clocks run again, and functional work resumes only after them,
+    // as after any scan test.
+    rst_core_n <= 1'b0;
+    rst_fabric_n <= 1'b0;
+    cache_rst_n <= 1'b0;
+    source_enable <= 1'b0;
+    #1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     #1;
@@ -708,7 +716,10 @@ module wendover_ime_tb;
     fabric_high_ns = fabric_period_ns / 2.0;
     fabric_low_ns = fabric_period_ns - fabric_high_ns;
     clocks_parked = 1'b0;
-    core_reset("reset_b");
+    fork
+      core_reset("reset_b");
+      fabric_reset();
+    join
     wait_results();
     finish_case();
   endtask
