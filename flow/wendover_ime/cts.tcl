@@ -150,6 +150,72 @@ proc tree_ancestors {pin clock} {
     }
 }
 
+# The register clock pins below a clock net, through the tree's buffers and inverters
+proc registers_below {net} {
+    set pins {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+            lappend pins {*}[registers_below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        } elseif {[get_property $load is_register_clock]} {
+            lappend pins $load
+        }
+    }
+    return $pins
+}
+
+# Feed each of the top's clock gates whose registers come late from an earlier node of the tree
+# Each gate and the subtree below it put its registers 25 to 120 ps behind the free ones after
+# the tree, more once the clock wires were routed: u_selector's gated cost registers launched
+# 278 ps after the ungated registers that they feed, and missed setup by 265 ps at global route.
+# The engines' own gates are balanced by the engine delays below.
+proc balance_clock_gates {clock limit} {
+    set gates {}
+    foreach gate [get_cells -quiet -hier * -filter "ref_name =~ ICG*"] {
+        if {![string match u_engine_clock* [get_full_name $gate]]} {
+            lappend gates $gate
+        }
+    }
+    set moved 0
+    for {set round 0} {$round < 4} {incr round} {
+        sta::worst_slack_cmd max
+        set mean [mean_clock_arrival $clock SS]
+        set late {}
+        foreach gate $gates {
+            set output [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+            if {$output eq ""} {
+                continue
+            }
+            set times {}
+            foreach pin [registers_below $output] {
+                set time [port_arrival $pin $clock]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+            if {[llength $times] && [tcl::mathop::+ {*}$times] / [llength $times] - $mean > $limit} {
+                lappend late $gate
+            }
+        }
+        if {![llength $late]} {
+            break
+        }
+        foreach gate $late {
+            set clock_pin [get_pins [get_full_name $gate]/CLK]
+            set ancestor [lindex [tree_ancestors $clock_pin $clock] 1 0]
+            if {$ancestor ne ""} {
+                set iterm [sta::sta_to_db_pin $clock_pin]
+                $iterm disconnect
+                $iterm connect [sta::sta_to_db_net $ancestor]
+                incr moved
+            }
+        }
+        puts "Round $round: [llength $late] clock gates of $clock with registers late by over $limit ps on average, each fed a node earlier"
+        estimate_parasitics -placement
+    }
+    puts "Clock gates of $clock: $moved moves"
+}
+
 proc report_port_offsets {clock pins label} {
     set offsets [port_offsets $clock $pins]
     set beyond [llength [lsearch -all -inline -regexp [lmap o $offsets {expr {abs([lindex $o 0]) > 47.0 ? 1 : 0}}] 1]]
@@ -230,6 +296,8 @@ proc balance_port_registers {clock limit} {
 
 # Balance the registers on port paths of both clocks, then the engines against the new mean
 # 30 ps at SS leaves 17 ps of the 47 ps window for the other corners and the routed wires.
+balance_clock_gates clk_core 20.0
+balance_clock_gates clk_fabric 20.0
 balance_port_registers clk_core 30.0
 balance_port_registers clk_fabric 30.0
 set top_mean [mean_clock_arrival clk_core SS]
@@ -249,3 +317,27 @@ foreach engine {0 1 2 3 4 5 6 7} {
     }
     puts [format "Engine %d: %d delay buffers, registers %+.1f ps from the top's mean" $engine $added [expr {-$lead}]]
 }
+
+# Repair the nets that switch only in the test modes
+# Case analysis holds test_mode and scan_en at 0 in the flow, so the enables of the shift-clock
+# gates were never repaired: 148 fF on u_shift_clocks.u_phase1.enable in shift at sign-off
+# (run 015), against 46 fF.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Take the tree's non-default rules off
+# The global router's incremental mode stopped in the repair after global routing with an edge
+# usage of 65535 (GRT-0229) while the tree's nets carried their rule, and went past that point
+# without it (run 014). The tree is estimated on M5 and routed on M4 to M7 by the layer limits.
+set rules 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
+    }
+}
+puts "Took the non-default rule off $rules nets of the tree"
+

@@ -142,6 +142,162 @@ dict for {inst entry} $pipes {
 puts [format "place: %d pipeline registers centred, %.0f um from global placement on average" \
     [dict size $pipes] [expr {$moved / max(1, [dict size $pipes])}]]
 
+# Put the result port's registers, and the logic between them and the port, at the result pins
+# The res_ pins stand at the top of the west edge, and the hub reaches them only around E7, over
+# about 500 um of wire. Left in the hub, the res_ready path took 217 ps in its input buffer's wire
+# alone and missed setup by 168 ps after the tree (run 014), against the port's 470 ps budget.
+# In the strip above E7, the long wire is on the formatter's internal paths, which have the whole
+# cycle. The port's registers are the output registers, the skid entry and result_done; the
+# logic moved with them is every cell on a path that starts and ends at them or at the port and
+# that feeds nothing else, so no path crosses the long wire more than once.
+proc result_port_cells {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+            && [regexp {^(res_|result_done_reg|u_formatter\.(res_|skid_))} [$inst getName]]} {
+            lappend registers $inst
+        }
+    }
+
+    # Forward from the registers' outputs and the input pin through logic
+    set forward [dict create]
+    set nets [list [[$block findBTerm res_ready] getNet]]
+    foreach inst $registers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]
+                || [dict exists $forward [$inst getName]]} {
+                continue
+            }
+            dict set forward [$inst getName] $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+
+    # Back from the registers' data pins and the output pins, through logic that feeds nothing else
+    # A cell that also feeds the formatter's own registers stays in the hub, or its paths there
+    # would cross the long wire twice (-217 ps at placement with such cells moved).
+    set ends [dict create]
+    foreach inst $registers {
+        dict set ends [$inst getName] 1
+    }
+    set backward [dict create]
+    set nets {}
+    foreach inst $registers {
+        set data [$inst findITerm D]
+        if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+            lappend nets [$data getNet]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match res_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set candidates [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isOutputSignal] || [$master isSequential] || [$master isBlock]
+                || [dict exists $candidates [$inst getName]]} {
+                continue
+            }
+            dict set candidates [$inst getName] $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {name inst} $candidates {
+            if {[dict exists $backward $name]} {
+                continue
+            }
+            set only 1
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$output getNet] getBTerms]]
+                    && ![string match res_* [[lindex [[$output getNet] getBTerms] 0] getName]]} {
+                    set only 0
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {$load eq $output || ![$load isInputSignal]} {
+                        continue
+                    }
+                    set load_name [[$load getInst] getName]
+                    if {!([dict exists $ends $load_name] && [[$load getMTerm] getName] eq "D")
+                        && ![dict exists $backward $load_name]} {
+                        set only 0
+                    }
+                }
+            }
+            if {$only} {
+                dict set backward $name $inst
+                set changed 1
+            }
+        }
+    }
+
+    set cells $registers
+    dict for {name inst} $forward {
+        if {[dict exists $backward $name]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Lay the cells out on a grid in the strip above E7, ending at E7's east edge, for the legalizer
+# There the bus from the hub turns west, so the port's paths and the formatter's internal ones
+# each take part of the wire. At placement (ideal clocks, placement estimates) the res_ready
+# paths then met within 1 ps and the internal ones to the result registers missed by 147 ps.
+set top_edge [[$block getCoreArea] yMax]
+set strip_low [expr {[[[$block findInst u_engine7] getBBox] yMax] + round($macro_halo * $dbu)}]
+set pitch_x [expr {round(1.2 * $dbu)}]
+set pitch_y [expr {round(0.54 * $dbu)}]
+set rows [expr {max(1, ($top_edge - $strip_low) / $pitch_y - 1)}]
+set result_cells [result_port_cells]
+set x0 [expr {max([[$block getCoreArea] xMin], [[[$block findInst u_engine7] getBBox] xMax] \
+    - ([llength $result_cells] / $rows + 1) * $pitch_x)}]
+set registers 0
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $result_cells] {
+    if {[[$inst getMaster] isSequential]} {
+        incr registers
+    }
+    set x [expr {$x0 + round(0.54 * $dbu) + ($index / $rows) * $pitch_x}]
+    set y [expr {$strip_low + ($index % $rows) * $pitch_y}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+}
+puts [format "place: %d cells of the result port (%d registers) moved to the strip above E7, %.1f to %.1f um from the west edge" \
+    [llength $result_cells] $registers [expr {$x0 / double($dbu)}] [expr {($x0 + ($index / $rows + 1) * $pitch_x) / double($dbu)}]]
+
 # Put each engine's clock mux and gate beside the engine's clock pin
 # Placement ignores clock nets, so these cells landed in the hub, and E6's clock pin then trailed
 # the top's registers by 550 ps after the tree. Beside the pin, the tree reaches the mux as one of
@@ -182,4 +338,43 @@ for {set engine 0} {$engine < 8} {incr engine} {
         }
     }
 }
+# Give each load of a synthesis tie cell a tie cell of its own, beside it
+# Synthesis maps every constant to one tie cell, and at the top one TIELO cell fed the buffers of
+# 96 constant output pins along two edges: 8 ns of slew at sign-off (run 015). The scan tie
+# stays: the chain stitch takes its scan inputs off it next. (repair_tie_fanout would split that
+# one too, into 9,665 cells that the stitch then leaves unloaded.)
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst getName] eq "scan_tie_lo"} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    if {$output eq ""} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach load [lrange $loads 1 end] {
+        set tie [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$ties"]
+        set net [odb::dbNet_create $block "[$inst getName]_split${ties}_net"]
+        $load disconnect
+        $load connect $net
+        [$tie findITerm [[$output getMTerm] getName]] connect $net
+        lassign [pin_xy $load] x y
+        $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $tie setPlacementStatus PLACED
+        incr ties
+    }
+}
+global_connect
+puts "place: $ties tie cells added, one for each load of a synthesis tie cell"
 detailed_placement

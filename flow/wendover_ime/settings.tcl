@@ -40,11 +40,11 @@ set route_adjustment 0.15
 # held back more, so that long wires go to M4 and above.
 set route_layer_adjustments {M2 0.5 M3 0.35}
 # The global router stopped inside the setup repair after global routing, with an edge usage of
-# 65535 (GRT-0229), 45 minutes into the stage. Setup and hold are repaired on the routed wires
-# by the routed repair stage instead.
-set route_repair_timing 0
-# The same repair ran past that point once the 336 nets of the tree had no non-default rule, so
-# the routed repair takes the rules off before it starts.
+# 65535 (GRT-0229), 45 minutes into the stage, while the tree's nets had their non-default rule.
+# The same repair ran past that point without the rules, so the clock tree hook takes them off
+# and the top repairs timing after global routing again.
+set route_repair_timing 1
+# The routed repair takes off any rule left as well.
 set drop_clock_rules 1
 # The router's first pass over the top took 93 minutes on 9 threads in run 014 and left 22,244
 # markers; its second pass had reached 10% of the top in 24 minutes with 18,534 markers. So the
