@@ -64,20 +64,15 @@ module ime_survivor_selector (
     end
   end
 
-  // A pair needs a comparator unless it is an engine's best and second, which it reports in
-  // order, so that its best beats its second without one
-  function automatic logic compared(int first, int second);
-    return first < second && !(first % 2 == 0 && second == first + 1);
-  endfunction
-
-  // Compare every pair in one cycle; ties go to the lower number. Only compared pairs have a
-  // register: the others were registers loaded with a constant and no reset, which left them
-  // unknown for a cycle after reset and kept them as flops in the netlist.
+  // Compare every pair in one cycle; ties go to the lower number. An engine reports its
+  // best two in order, so its best beats its second without a comparator.
   always_ff @(posedge clk) begin
     for (int first = 0; first < CANDIDATES; first++) begin
       for (int second = 0; second < CANDIDATES; second++) begin
-        if (compared(first, second)) begin
+        if (first < second && !(first % 2 == 0 && second == first + 1)) begin
           beats[first][second] <= cost[first] <= cost[second];
+        end else begin
+          beats[first][second] <= 1'b1;
         end
       end
     end
@@ -89,11 +84,9 @@ module ime_survivor_selector (
       rank_next[candidate] = 4'd0;
       for (int other = 0; other < CANDIDATES; other++) begin
         if (other < candidate) begin
-          rank_next[candidate] = rank_next[candidate]
-                               + 4'(compared(other, candidate) ? beats[other][candidate] : 1'b1);
+          rank_next[candidate] = rank_next[candidate] + 4'(beats[other][candidate]);
         end else if (other > candidate) begin
-          rank_next[candidate] = rank_next[candidate]
-                               + 4'(compared(candidate, other) ? !beats[candidate][other] : 1'b0);
+          rank_next[candidate] = rank_next[candidate] + 4'(!beats[candidate][other]);
         end
       end
     end
