@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 31 were found while the design was built.
+Rows 18 to 36 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +272,9 @@ Rows 18 to 31 were found while the design was built.
        follows the scheduler's enable one cycle late.
      - bench (12 runs pass at both levels); the gating checks of all eight gates at the top's
        global route: +78.1 ps setup and +140.6 ps hold at worst (run 014, the flow's timing);
-       sign-off's slack on the routed top
-     - open
+       sign-off's slack on the routed top: +32.3 ps setup at SS and +128.4 ps hold at FF at
+       worst, in func and capture (run 015)
+     - closed
    * - 30
      - Every engine's enable register has the same input, so synthesis merged the registers of
        engines on one group clock, and E6's gate took its enable from E5's register across the
@@ -291,7 +292,57 @@ Rows 18 to 31 were found while the design was built.
        ``res_ready`` misses by 168 ps after the tree, and sign-off's clock check asks for 5% of
        the period.
      - high
-     - None yet. The registers at ports need their clock moved after the tree: delay on the
-       early ones' clock pins, and the late ones' gate fed from an earlier point of the tree.
-     - sign-off's ``clocks`` and ``slack`` on the routed top
+     - After the tree, each clock gate whose port registers come late is fed from an earlier
+       node of the tree, and the early port registers get a buffer on their leaf (dd9cced).
+     - every port register within 30 ps of the mean at the tree, flow estimate (run 015);
+       sign-off's ``clocks`` and ``slack`` on a routed top built with it (the routed top of
+       run 015 predates it: 137 of 196 ``clk_core`` port registers over)
+     - open
+   * - 32
+     - Gated branches of the top's tree come 25 to 120 ps after the free ones, more once
+       routed: ``u_selector``'s gated cost registers launched 278 ps after the ungated
+       registers that they feed, and missed setup by 265 ps at global route.
+     - high
+     - Every top clock gate whose registers come late on average is fed from an earlier node
+       (47a9439).
+     - setup after the tree's repair -27.1 ps, against -167.7 ps, but -320.0 ps at global
+       routing, against -278.9 ps (run 015, flow timing); sign-off's ``slack`` on a routed top
+       built with it
+     - open
+   * - 33
+     - The result pins stand at the top of the west edge and the hub reaches them only around
+       E7, about 500 um of wire, which the ``res_ready`` path could not afford within its
+       470 ps budget.
+     - medium
+     - The result port's registers and the logic between them and the pins are placed in the
+       strip above E7, where the bus turns west (47a9439).
+     - ``res_ready`` paths at placement from -17.6 to -0.8 ps (run 015); sign-off's ``slack``
+       on a routed top built with it
+     - open
+   * - 34
+     - Sign-off's ``rtl`` check finds 253 registers of the routed top whose next states differ
+       from the RTL, from ``u_selector.beats``, an unpacked array whose registers the netlist
+       names ``beats[0][k]`` and ``beats[1][k]``, and 16 engine inputs after them. Registering
+       only the compared pairs changed nothing there (synthesis had already dropped the
+       constant ones) and was reverted.
+     - high
+     - None yet; the cause is not settled.
+     - sign-off's ``rtl`` check
+     - open
+   * - 35
+     - Synthesis maps every constant to one tie cell, and at the top one cell fed the buffers of
+       96 output pins along two edges (8 ns of slew); the test-mode nets, held by case analysis
+       in the flow, were never repaired (148 fF).
+     - medium
+     - A tie cell for each load, and a repair with the test controls free (47a9439).
+     - sign-off's ``electrical`` on a routed top built with it
+     - open
+   * - 36
+     - The bench's ``scan_phase`` run shifts with both clocks while its port checkers read the
+       ports; in a netlist with chains the shift moves the port registers, and the cache
+       model saw ``ref_ready`` high with nothing owed.
+     - medium
+     - Both resets are asserted before the clocks run again (1e1230d); the port checkers
+       still read the ports during the bursts.
+     - sign-off's ``gatesim`` on the final netlist
      - open

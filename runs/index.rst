@@ -194,3 +194,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 22,244 after the first pass
      - 9,006 um2
      - 69,016
+   * - :doc:`015 <015-top-routed>`
+     - 8696d45
+     - top
+     - detailed route (one pass), GDS, hand-off views, sign-off run stopped in drc
+     - -324 ps
+     - -40.3 ns
+     - -113 ps at FF
+     - 0
+     - 22,244 after the first pass
+     - 9,006 um2
+     - 51,097 without fill, decap and taps

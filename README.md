@@ -9,23 +9,32 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The top after global routing (run 011): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
+![The top's final database (run 015): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
 
-The block is **not signed off**. The engine is routed to GDS, and its latest full sign-off
-run (run 014) is OPEN: 26 checks pass, setup and hold in every mode and corner, DRC, LVS,
-routing, equivalence, crossings and the gate-level bench among them, and two stay on the
-pending list, the functional IR drop and one clock pin's slew.
+The block is **not signed off**. Both levels are routed to GDS. The engine has had a full
+sign-off run; the top's was stopped in drc.
 
-The top is rebuilt with the gate enable change of run 013, with each engine's enable register
-kept apart and the inverter after it placed beside its gate (run 014). The engine gating
-checks pass at global route (+78 ps at worst), which ends with no overflow. Its detailed
-route now stops after its second pass and its routed repair is skipped for now. The spread
-placement and the layer adjustments took the markers after the first pass from 35,802 (run
-011) to 22,244 (run 014), but a pass still takes about 90 minutes, so the top has no GDS and no
-sign-off run yet.
-The top's setup misses after the tree are port paths: the tree, built without insertion
-delay, leaves the registers at the ports 50 to 190 ps from the mean clock arrival that the
-ports are timed from.
+The engine's latest run (run 014) is OPEN: 26 checks pass, setup and hold in every mode and
+corner, DRC, LVS, routing, equivalence, crossings and the gate-level bench among them, and two
+stay on the pending list, the functional IR drop and one clock pin's slew.
+
+The top was routed for the first time in run 015, from the tree and global route of run 014,
+with one detailed routing pass and no timing repair after global routing, so that every miss
+is known. Its sign-off run was stopped in drc, which had checked 204 of 1,143 windows in an
+hour, so it has no verdict. 17 checks pass, among them the bench, the gate-level bench of the
+synthesized netlist, equivalence, the functional IR drop and the power grid. It misses setup
+by 324 ps and hold by 113 ps in func, and more in shift; its port registers stand too far
+from the mean clock arrival; one routing pass left 22,244 markers, so LVS finds shorts; the
+constant output pins shared one tie cell; the `rtl` check finds registers of the survivor
+selector and those after them that differ from the RTL. Run 015 gives each cause.
+
+The fixes for the next build of the top are in the flow, each judged at the tree or at
+placement but not yet routed: the clock gates and the port registers balanced against the
+mean clock arrival, the result port's registers at the strip above E7, a tie cell for each
+constant pin, and the test-mode nets repaired. With them the worst setup after the tree's
+repair went from -167.7 to -27.1 ps, but at global routing it was -320.0 ps, against -278.9
+ps for run 014's tree, and the repair after global routing stopped on GRT-0229 again, so it
+stays skipped. The flat timing and the own scripts of both routed levels are in run 015.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -37,53 +46,65 @@ each run's commit.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, build of 2000a17 to 90c3236 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
-| core clock, top | 0.943 ns at SS with OCV | not timed at sign-off yet; -278.9 ps setup at SS and -82.2 ps hold at FF at global route, flow timing | run 014 |
+| core clock, top | 0.943 ns at SS with OCV | routed top, no timing repair after global routing: setup -324.0 ps at SS, hold -112.7 ps at FF in func; shift -845.6 ps setup and -477.3 ps hold at SS (sign-off timing; flat timing agrees in func). The next tree: -27.1 ps after its repair, -320.0 ps at global routing (flow timing, not routed) | run 015 |
 | cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 31,706 the top (synthesis) | runs 012, 014 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 13.7% engine (final, cells without fill, decap and taps), 7.6% top (global route) | `make layout-check`, runs 010, 014 |
+| SLVT | at most 32% of cells | 13.7% engine, 10.2% top (final databases, cells without fill, decap and taps) | `make layout-check`, runs 010, 015 |
 | engine utilization | 52% | 44.3% of the core less the macros and keep-outs: the engine is larger than the plan sized it | `make layout-check`, run 010 |
-| channels between engines | at most 12 um | 12.0 um, every channel (engine positions in the placed top) | run 014 |
+| channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 015 |
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, build of 2000a17 to 90c3236 |
-| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.26% on the routed engine; top: shift 1.66% on VDD and 1.71% on VSS on the placed top of run 011; all estimates | runs 012, 014, `make ir-shift` |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top: 130 of 197 `clk_core` port registers beyond 47 ps after the second tree of run 014 (own count, not sign-off) | runs 012, 014 |
+| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.23% VDD and 0.20% VSS; top: functional passes at sign-off (1.66% VDD and 1.56% VSS in its log), shift 0.34% and 0.33%; routed databases, all estimates | runs 012, 015, `make ir-shift` |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; routed top: 137 of 196 `clk_core` port registers beyond 47.15 ps and 66 of 4,162 `clk_fabric` ones beyond 62.5 ps at SS (sign-off); the next tree: every one within 30 ps at SS (flow estimate, not routed) | runs 012, 015 |
 
 ## What is closed and what is open
 
-Closed: the full-size RTL of both levels passes its self-checking bench (12 runs) with
-coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its reason
-in runs 013 and 014); the reference model and its 33 tests; the engine from RTL to GDS, with
-every mode timed clean at sign-off, DRC and LVS clean, and its gate-level bench passing from
-random and all-ones starts; the top's floorplan, placement, clock tree balanced against the
-engines, engine gating checks, and global routing without overflow; the scan chain check and
-the scan shift simulation of both levels; the four-state reset simulation of both netlists;
-the survivor latency.
+Closed: the full-size RTL of both levels passes its self-checking bench (16 runs at the top)
+with coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its
+reason in runs 013 and 014); the reference model and its 33 tests; the engine from RTL to GDS,
+with every mode timed clean at sign-off, DRC and LVS clean, and its gate-level bench passing
+from random and all-ones starts; both levels routed to GDS (runs 010 and 015); the top's hand-off views (`make handoff`, run 015); the scan chain check
+and the scan shift simulation of both levels; the four-state reset simulation of both
+netlists; the survivor latency; the shift IR drop of both routed levels; the layout targets
+of the routed top (SLVT, channels).
+
+RTL freeze is not declared. Sign-off's `rtl` check of the routed top finds 253 registers
+whose next states differ from the RTL, starting at `u_selector.beats`; the synthesized and
+final netlists are equivalent (`equiv`), and the bench passes on the synthesized netlist, so
+the cause may be in how the registers of that unpacked array are named and matched, but it
+is not settled. The freeze waits for it.
 
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- The top's detailed route leaves 22,244 markers after its first pass and takes about 90
-  minutes a pass (run 014), so the top has no GDS, no sign-off run, no hand-off views, no flat
-  timing of the routed levels and no routed shift IR drop yet. Its routed repair is skipped
-  for now.
-- The top's registers at ports stand 50 to 190 ps from the mean clock arrival that the port
-  budgets count from, so port paths miss setup (-168 ps at the tree) and the clock check's
-  5% window. They need their clocks moved after the tree.
-- The top's setup after global routing is -279 ps and its hold at FF -82 ps, with no routed
-  repair to mend them.
+- Top timing (run 015): setup -324 ps and hold -113 ps in func, setup -846 ps and hold
+  -477 ps in shift, with no timing repair after global routing or on the routed wires. The
+  next tree (47a9439) balances the clock gates and the port registers: -27.1 ps after the
+  tree's repair, but -320.0 ps at global routing, where the repair stops on GRT-0229 (run
+  015). The shift misses are the budgets of the engines' scan ports across the top.
+- Top routing: one detailed routing pass (68 to 74 minutes on 14 threads) leaves 22,244
+  markers, so LVS finds 999 shorts, VDD to VSS among them, and its DRC is not
+  finished: 204 of 1,143 windows in an hour, six at a time.
+- Top clocks: 137 of 196 `clk_core` and 66 of 4,162 `clk_fabric` port registers stand
+  outside sign-off's window in the routed top (fixed in the next tree), and 19 clock pins
+  have up to 130 ps of slew at TT against 60 ps.
+- Top electrical: one tie cell fed 96 constant output pins (8 ns of slew), and the
+  shift-clock gate enables carry 148 fF against 46 fF; both are fixed in the flow (47a9439),
+  not yet routed.
+- Top gate-level bench: `scan_phase` fails on the final netlist, whose shift bursts move the
+  chains while the bench's port checkers still read the ports; the RTL and the synthesized
+  netlist pass.
+- Top `rtl` check: 253 registers and 16 engine inputs differ from the RTL, starting at the
+  survivor selector's `beats` registers; the cause is not settled (see above).
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
   more M5 and M6 straps), and one clock pin of 8,073 has 61.7 ps of slew against 60 ps at
   TT.
-- Flat timing across both routed levels is still to come. On the placed stand-ins of run
-  011 it misses setup by 37 ps in `capture` (the `res_ready` path).
 - Global routing gives no track over an engine, M7 included, so no top wire crosses an
   engine; the CTU ports stand at the foot of the E0 to E1 channel.
 - Cells: the engine is 57% over the planned 27,000 at the smallest accepted size, and the
   top 6% over its ceiling of 30,000.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
   netlists only.
-- RTL freeze is not declared: the gate enable changes are the last RTL changes that these
-  runs call for, and the freeze waits for a sign-off run of the routed top.
 
 ## Using the repository
 
@@ -102,7 +123,8 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` from the reference model |
 
 A stage is rebuilt when the content of its inputs changes. Set `THREADS` (default 6) to
-pin the thread count. `build/` may be a link to a folder elsewhere.
+pin the thread count; the top's stages use 9 (`wendover_ime_THREADS`) and its detailed route
+14 (`wendover_ime_5_2_route_THREADS`). A stage's thread count is part of its stamp. `build/` may be a link to a folder elsewhere.
 
 The tools that the project needs: the `signoff` command installed on the machine (the
 project's sign-off: only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD,
