@@ -124,9 +124,10 @@ Each ran on the final databases of both levels in ``build/``:
 The next tree
 -------------
 
-The fixes below are for the next build of the top. Each was judged at the tree or at global
-routing, from run 014's placement, in build folders of their own with ``THREADS`` of 2 to 4
-(so their figures may differ a little from a build at 9); none is in the routed top above.
+The fixes below are for the next build of the top. Each was judged at placement, at the tree
+or at global routing, from run 014's placement (the port balancing) or its floorplan (the
+rest), in build folders of their own with ``THREADS`` of 2 to 4, so their figures may differ a
+little from a build at 9. None is in the routed top above.
 
 **Port registers (dd9cced).** After the engine balancing, the clock tree hook feeds each clock
 gate whose port registers come late from the next node up the tree, a node at a time, and
