@@ -35,8 +35,9 @@ passed: lock, rebuilt, size, bench (16 of 16), design, equiv, coverage, placemen
 macros, power, parasitics, corners, mutants, constrained, sdc, ir (17). Not applicable:
 frozen, antenna. Not reached: drc, routing, exceptions, levels, goals, faults, record. All but
 drc and record were started apart afterwards, with the configuration below, together with
-structure and crossings: those two passed, and routing, exceptions, levels, goals and faults
-had not ended when this record was written, so they have no result for this top. The
+structure and crossings: those two passed, exceptions passed (3 of 3, 38 minutes), and
+routing, levels, goals and faults had not ended when this record was written, so they have no
+result for this top. The
 failures of the stopped run:
 
 .. list-table::
