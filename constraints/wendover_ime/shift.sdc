@@ -8,10 +8,13 @@ create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
 # Shift clocks
 # Each phase gate passes one high half of clk_core every fourth cycle, so phase p rises on clk_core
 # edge 2p+1, falls on edge 2p+2 and repeats every 10 ns, 2.5 ns after the phase before it.
+# The tree builder clones a clock gate whose sinks lie far apart (clone_N_ before its name), so
+# each phase clock is defined on the clones' outputs as well.
 foreach phase {0 1 2 3} {
     set edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 2}] [expr {2 * $phase + 9}]]
-    create_generated_clock -name shift_clk$phase -source [get_ports clk_core] -edges $edges \
-        [get_pins u_shift_clocks.u_phase$phase.u_cell/GCLK]
+    set gate u_shift_clocks.u_phase$phase.u_cell
+    set outputs [concat [get_pins $gate/GCLK] [get_pins -quiet clone_*_$gate/GCLK]]
+    create_generated_clock -name shift_clk$phase -source [get_ports clk_core] -edges $edges $outputs
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -29,6 +32,15 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
+
+# Clock-domain crossings
+# The Gray pointers reach their synchronizers from the other domain, whose registers run on
+# another group's shift clock here. While the chains shift, scan_en selects SI at each first stage
+# (make scan-sim shifts through every chain, these stages included), so each pointer path keeps the
+# bound of a crossing, as in the other modes, and no hold check.
+set synchronizer_inputs [get_pins {*.u_sync.first_reg/D}]
+set_max_delay 2500 -ignore_clock_latency -to $synchronizer_inputs
+set_false_path -hold -to $synchronizer_inputs
 
 # Resets
 # Each reset pin bypasses its synchronizer and reaches every register of its domain. The tester
