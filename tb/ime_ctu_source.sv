@@ -5,6 +5,7 @@
 module ime_ctu_source (
   input  logic         clk,
   input  logic         enable,
+  input  logic         test_mode,
   input  logic         go,
   input  logic         header_allowed,
   input  logic         repeat_allowed,
@@ -89,14 +90,16 @@ module ime_ctu_source (
     index = index + 1;
   endtask
 
-  // Drive words, holding each until it is taken
+  // Drive words, holding each until it is taken in functional mode
   always @(posedge clk) begin
+    logic ready;
+    ready = ctu_ready && !test_mode;
     if (!enable) begin
       ctu_valid <= 1'b0;
     end else begin
-      if (ctu_valid && ctu_ready)
+      if (ctu_valid && ready)
         advance();
-      if (!ctu_valid || ctu_ready) begin
+      if (!ctu_valid || ready) begin
         if (index < count && go && (!pass_header_next() || header_allowed) &&
             (!repeated_flush_next() || repeat_allowed)) begin
           ctu_valid <= 1'b1;

@@ -6,6 +6,7 @@ module ime_ref_cache (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_core_n,
+  input  logic         test_mode,
   input  int           latency,
   input  logic         go_refill,
   input  logic         go_ref,
@@ -133,9 +134,16 @@ module ime_ref_cache (
   endtask
 
   always @(posedge clk) begin
+    logic ready;
+    logic requesting;
     logic fresh;
     cycle = cycle + 1;
-    fresh = refill_valid && !held;
+
+    // Read the ports only in functional mode
+    // The outputs carry scan data while test_mode is high.
+    ready = ref_ready && !test_mode;
+    requesting = refill_valid && !test_mode;
+    fresh = requesting && !held;
     if (!rst_n) begin
       queue.delete();
       presented = 0;
@@ -149,7 +157,7 @@ module ime_ref_cache (
     end else begin
 
       // Check the ready rule of the reference port
-      if (ref_ready && owed == 0)
+      if (ready && owed == 0)
         fail("ref_ready is high while no word is owed");
 
       // Check that no request leaves before the words owed at a core reset are taken
@@ -160,7 +168,7 @@ module ime_ref_cache (
                        refill_data, owed));
 
       // Take a word
-      if (ref_valid && ref_ready) begin
+      if (ref_valid && ready) begin
         if (owed == 0) begin
           fail("a word was accepted while none was owed");
         end else begin
@@ -170,7 +178,7 @@ module ime_ref_cache (
       end
 
       // Take a request
-      if (refill_valid && refill_ready) begin
+      if (requesting && refill_ready) begin
         check_format(refill_data);
         if (verbose)
           $display("reference cache: request %h taken at fabric cycle %0d, %0d words owed before it",
@@ -188,12 +196,13 @@ module ime_ref_cache (
           predict_used = 1'b1;
         end
       end
-      if (draining && owed == 0 && !refill_valid)
+      if (draining && owed == 0 && !test_mode && !refill_valid)
         draining = 1'b0;
-      held = refill_valid && !refill_ready;
+      if (!test_mode)
+        held = refill_valid && !refill_ready;
 
       // Offer the next word
-      if (!ref_valid || ref_ready) begin
+      if (!ref_valid || ready) begin
         ref_valid <= 1'b0;
         if (queue.size() > 0 && go_ref && (presented > 0 || cycle >= queue[0].due)) begin
           ref_valid <= 1'b1;

@@ -5,6 +5,7 @@
 module ime_request_checker (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         test_mode,
   input  logic         ctu_valid,
   input  logic         ctu_ready,
   input  logic [127:0] ctu_data,
@@ -59,7 +60,7 @@ module ime_request_checker (
       previous_valid = 1'b0;
       slice_queue.delete();
       window_queue.delete();
-    end else if (ctu_valid && ctu_ready) begin
+    end else if (ctu_valid && ctu_ready && !test_mode) begin
       if (pixels_left > 0) begin
         pixels_left = pixels_left - 1;
       end else if (ctu_data[127:124] == PACKET_PASS) begin
@@ -156,14 +157,14 @@ module ime_request_checker (
       void'(window_queue.pop_front());
   endtask
 
-  // Check each request once, when it is first offered
+  // Check each request once, when it is first offered, and never in test mode
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       slice_queue.delete();
       window_queue.delete();
       fabric_was_reset = 1'b1;
       held = 1'b0;
-    end else begin
+    end else if (!test_mode) begin
       if (refill_valid && !held) begin
         checked = checked + 1;
         case (refill_data[63:62])

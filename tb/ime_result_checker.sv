@@ -4,6 +4,7 @@
 
 module ime_result_checker (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         res_valid,
   input  logic         res_ready,
   input  logic [127:0] res_data,
@@ -81,9 +82,9 @@ module ime_result_checker (
                $signed(want[25:16]), $signed(want[41:32]), want[71:48], got, want);
   endtask
 
-  // Compare every accepted word with the list
+  // Compare every word accepted in functional mode with the list
   always @(posedge clk) begin
-    if (res_valid && res_ready) begin
+    if (res_valid && res_ready && !test_mode) begin
       logic [127:0] got;
       logic [127:0] want;
       int position;

@@ -137,8 +137,13 @@ module wendover_ime_tb;
     else if (dut_rst_fabric_n === 1'b1 && fabric_reset_low)
       fabric_reset_seen = 1'b1;
 
-  assign refill_valid = dut_refill_valid && fabric_reset_seen;
-  assign res_valid = dut_res_valid && core_reset_seen;
+  // Count them after a scan test only once the next reset has reached the logic
+  // Shifting leaves the port registers at scan data, and their reset is synchronous.
+  logic core_scanned = 1'b0;
+  logic fabric_scanned = 1'b0;
+
+  assign refill_valid = dut_refill_valid && fabric_reset_seen && !fabric_scanned;
+  assign res_valid = dut_res_valid && core_reset_seen && !core_scanned;
 
   // Design under test
   wendover_ime dut (
@@ -210,6 +215,7 @@ module wendover_ime_tb;
   ime_ctu_source source (
     .clk            (clk_core),
     .enable         (source_enable),
+    .test_mode      (test_mode),
     .go             (ctu_go),
     .header_allowed (header_allowed),
     .repeat_allowed (repeat_allowed),
@@ -226,6 +232,7 @@ module wendover_ime_tb;
   // Result checker
   ime_result_checker result_check (
     .clk              (clk_core),
+    .test_mode        (test_mode),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
     .res_data         (res_data),
@@ -243,6 +250,7 @@ module wendover_ime_tb;
     .clk             (clk_fabric),
     .rst_n           (cache_rst_n),
     .rst_core_n      (rst_core_n),
+    .test_mode       (test_mode),
     .latency         (latency),
     .go_refill       (refill_go),
     .go_ref          (ref_go),
@@ -267,6 +275,7 @@ module wendover_ime_tb;
   ime_request_checker request_check (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .test_mode        (test_mode),
     .ctu_valid        (ctu_valid),
     .ctu_ready        (ctu_ready),
     .ctu_data         (ctu_data),
@@ -308,11 +317,24 @@ module wendover_ime_tb;
   assign core_settling = !rst_core_n || core_high <= 3;
   assign fabric_settling = !rst_fabric_n || fabric_high <= 3;
 
+  // Mark each domain from a scan test until its reset has reached the logic
+  always @(test_mode or core_in_reset)
+    if (test_mode)
+      core_scanned = 1'b1;
+    else if (core_in_reset)
+      core_scanned = 1'b0;
+
+  always @(test_mode or fabric_in_reset)
+    if (test_mode)
+      fabric_scanned = 1'b1;
+    else if (fabric_in_reset)
+      fabric_scanned = 1'b0;
+
   // Output port monitors
   ime_port_monitor res_monitor (
     .clk       (clk_core),
     .name      ("res_"),
-    .active    (started),
+    .active    (started && !test_mode),
     .in_reset  (core_settling),
     .valid     (res_valid),
     .ready     (res_ready),
@@ -324,7 +346,7 @@ module wendover_ime_tb;
   ime_port_monitor refill_monitor (
     .clk       (clk_fabric),
     .name      ("refill_"),
-    .active    (started),
+    .active    (started && !test_mode),
     .in_reset  (fabric_settling),
     .valid     (refill_valid),
     .ready     (refill_ready),
@@ -337,7 +359,7 @@ module wendover_ime_tb;
   int windows_taken = 0;
 
   always @(posedge clk_fabric)
-    if (refill_valid && refill_ready && refill_data[63:62] == REQUEST_WINDOW)
+    if (!test_mode && refill_valid && refill_ready && refill_data[63:62] == REQUEST_WINDOW)
       windows_taken <= windows_taken + 1;
 
   task automatic bench_error(input string message);
@@ -347,22 +369,25 @@ module wendover_ime_tb;
   endtask
 
   // Check the core ports in and after reset
+  // The functional ports are read only while test_mode is low.
   always @(posedge clk_core) begin
-    if (started && core_in_reset && (ctu_ready || res_valid))
+    if (started && !test_mode && core_in_reset && (ctu_ready || res_valid))
       bench_error($sformatf("core cycle %0d: ctu_ready %b, res_valid %b while the core logic is in reset",
                             core_cycle, ctu_ready, res_valid));
-    if (started && !core_settling && ($isunknown(ctu_ready) || $isunknown(scan_phase)))
-      bench_error($sformatf("core cycle %0d: ctu_ready or scan_phase is unknown", core_cycle));
+    if (started && !test_mode && !core_settling && $isunknown(ctu_ready))
+      bench_error($sformatf("core cycle %0d: ctu_ready is unknown", core_cycle));
+    if (started && !core_settling && $isunknown(scan_phase))
+      bench_error($sformatf("core cycle %0d: scan_phase is unknown", core_cycle));
     if (started && !core_settling && !test_mode && scan_phase != 2'd0)
       bench_error($sformatf("core cycle %0d: scan_phase is %0d outside shift", core_cycle, scan_phase));
   end
 
   // Check the fabric ports in and after reset
   always @(posedge clk_fabric) begin
-    if (started && fabric_in_reset && (ref_ready || refill_valid))
+    if (started && !test_mode && fabric_in_reset && (ref_ready || refill_valid))
       bench_error($sformatf("fabric cycle %0d: ref_ready %b, refill_valid %b while the fabric logic is in reset",
                             fabric_cycle, ref_ready, refill_valid));
-    if (started && !fabric_settling && $isunknown(ref_ready))
+    if (started && !test_mode && !fabric_settling && $isunknown(ref_ready))
       bench_error($sformatf("fabric cycle %0d: ref_ready is unknown", fabric_cycle));
   end
 
@@ -378,7 +403,7 @@ module wendover_ime_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    idle_cycles = (res_valid && res_ready) || (ctu_valid && ctu_ready) ? 0 : idle_cycles + 1;
+    idle_cycles = !test_mode && ((res_valid && res_ready) || (ctu_valid && ctu_ready)) ? 0 : idle_cycles + 1;
     if (started && idle_cycles > IDLE_LIMIT) begin
       $display("bench: no command or result word moved for %0d core cycles (results %0d of %0d, owed words %0d)",
                IDLE_LIMIT, packets_started, packets_expected, owed_words);
