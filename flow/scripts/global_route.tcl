@@ -25,6 +25,16 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
+# Route again from scratch where a level asks for it
+# On the top, the incremental router of the setup repair that follows stopped at once with an
+# edge usage of 65535 (GRT-0228, GRT-0229), also when the design repair ran in the same session.
+# After a full new route the same repair runs through.
+if {[info exists route_again] && $route_again} {
+    grt::clear_route_guides
+    global_route -congestion_report_file $build/reports/congestion_again.rpt -verbose
+    estimate_parasitics -global_routing
+}
+
 # Repair setup, then hold with the scan enable free, as after the tree
 # A level may leave this repair to the routed repair stage (route_repair_timing 0 in its settings).
 if {![info exists route_repair_timing] || $route_repair_timing} {

@@ -42,10 +42,9 @@ set route_adjustment 0.15
 # held back more, so that long wires go to M4 and above.
 set route_layer_adjustments {M2 0.5 M3 0.35}
 # The global router stopped inside the setup repair after global routing, with an edge usage of
-# 65535 (GRT-0229), 45 minutes into the stage. A copy without the tree's non-default rules once
-# ran past that point, but with the rules taken off in the clock tree hook (47a9439) the repair
-# stopped on GRT-0229 again (run 015), so the top still leaves timing repair to later stages.
-set route_repair_timing 0
+# 65535 (GRT-0229), also with the tree's non-default rules taken off. After a full new route
+# the repair runs through, so the top routes again before it.
+set route_again 1
 # The routed repair takes off any rule left as well.
 set drop_clock_rules 1
 # The router's first pass over the top took 93 minutes on 9 threads in run 014 and left 22,244
