@@ -29,15 +29,6 @@ foreach block $blocks {
 read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Map memories to flops a word each where a level asks for it
-# synth's own memory pass merges words into wide ports, so the words of an unpacked array such
-# as rank [16] of 4 bits become two 32-bit registers rank[0] and rank[1], whose bits no longer
-# carry the RTL's names, and sign-off's rtl check then pairs rank[0][1] with another bit.
-if {[info exists word_memories] && $word_memories} {
-    yosys proc
-    memory -nowiden
-}
-
 # Run the coarse and fine generic steps
 synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge

@@ -10,8 +10,6 @@ set blocks {ime_engine}
 set clock_period 943
 set flop_cell DFFHQNx1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL*}
-# The survivor selector's unpacked arrays keep a register for each word, named as in the RTL.
-set word_memories 1
 
 # Floorplan
 set max_layer M7

@@ -28,9 +28,9 @@ module ime_survivor_selector (
   logic [7:0]            arrived;
   logic                  compare_step;
   logic                  rank_step;
-  logic [CANDIDATES-1:0] beats [CANDIDATES];
-  logic [3:0]            rank [CANDIDATES];
-  logic [3:0]            rank_next [CANDIDATES];
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] beats;
+  logic [CANDIDATES-1:0][3:0]            rank;
+  logic [CANDIDATES-1:0][3:0]            rank_next;
   logic [7:0]            hold_clk;
   logic                  survivor_clk;
   logic [6:0]            picked_dx [8];
