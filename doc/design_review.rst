@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 36 were found while the design was built.
+Rows 18 to 38 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +326,11 @@ Rows 18 to 36 were found while the design was built.
        only the compared pairs changed nothing there (synthesis had already dropped the
        constant ones) and was reverted.
      - high
-     - None yet; the cause is not settled.
-     - sign-off's ``rtl`` check
+     - Synthesis infers a memory for each unpacked array, merges its words into wide ports and
+       drops its constant lanes, so the flops' names point at other bits of the RTL. ``beats``,
+       ``rank`` and ``rank_next`` are packed arrays now (d59a9dd), and no memory is inferred.
+     - sign-off's ``rtl`` check: passes on the floorplanned netlist of d59a9dd (7 of 7 items);
+       on a routed top built with it
      - open
    * - 35
      - Synthesis maps every constant to one tie cell, and at the top one cell fed the buffers of
@@ -342,7 +345,30 @@ Rows 18 to 36 were found while the design was built.
        ports; in a netlist with chains the shift moves the port registers, and the cache
        model saw ``ref_ready`` high with nothing owed.
      - medium
-     - Both resets are asserted before the clocks run again (1e1230d); the port checkers
-       still read the ports during the bursts.
-     - sign-off's ``gatesim`` on the final netlist
+     - Both resets are asserted before the clocks run again (1e1230d), and the bench's models
+       and checkers read the ports only while ``test_mode`` is low, and the valid outputs
+       only once the next reset has reached the logic (11405f1).
+     - ``scan_phase`` on run 015's final netlist passes from seeds 1 to 3 and all ones
+       (Verilator, outside sign-off); sign-off's ``gatesim`` on the final netlist
+     - open
+   * - 37
+     - The tree builder clones a clock gate whose sinks lie far apart. The clones of the phase
+       gates carried ``clk_core`` rather than their shift clock, so in shift the engines' scan
+       inputs were timed against a 2.5 ns clock and the engines' outputs into the top against
+       another phase (run 015: shift setup -845.6 ps, hold -477.3 ps).
+     - high
+     - Each shift clock is also defined on the clones' outputs, and the Gray pointers into the
+       synchronizers keep a crossing's bound in shift (2dd786c).
+     - flow timing of run 015's routed top with the shift constraints: setup +102.7 ps, hold
+       -46.9 ps (``scan_out[172]``); sign-off's ``slack`` in shift
+     - open
+   * - 38
+     - The timing repair after global routing stopped at its first move with an edge usage of
+       65535 (GRT-0229, GRT-0228), with or without the tree's rules, so routed tops carried
+       the setup misses that only the routed wires show (run 015: -324.0 ps).
+     - high
+     - The top routes again from scratch after the design repair, and the setup and hold
+       repair then run in a new incremental session (99077e5).
+     - from run 015's next tree: -321.2 ps to -47.5 ps at global routing (flow timing);
+       sign-off's ``slack`` on a routed top built with it
      - open

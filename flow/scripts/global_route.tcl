@@ -40,6 +40,13 @@ if {[info exists route_again] && $route_again} {
 if {![info exists route_repair_timing] || $route_repair_timing} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # Repair hold on placement estimates where a level asks for it
+    # On the top, the hold repair on the routed estimates routed each buffer as it went and had
+    # not ended after an hour; the buffers are routed once, as the session ends.
+    if {[info exists route_hold_on_placement] && $route_hold_on_placement} {
+        set_wire_rc -clock -layer $clock_wire_layer
+        estimate_parasitics -placement
+    }
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]

@@ -43,6 +43,7 @@ set route_layer_adjustments {M2 0.5 M3 0.35}
 # 65535 (GRT-0229), also with the tree's non-default rules taken off. After a full new route
 # the repair runs through, so the top routes again before it.
 set route_again 1
+set route_hold_on_placement 1
 # The routed repair takes off any rule left as well.
 set drop_clock_rules 1
 # The router's first pass over the top took 93 minutes on 9 threads in run 014 and left 22,244
