@@ -68,11 +68,14 @@ and the scan shift simulation of both levels; the four-state reset simulation of
 netlists; the survivor latency; the shift IR drop of both routed levels; the layout targets
 of the routed top (SLVT, channels).
 
-RTL freeze is not declared. Sign-off's `rtl` check of the routed top finds 253 registers
-whose next states differ from the RTL, starting at `u_selector.beats`; the synthesized and
-final netlists are equivalent (`equiv`), and the bench passes on the synthesized netlist, so
-the cause may be in how the registers of that unpacked array are named and matched, but it
-is not settled. The freeze waits for it.
+**RTL freeze is declared at d59a9dd.** From that commit on, an RTL change needs a reason from
+a report, a review or a failing test, given in its commit message. The last change made the
+survivor selector's `beats` and `rank` packed arrays: synthesis had inferred memories for them,
+merged their words and dropped constant lanes, so the flops' names pointed at other bits and
+sign-off's `rtl` check found 253 registers differing on the routed top of run 015. At d59a9dd
+the `rtl` and `equiv` checks pass on the floorplanned netlist (7 of 7 and 6 of 6 items; 12 of
+33,609 points rest on random cycles), and design, bench (16 of 16), coverage and mutants pass.
+A routed top built from d59a9dd has not been checked yet.
 
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
@@ -91,11 +94,11 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 - Top electrical: one tie cell fed 96 constant output pins (8 ns of slew), and the
   shift-clock gate enables carry 148 fF against 46 fF; both are fixed in the flow (47a9439),
   not yet routed.
-- Top gate-level bench: `scan_phase` fails on the final netlist, whose shift bursts move the
-  chains while the bench's port checkers still read the ports; the RTL and the synthesized
-  netlist pass.
-- Top `rtl` check: 253 registers and 16 engine inputs differ from the RTL, starting at the
-  survivor selector's `beats` registers; the cause is not settled (see above).
+- Top gate-level bench: `scan_phase` failed on run 015's final netlist, whose shift bursts
+  move the chains while the bench's port checkers read the ports. The bench now ignores the
+  ports while `test_mode` is high (11405f1), and `scan_phase` passes on that netlist outside
+  sign-off; sign-off's `gatesim` has not been run with it.
+- Top `rtl` check: fixed in the RTL at d59a9dd (see above), not yet checked on a routed top.
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
   more M5 and M6 straps), and one clock pin of 8,073 has 61.7 ps of slew against 60 ps at
   TT.
