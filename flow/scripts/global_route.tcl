@@ -25,28 +25,24 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Route again from scratch where a level asks for it
-# On the top, the incremental router of the setup repair that follows stopped at once with an
-# edge usage of 65535 (GRT-0228, GRT-0229), also when the design repair ran in the same session.
-# After a full new route the same repair runs through.
-if {[info exists route_again] && $route_again} {
-    grt::clear_route_guides
-    global_route -congestion_report_file $build/reports/congestion_again.rpt -verbose
-    estimate_parasitics -global_routing
-}
-
 # Repair setup, then hold with the scan enable free, as after the tree
 # A level may leave this repair to the routed repair stage (route_repair_timing 0 in its settings).
-if {![info exists route_repair_timing] || $route_repair_timing} {
+# On the top, the incremental router stopped at the first move of the setup repair with an
+# edge usage of 65535 (GRT-0228, GRT-0229), also after a full new route, so a level may repair
+# without it (route_repair_unrouted): nets that the repair leaves alone keep their routed
+# estimates, changed ones are estimated from placement, and the level is routed again after.
+if {[info exists route_repair_unrouted] && $route_repair_unrouted} {
+    est::set_parasitics_src placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    grt::clear_route_guides
+    global_route -congestion_report_file $build/reports/congestion_repaired.rpt -verbose
+} elseif {![info exists route_repair_timing] || $route_repair_timing} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    # Repair hold on placement estimates where a level asks for it
-    # On the top, the hold repair on the routed estimates routed each buffer as it went and had
-    # not ended after an hour; the buffers are routed once, as the session ends.
-    if {[info exists route_hold_on_placement] && $route_hold_on_placement} {
-        set_wire_rc -clock -layer $clock_wire_layer
-        estimate_parasitics -placement
-    }
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]

@@ -40,10 +40,9 @@ set route_adjustment 0.15
 # held back more, so that long wires go to M4 and above.
 set route_layer_adjustments {M2 0.5 M3 0.35}
 # The global router stopped inside the setup repair after global routing, with an edge usage of
-# 65535 (GRT-0229), also with the tree's non-default rules taken off. After a full new route
-# the repair runs through, so the top routes again before it.
-set route_again 1
-set route_hold_on_placement 1
+# 65535 (GRT-0228, GRT-0229), with or without the tree's rules and a full new route first, so
+# the top repairs without the incremental router and routes again after.
+set route_repair_unrouted 1
 # The routed repair takes off any rule left as well.
 set drop_clock_rules 1
 # The router's first pass over the top took 93 minutes on 9 threads in run 014 and left 22,244
