@@ -271,21 +271,101 @@ proc result_port_cells {} {
     return $cells
 }
 
-# Lay the cells out on a grid in the strip above E7, ending at E7's east edge, for the legalizer
-# There the bus from the hub turns west, so the port's paths and the formatter's internal ones
-# each take part of the wire. At placement (ideal clocks, placement estimates) the res_ready
-# paths then met within 1 ps and the internal ones to the result registers missed by 147 ps.
+# Lay the result formatter and the port's cells out on a grid in the strip above E7, ending at
+# E7's east edge, for the legalizer
+# With only the port's registers in the strip (47a9439), the formatter's control stayed in the hub,
+# and its loop from the skid entry through output_free and push back to the skid and output
+# registers crossed the wire around E7 twice in one cycle: -870.9 ps at res_data[55]_reg at global
+# routing. With the whole formatter in the strip every path on that wire goes one way, from a hub
+# register (pass records, merge chain, engine 0's best_valid) into the formatter, or from the
+# formatter's registers to the predictor history, and has the cycle to itself.
 set top_edge [[$block getCoreArea] yMax]
 set strip_low [expr {[[[$block findInst u_engine7] getBBox] yMax] + round($macro_halo * $dbu)}]
 set pitch_x [expr {round(1.2 * $dbu)}]
 set pitch_y [expr {round(0.54 * $dbu)}]
 set rows [expr {max(1, ($top_edge - $strip_low) / $pitch_y - 1)}]
+# The formatter's cells: its registers and clock gates, which keep the formatter's name, and the
+# logic between them, which synthesis named apart from it, that is, each cell that a formatter
+# register reaches forward and that reaches one backward, through logic only.
+proc formatter_cells {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]
+            && [regexp {^(u_formatter\.|res_|result_done_reg)} [$inst getName]]} {
+            lappend registers $inst
+        }
+    }
+    set cone [dict create]
+    foreach direction {forward backward} {
+        set nets {}
+        foreach inst $registers {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {CLK GCLK}} {
+                    continue
+                }
+                if {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        set seen [dict create]
+        while {[llength $nets]} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {($direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal])
+                    || [$master isSequential] || [$master isBlock] || [dict exists $seen [$inst getName]]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                dict incr cone [$inst getName]
+                foreach next [$inst getITerms] {
+                    if {[$next getNet] ne "NULL"
+                        && ($direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal])} {
+                        lappend nets [$next getNet]
+                    }
+                }
+            }
+        }
+    }
+    set cells $registers
+    dict for {name count} $cone {
+        if {$count == 2} {
+            lappend cells [$block findInst $name]
+        }
+    }
+    return $cells
+}
 set result_cells [result_port_cells]
+set formatter_cells 0
+foreach inst [formatter_cells] {
+    if {[lsearch -exact $result_cells $inst] < 0} {
+        lappend result_cells $inst
+        incr formatter_cells
+    }
+}
+puts "place: $formatter_cells more cells of the result formatter go with the port's cells"
 set x0 [expr {max([[$block getCoreArea] xMin], [[[$block findInst u_engine7] getBBox] xMax] \
     - ([llength $result_cells] / $rows + 1) * $pitch_x)}]
+# Keep the cells' order from global placement: columns west to east by their x there, and each
+# column's cells south to north by their y, so that connected cells stay near one another.
+proc placed_at {inst axis} {
+    set box [$inst getBBox]
+    return [expr {$axis eq "x" ? [$box xMin] : [$box yMin]}]
+}
+set by_x [lsort -command {apply {{a b} {expr {[placed_at $a x] - [placed_at $b x]}}}} $result_cells]
+set ordered {}
+for {set first 0} {$first < [llength $by_x]} {incr first $rows} {
+    lappend ordered {*}[lsort -command {apply {{a b} {expr {[placed_at $a y] - [placed_at $b y]}}}} \
+        [lrange $by_x $first [expr {$first + $rows - 1}]]]
+}
 set registers 0
 set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $result_cells] {
+foreach inst $ordered {
     if {[[$inst getMaster] isSequential]} {
         incr registers
     }
