@@ -56,6 +56,7 @@ endef
 openroad = openroad -no_init -no_splash -exit flow/scripts/$(1).tcl
 
 # Repair after the tree sees the slow and the fast corner at once
+# A level with a cts_shift.tcl repairs hold in shift mode after the tree, in a session of its own.
 REPAIR_CORNERS := SS FF
 
 # Stream a routed level to GDS with KLayout, the platform's layer map and the cells' own layout
@@ -108,7 +109,9 @@ $(call stage,$(1),3_3_scan_stitch.odb,3_3_place_gp.odb,Placement,flow/scripts/sc
 $(call stage,$(1),3_4_place_resized.odb,3_3_scan_stitch.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
 $(call stage,$(1),3_5_place_dp.odb,3_4_place_resized.odb,Placement,flow/scripts/detail_place.tcl,$(call openroad,detail_place))
 $(call stage,$(1),4_cts.odb,3_5_place_dp.odb,Clock tree,flow/scripts/cts.tcl $(wildcard $($(1)_FLOW)/cts.tcl) \
-    $(foreach block,$($(1)_BLOCKS),$(call views,$(block))),CORNERS="$(REPAIR_CORNERS)" $(call openroad,cts))
+    $(wildcard $($(1)_FLOW)/cts_shift.tcl) $(foreach block,$($(1)_BLOCKS),$(call views,$(block))),\
+    CORNERS="$(REPAIR_CORNERS)" $(call openroad,cts)$(if $(wildcard $($(1)_FLOW)/cts_shift.tcl), && \
+    SDC=$($(1)_CONSTRAINTS)/shift.sdc CORNERS="$(REPAIR_CORNERS)" openroad -no_init -no_splash -exit $($(1)_FLOW)/cts_shift.tcl))
 $(call stage,$(1),5_1_grt.odb,4_cts.odb,Routing,flow/scripts/global_route.tcl,CORNERS="$(REPAIR_CORNERS)" $(call openroad,global_route))
 $(call stage,$(1),5_2_route.odb,5_1_grt.odb,Routing,flow/scripts/detail_route.tcl,$(call openroad,detail_route))
 $(call stage,$(1),5_2_eco.odb,5_2_route.odb,Routing,flow/scripts/extract.tcl flow/scripts/eco.tcl,\
