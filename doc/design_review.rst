@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 38 were found while the design was built.
+Rows 18 to 40 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +315,8 @@ Rows 18 to 38 were found while the design was built.
        470 ps budget.
      - medium
      - The result port's registers and the logic between them and the pins are placed in the
-       strip above E7, where the bus turns west (47a9439).
+       strip above E7, where the bus turns west (47a9439); since row 39, the whole formatter
+       stands there.
      - ``res_ready`` paths at placement from -17.6 to -0.8 ps (run 015); sign-off's ``slack``
        on a routed top built with it
      - open
@@ -364,11 +365,38 @@ Rows 18 to 38 were found while the design was built.
      - open
    * - 38
      - The timing repair after global routing stopped at its first move with an edge usage of
-       65535 (GRT-0229, GRT-0228), with or without the tree's rules, so routed tops carried
-       the setup misses that only the routed wires show (run 015: -324.0 ps).
+       65535 (GRT-0229, GRT-0228), with or without the tree's rules and after a full new
+       route, so routed tops carried the setup misses that only the routed wires show (run
+       015: -324.0 ps). Every stop lay at the foot of E7 or beside it, on the west edge.
      - high
-     - The top routes again from scratch after the design repair, and the setup and hold
-       repair then run in a new incremental session (99077e5).
-     - from run 015's next tree: -321.2 ps to -47.5 ps at global routing (flow timing);
-       sign-off's ``slack`` on a routed top built with it
+     - The top repairs after global routing without the incremental router: nets that the
+       repair leaves alone keep their routed estimates, changed ones are estimated from
+       placement, and the top is routed again from scratch after it (6ed76ae).
+     - the global route stage of run 016's top; sign-off's ``slack`` on a routed top built
+       with it
+     - open
+   * - 39
+     - With only the result port's registers in the strip above E7 (row 33), the formatter's
+       control stayed in the hub, and its loop from the skid entry through ``output_free`` and
+       ``push`` back to the skid and output registers crossed the wire around E7 twice in one
+       cycle: -870.9 ps at ``res_data[55]_reg`` at global routing (run 016, build of d59a9dd).
+     - high
+     - The placement script moves the whole formatter to the strip: its registers and clock
+       gates and the logic between them, found by cone since synthesis names that logic apart
+       (24be622). Every path on the long wire then goes one way.
+     - placed WNS at SS from -181.4 ps (only the cells that keep the formatter's name moved)
+       to -25.9 ps, on a one-way path into the predictor history (run 016); the top's global
+       route and sign-off's ``slack``
+     - open
+   * - 40
+     - The flow timed only the functional constraints, with ``scan_en`` free for hold, so
+       nothing repaired the hold checks that exist only in shift: the phase clocks from the
+       phase gates and the tree's clones of them, and the chains that cross clock groups and
+       enter the engines through lockup latches (run 015's routed top: -46.9 ps at
+       ``scan_out[172]``).
+     - high
+     - After the tree the top repairs hold once more, in a session of its own with the shift
+       constraints (5021951).
+     - trial tree of run 016: shift hold -108.4 ps to +10.0 ps with 762 buffers; sign-off's
+       ``slack`` in shift on a routed top built with it
      - open

@@ -205,3 +205,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 22,244 after the first pass
      - 9,006 um2
      - 51,097 without fill, decap and taps
+   * - :doc:`016 <016-formatter-and-shift-hold>`
+     - 5021951
+     - both
+     - engine again to GDS and sign-off (SIGNOFF OPEN, 25 passed); top to global route
+     - -33.7 ps (top, after the repair at global routing)
+     - -
+     - -49.2 ps (top)
+     - 0 (top, first route)
+     - -
+     - -
+     - 32,027 (top, synthesis)

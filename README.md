@@ -11,30 +11,36 @@ ASAP7 as an L around the encoder's reference cache.
 
 ![The top's final database (run 015): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
 
-The block is **not signed off**. Both levels are routed to GDS. The engine has had a full
-sign-off run; the top's was stopped in drc.
+The block is **not signed off**. Both levels have been routed to GDS (runs 010 and 015).
+The engine has had full sign-off runs; the top's was stopped in drc (run 015).
 
-The engine's latest run (run 014) is OPEN: 26 checks pass, setup and hold in every mode and
-corner, DRC, LVS, routing, equivalence, crossings and the gate-level bench among them, and two
-stay on the pending list, the functional IR drop and one clock pin's slew.
+The engine was built again from an empty folder on a new machine (run 016) and gave the same
+layout as run 010: the same marker counts in detailed routing, and the same two open items at
+sign-off, the functional IR drop (0.63% against its 0.4% share) and one clock pin's slew
+(61.7 ps against 60 ps). Its sign-off run on the new machine is SIGNOFF OPEN with 25
+checks passed and the same figures as run 012.
 
-The top was routed for the first time in run 015, from the tree and global route of run 014,
-with one detailed routing pass and no timing repair after global routing, so that every miss
-is known. Its sign-off run was stopped in drc, which had checked 204 of 1,143 windows in an
-hour, so it has no verdict. 17 checks pass, among them the bench, the gate-level bench of the
-synthesized netlist, equivalence, the functional IR drop and the power grid. It misses setup
-by 324 ps and hold by 113 ps in func, and more in shift; its port registers stand too far
-from the mean clock arrival; one routing pass left 22,244 markers, so LVS finds shorts; the
-constant output pins shared one tie cell; the `rtl` check finds registers of the survivor
-selector and those after them that differ from the RTL. Run 015 gives each cause.
+The top's last routed database is run 015's: one detailed routing pass and no timing repair
+after global routing, so that every miss is known. Its sign-off run was stopped in drc and
+has no verdict; it misses setup by 324 ps and hold by 113 ps in func, and more in shift, and
+one routing pass left 22,244 markers. Run 015 gives each cause.
 
-The fixes for the next build of the top are in the flow, each judged at the tree or at
-placement but not yet routed: the clock gates and the port registers balanced against the
-mean clock arrival, the result port's registers at the strip above E7, a tie cell for each
-constant pin, and the test-mode nets repaired. With them the worst setup after the tree's
-repair went from -167.7 to -27.1 ps, but at global routing it was -320.0 ps, against -278.9
-ps for run 014's tree, and the repair after global routing stopped on GRT-0229 again, so it
-stays skipped. The flat timing and the own scripts of both routed levels are in run 015.
+Since then (run 016) the top's flow has these fixes, judged at placement, at the tree and at
+global routing, not yet routed in detail:
+
+- the whole result formatter stands in the strip above E7 with the result port, so that no
+  path crosses the wire around E7 twice (placed WNS -25.9 ps, against -181.4 ps with only the
+  cells that keep the formatter's name moved);
+- the shift-mode hold checks are repaired in a session of their own after the tree (-108.4
+  to +10.0 ps, flow timing);
+- the repair after global routing no longer uses the incremental router, which stopped it on
+  GRT-0229 in every earlier build; in the trial build of run 016 it ran to its end;
+- the shift clocks are also defined on the tree builder's clones of the phase gates, which
+  were the cause of run 015's shift misses.
+
+The top built with them against the engine's final views reached global routing (run 016):
+after its repair, setup -33.7 ps at SS over 22 endpoints, and hold -49.2 ps, where the hold
+repair stops (RSZ-0064) for a reason not yet found. It has not been routed in detail yet.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -46,8 +52,8 @@ each run's commit.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, build of 2000a17 to 90c3236 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
-| core clock, top | 0.943 ns at SS with OCV | routed top, no timing repair after global routing: setup -324.0 ps at SS, hold -112.7 ps at FF in func; shift -845.6 ps setup and -477.3 ps hold at SS (sign-off timing; flat timing agrees in func). The next tree: -27.1 ps after its repair, -320.0 ps at global routing (flow timing, not routed) | run 015 |
-| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 31,706 the top (synthesis) | runs 012, 014 |
+| core clock, top | 0.943 ns at SS with OCV | routed top, no timing repair after global routing: setup -324.0 ps at SS, hold -112.7 ps at FF in func; shift -845.6 ps setup and -477.3 ps hold at SS (sign-off timing; flat timing agrees in func) (run 015). The current flow, not routed: after the tree setup -61.7 ps and hold -79.0 ps at SS, shift hold +10.0 ps; at global routing after its repair, setup -33.7 ps and hold -49.2 ps (flow timing, run 016) | runs 015, 016 |
+| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 012, 016 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 13.7% engine, 10.2% top (final databases, cells without fill, decap and taps) | `make layout-check`, runs 010, 015 |
 | engine utilization | 52% | 44.3% of the core less the macros and keep-outs: the engine is larger than the plan sized it | `make layout-check`, run 010 |
@@ -55,7 +61,7 @@ each run's commit.
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, build of 2000a17 to 90c3236 |
 | static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.23% VDD and 0.20% VSS; top: functional passes at sign-off (1.66% VDD and 1.56% VSS in its log), shift 0.34% and 0.33%; routed databases, all estimates | runs 012, 015, `make ir-shift` |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; routed top: 137 of 196 `clk_core` port registers beyond 47.15 ps and 66 of 4,162 `clk_fabric` ones beyond 62.5 ps at SS (sign-off); the next tree: every one within 30 ps at SS (flow estimate, not routed) | runs 012, 015 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; routed top: 137 of 196 `clk_core` port registers beyond 47.15 ps and 66 of 4,162 `clk_fabric` ones beyond 62.5 ps at SS (sign-off, run 015); the current tree: every one within 30 ps at SS (flow estimate, not routed, run 016) | runs 012, 015, 016 |
 
 ## What is closed and what is open
 
@@ -80,17 +86,19 @@ A routed top built from d59a9dd has not been checked yet.
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top timing (run 015): setup -324 ps and hold -113 ps in func, setup -846 ps and hold
-  -477 ps in shift, with no timing repair after global routing or on the routed wires. The
-  next tree (47a9439) balances the clock gates and the port registers: -27.1 ps after the
-  tree's repair, but -320.0 ps at global routing, where the repair stops on GRT-0229 (run
-  015). The shift misses are the budgets of the engines' scan ports across the top.
+- Top timing. Run 015's routed top: setup -324 ps and hold -113 ps in func, setup -846 ps
+  and hold -477 ps in shift, with no timing repair after global routing or on the routed
+  wires. The current flow (run 016, not routed): the tree's hold repair stops after 9
+  buffers at -79.0 ps (RSZ-0064), with the merge chain's registers behind the engines'
+  outputs the worst, and the reason is not found yet; the reset path from the core reset
+  synchronizer to the reset copy beside E5 misses setup by 61.7 ps after the tree's repair.
+  At global routing the repair leaves setup at -33.7 ps and hold at -49.2 ps.
 - Top routing: one detailed routing pass (68 to 74 minutes on 14 threads) leaves 22,244
   markers, so LVS finds 999 shorts, VDD to VSS among them, and its DRC is not
   finished: 204 of 1,143 windows in an hour, six at a time.
 - Top clocks: 137 of 196 `clk_core` and 66 of 4,162 `clk_fabric` port registers stand
-  outside sign-off's window in the routed top (fixed in the next tree), and 19 clock pins
-  have up to 130 ps of slew at TT against 60 ps.
+  outside sign-off's window in run 015's routed top (every one within 30 ps at the current
+  tree, run 016), and 19 clock pins have up to 130 ps of slew at TT against 60 ps.
 - Top electrical: one tie cell fed 96 constant output pins (8 ns of slew), and the
   shift-clock gate enables carry 148 fF against 46 fF; both are fixed in the flow (47a9439),
   not yet routed.
@@ -105,7 +113,7 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 - Global routing gives no track over an engine, M7 included, so no top wire crosses an
   engine; the CTU ports stand at the foot of the E0 to E1 channel.
 - Cells: the engine is 57% over the planned 27,000 at the smallest accepted size, and the
-  top 6% over its ceiling of 30,000.
+  top 7% over its ceiling of 30,000 (32,027 at synthesis, run 016).
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
   netlists only.
 
