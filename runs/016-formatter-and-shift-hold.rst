@@ -117,13 +117,14 @@ counter (``scan_phase[0]_reg``, 324.0 ps) to ``broadcast_middle[58]_reg`` (1,252
 setup repair went from -120.1 ps (``u_history.entry_cx[1][3]_reg``, 293 endpoints) to -61.7
 ps, where five endpoints stay, the worst the reset path to
 ``g_engine_reset[5].u_copy.data_out_reg``. The hold repair found 7,087 endpoints from
--157.3 ps, inserted 9 buffers and stopped at -79.0 ps (RSZ-0064). The same repair stopped
-after 270 buffers in the trial and after 1,055 in the build of 2dd786c (-76.3 ps), and met
-hold with 10,389 in the build of d59a9dd (+9.4 ps). The worst hold endpoints after it are the merge
+-157.3 ps, inserted 9 buffers and stopped at -79.0 ps (RSZ-0064). The same repair stopped after
+270 buffers in the trial and after 1,055 in the build of 2dd786c (-76.3 ps), and met hold with
+10,389 in the build of d59a9dd (+9.4 ps). The worst hold endpoints after it are the merge
 chain's registers fed from the engines' best outputs: ``u_merge3.taken_y[9]_reg`` misses by
 120.2 ps at SS, behind E3's clock gate (the engine output at 1,274 ps) while its own clock
-arrives at 1,517 ps, with 728.2 ps of setup slack to give. Why the repair stops there is not
-yet found. The shift session then took shift hold from -108.4 ps (469 endpoints) to +10.0 ps
+arrives at 1,517 ps, with 728.2 ps of setup slack to give. That endpoint has slack for both;
+why the repair stops is in the last section below. The shift session then took shift hold from
+-108.4 ps (469 endpoints) to +10.0 ps
 with 764 buffers; shift setup +761.4 ps.
 
 **Global route stage.** The first route took 13.9 minutes and ended with no overflow. The
@@ -132,20 +133,25 @@ The setup repair, without the incremental router, took the worst setup from -183
 (``u_selector.beats[223]_reg``, 373 endpoints) to -33.7 ps (``chain_cost[130]_reg``, 22
 endpoints) with 78 buffers, 349 cells resized, 2 clones and 13 pin swaps. The hold repair
 found 2,051 endpoints from -143.8 ps (``u_merge3.taken_y[9]_reg``) and stopped after 187
-buffers at -49.2 ps (``res_data[4]_reg``, RSZ-0064). The route after the repair was still removing overflow, 33 extra
-iterations in, when this record was written.
+buffers at -49.2 ps (``res_data[4]_reg``, RSZ-0064). The route after the repair was still
+removing overflow, 40 extra iterations in, when this record was written.
 
-**Why hold repair stops.** The worst hold endpoint of the tree's database with ``scan_en``
-free is ``u_refill_slice2.g_entry[1].word[10]_reg/SI``, the first flop of top chain 170,
--212.6 ps at SS: its clock arrives at 1,596 ps through the entry's clock gate, while the
-scan input's delay counts from the mean clock arrival (its reference pin clocked at 1,105 ps
-early), so the path needs about 220 ps of buffers, and its setup, bound at 2,500 ps from a
-launch that includes the reference's latency and the 470 ps budget, leaves 412 ps. A hold
-repair of that database alone (no setup repair first) reached -206.3 ps there after 56
-buffers and then stayed, while it went on with other endpoints; it was stopped after 170
-iterations. The liberty of ``SDFHx1`` has an unconditional hold check on ``SI`` beside the
-ones under ``SE``, so sign-off times these paths in func too. Whether that endpoint is what
-ends the flow's repair early is not settled.
+**Why hold repair stops.** Hold and setup pull against each other on the same paths. The
+tree's database was repaired for hold again in a session of its own with ``scan_en`` free,
+first as the flow does and then with ``-allow_setup_violations``. As the flow does, the repair
+reached -206.3 ps at ``u_refill_slice2.g_entry[1].word[10]_reg/SI`` after 56 buffers and
+stayed there while it went on with other endpoints, and it was stopped after 170 iterations.
+With the flag it met hold (+10.0 ps at SS and FF) with 10,269 buffers, but setup fell to
+-899.0 ps (``u_refill_slice2.g_entry[4].word[13]_reg/D``, TNS -167.1 ns). The registers behind
+the refill and reference entries' clock gates are clocked far from the rest: the gate of
+``u_refill_slice2.g_entry[1]`` passes the clock at 1,536 ps and its registers take it at 1,596
+ps, 545 ps after the 1,051 ps mean, while the scan input's delay counts from the mean
+(reference pin at 1,105 ps early). So a path from an early register into an entry needs
+hundreds of picoseconds of hold buffers, and a path out of the entries has that much less
+time for setup; where the two meet on one net, a hold buffer costs setup. The tree hook moves
+a late gate up the tree by one node a round for four rounds (78 moves for ``clk_core``), which
+leaves these entries late. The liberty of ``SDFHx1`` has an unconditional hold check on
+``SI`` beside the ones under ``SE``, so sign-off times the chains' hold in func as well.
 
 CI
 --

@@ -40,7 +40,10 @@ global routing, not yet routed in detail:
 
 The top built with them against the engine's final views reached global routing (run 016):
 after its repair, setup -33.7 ps at SS over 22 endpoints, and hold -49.2 ps, where the hold
-repair stops (RSZ-0064) for a reason not yet found. It has not been routed in detail yet.
+repair stops (RSZ-0064): hold and setup pull against each other, since the registers behind
+the FIFO entries' clock gates are clocked up to 545 ps after the mean. Allowed to break setup,
+the repair met hold with 10,269 buffers and left setup at -899 ps. The gated branches of the
+tree need balancing before the top can close. It has not been routed in detail yet.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -89,8 +92,9 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 - Top timing. Run 015's routed top: setup -324 ps and hold -113 ps in func, setup -846 ps
   and hold -477 ps in shift, with no timing repair after global routing or on the routed
   wires. The current flow (run 016, not routed): the tree's hold repair stops after 9
-  buffers at -79.0 ps (RSZ-0064), with the merge chain's registers behind the engines'
-  outputs the worst, and the reason is not found yet; the reset path from the core reset
+  buffers at -79.0 ps (RSZ-0064), since hold and setup conflict on the paths into and out of
+  the FIFO entries, whose gated registers are clocked up to 545 ps after the mean; the
+  gated branches need balancing against the free ones. The reset path from the core reset
   synchronizer to the reset copy beside E5 misses setup by 61.7 ps after the tree's repair.
   At global routing the repair leaves setup at -33.7 ps and hold at -49.2 ps.
 - Top routing: one detailed routing pass (68 to 74 minutes on 14 threads) leaves 22,244
