@@ -372,8 +372,9 @@ Rows 18 to 40 were found while the design was built.
      - The top repairs after global routing without the incremental router: nets that the
        repair leaves alone keep their routed estimates, changed ones are estimated from
        placement, and the top is routed again from scratch after it (6ed76ae).
-     - the global route stage of run 016's top; sign-off's ``slack`` on a routed top built
-       with it
+     - the global route stage of run 016's top ran to its end, but the new route after the
+       repair read -227.5 ps against the -33.7 ps that the repair estimated; sign-off's
+       ``slack`` on a routed top built with it
      - open
    * - 39
      - With only the result port's registers in the strip above E7 (row 33), the formatter's

@@ -133,8 +133,16 @@ The setup repair, without the incremental router, took the worst setup from -183
 (``u_selector.beats[223]_reg``, 373 endpoints) to -33.7 ps (``chain_cost[130]_reg``, 22
 endpoints) with 78 buffers, 349 cells resized, 2 clones and 13 pin swaps. The hold repair
 found 2,051 endpoints from -143.8 ps (``u_merge3.taken_y[9]_reg``) and stopped after 187
-buffers at -49.2 ps (``res_data[4]_reg``, RSZ-0064). The route after the repair was still
-removing overflow, 40 extra iterations in, when this record was written.
+buffers at -49.2 ps (``res_data[4]_reg``, RSZ-0064). The route after the repair needed 48 extra
+iterations (68.5 minutes) and ended with no overflow; the stage took 6,060 s. On that route
+the flow's timing reads, at SS, setup -227.5 ps (``u_selector.beats[40]_reg``, TNS -12.16 ns)
+and hold -7.1 ps (``u_decoder.held_data[68]_reg``), and at FF hold -44.1 ps
+(``res_data[4]_reg``). So the new route undid most of what the repair had gained (-33.7 ps
+with the changed nets estimated from placement): those estimates ignore the detours that the
+router takes, as around E7, and the repair judged them too short. The tree stage's log was
+overwritten afterwards by a start of that stage with a changed hook, which was stopped; its
+figures above were read from it before, and its database was restored from a copy taken
+before.
 
 **Why hold repair stops.** Hold and setup pull against each other on the same paths. The
 tree's database was repaired for hold again in a session of its own with ``scan_en`` free,

@@ -209,10 +209,10 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 5021951
      - both
      - engine again to GDS and sign-off (SIGNOFF OPEN, 25 passed); top to global route
-     - -33.7 ps (top, after the repair at global routing)
-     - -
-     - -49.2 ps (top)
-     - 0 (top, first route)
+     - -227.5 ps (top, global route)
+     - -12.2 ns
+     - -44.1 ps at FF (top)
+     - 0 (top)
      - -
      - -
      - 32,027 (top, synthesis)

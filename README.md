@@ -39,8 +39,9 @@ global routing, not yet routed in detail:
   were the cause of run 015's shift misses.
 
 The top built with them against the engine's final views reached global routing (run 016):
-after its repair, setup -33.7 ps at SS over 22 endpoints, and hold -49.2 ps, where the hold
-repair stops (RSZ-0064): hold and setup pull against each other, since the registers behind
+the repair left setup at -33.7 ps at SS over 22 endpoints as it estimated it, but on the new
+route after it setup reads -227.5 ps at SS (TNS -12.2 ns) and hold -44.1 ps at FF, since the
+repair estimated the nets that it changed from placement. The hold repair stops (RSZ-0064): hold and setup pull against each other, since the registers behind
 the FIFO entries' clock gates are clocked up to 545 ps after the mean. Allowed to break setup,
 the repair met hold with 10,269 buffers and left setup at -899 ps. The gated branches of the
 tree need balancing before the top can close. It has not been routed in detail yet.
@@ -55,7 +56,7 @@ each run's commit.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, build of 2000a17 to 90c3236 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
-| core clock, top | 0.943 ns at SS with OCV | routed top, no timing repair after global routing: setup -324.0 ps at SS, hold -112.7 ps at FF in func; shift -845.6 ps setup and -477.3 ps hold at SS (sign-off timing; flat timing agrees in func) (run 015). The current flow, not routed: after the tree setup -61.7 ps and hold -79.0 ps at SS, shift hold +10.0 ps; at global routing after its repair, setup -33.7 ps and hold -49.2 ps (flow timing, run 016) | runs 015, 016 |
+| core clock, top | 0.943 ns at SS with OCV | routed top, no timing repair after global routing: setup -324.0 ps at SS, hold -112.7 ps at FF in func; shift -845.6 ps setup and -477.3 ps hold at SS (sign-off timing; flat timing agrees in func) (run 015). The current flow, not routed: after the tree setup -61.7 ps and hold -79.0 ps at SS, shift hold +10.0 ps; at global routing, setup -227.5 ps at SS and hold -44.1 ps at FF (flow timing, run 016) | runs 015, 016 |
 | cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 012, 016 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 13.7% engine, 10.2% top (final databases, cells without fill, decap and taps) | `make layout-check`, runs 010, 015 |
@@ -96,7 +97,8 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   the FIFO entries, whose gated registers are clocked up to 545 ps after the mean; the
   gated branches need balancing against the free ones. The reset path from the core reset
   synchronizer to the reset copy beside E5 misses setup by 61.7 ps after the tree's repair.
-  At global routing the repair leaves setup at -33.7 ps and hold at -49.2 ps.
+  At global routing setup reads -227.5 ps at SS and hold -44.1 ps at FF once the top is routed
+  again after the repair, which judged the nets it changed from placement.
 - Top routing: one detailed routing pass (68 to 74 minutes on 14 threads) leaves 22,244
   markers, so LVS finds 999 shorts, VDD to VSS among them, and its DRC is not
   finished: 204 of 1,143 windows in an hour, six at a time.
