@@ -144,7 +144,7 @@ overwritten afterwards by a start of that stage with a changed hook, which was s
 figures above were read from it before, and its database was restored from a copy taken
 before.
 
-**Why hold repair stops.** Hold and setup pull against each other on the same paths. The
+**Why hold repair stops.** Hold and setup pull against each other on many paths. The
 tree's database was repaired for hold again in a session of its own with ``scan_en`` free,
 first as the flow does and then with ``-allow_setup_violations``. As the flow does, the repair
 reached -206.3 ps at ``u_refill_slice2.g_entry[1].word[10]_reg/SI`` after 56 buffers and
@@ -153,13 +153,22 @@ With the flag it met hold (+10.0 ps at SS and FF) with 10,269 buffers, but setup
 -899.0 ps (``u_refill_slice2.g_entry[4].word[13]_reg/D``, TNS -167.1 ns). The registers behind
 the refill and reference entries' clock gates are clocked far from the rest: the gate of
 ``u_refill_slice2.g_entry[1]`` passes the clock at 1,536 ps and its registers take it at 1,596
-ps, 545 ps after the 1,051 ps mean, while the scan input's delay counts from the mean
+ps on its late path at SS, against a mean arrival of 1,051 ps, while the scan input's delay counts from the mean
 (reference pin at 1,105 ps early). So a path from an early register into an entry needs
 hundreds of picoseconds of hold buffers, and a path out of the entries has that much less
 time for setup; where the two meet on one net, a hold buffer costs setup. The tree hook moves
 a late gate up the tree by one node a round for four rounds (78 moves for ``clk_core``), which
 leaves these entries late. The liberty of ``SDFHx1`` has an unconditional hold check on
 ``SI`` beside the ones under ``SE``, so sign-off times the chains' hold in func as well.
+
+That conflict does not explain every stop. ``u_merge3.taken_y[9]_reg``, where the tree's
+repair stops, has 728.2 ps of setup slack; its data comes straight from an engine's output
+pin. A trial of the tree with the clock-gate balancing changed to feed each late gate from
+the node that cancels its lateness at once (53 moves for ``clk_core`` in three rounds, the
+latest gate's registers 167.5 ps late on average at the first round, against 78 moves in four
+rounds one node at a time) ended its hold repair after 187 buffers at -71.4 ps, at that same
+endpoint, against 9 buffers and -79.0 ps; setup after the tree's repair was -61.7 ps in both.
+So the cause of the stops is not settled, and that change is not in the flow.
 
 CI
 --

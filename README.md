@@ -41,10 +41,12 @@ global routing, not yet routed in detail:
 The top built with them against the engine's final views reached global routing (run 016):
 the repair left setup at -33.7 ps at SS over 22 endpoints as it estimated it, but on the new
 route after it setup reads -227.5 ps at SS (TNS -12.2 ns) and hold -44.1 ps at FF, since the
-repair estimated the nets that it changed from placement. The hold repair stops (RSZ-0064): hold and setup pull against each other, since the registers behind
-the FIFO entries' clock gates are clocked up to 545 ps after the mean. Allowed to break setup,
-the repair met hold with 10,269 buffers and left setup at -899 ps. The gated branches of the
-tree need balancing before the top can close. It has not been routed in detail yet.
+repair estimated the nets that it changed from placement. The hold repair stops early
+(RSZ-0064). Hold and setup pull against each other on many paths: the registers behind the
+FIFO entries' clock gates are clocked far after the mean, and allowed to break setup the
+repair met hold with 10,269 buffers and left setup at -899 ps. But the endpoint where it stops
+after the tree has 728 ps of setup slack, so the cause is not settled. It has not been routed
+in detail yet.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -93,9 +95,9 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 - Top timing. Run 015's routed top: setup -324 ps and hold -113 ps in func, setup -846 ps
   and hold -477 ps in shift, with no timing repair after global routing or on the routed
   wires. The current flow (run 016, not routed): the tree's hold repair stops after 9
-  buffers at -79.0 ps (RSZ-0064), since hold and setup conflict on the paths into and out of
-  the FIFO entries, whose gated registers are clocked up to 545 ps after the mean; the
-  gated branches need balancing against the free ones. The reset path from the core reset
+  buffers at -79.0 ps (RSZ-0064); hold and setup conflict on many paths, but the endpoint
+  where it stops has 728 ps of setup slack, so the cause is not settled. The reset path from
+  the core reset
   synchronizer to the reset copy beside E5 misses setup by 61.7 ps after the tree's repair.
   At global routing setup reads -227.5 ps at SS and hold -44.1 ps at FF once the top is routed
   again after the repair, which judged the nets it changed from placement.
