@@ -1,11 +1,12 @@
 Run 016: the result formatter, shift hold, and the repair after global routing
 =============================================================================
 
-This run has three parts. The first is a set of top builds at commits 2dd786c to 6ed76ae,
+This run has four parts. The first is a set of top builds at commits 2dd786c to 6ed76ae,
 whose folders were lost when the machine was replaced; their figures below come from the
 notes kept while they ran. The second is the engine built again from a clean folder on the
 new machine. The third is the top built from it at commits 24be622 to 5021951, first as a trial
-against stand-in engine views and then against the engine's final views.
+against stand-in engine views and then against the engine's final views, and the fourth
+routes that top and runs three of sign-off's checks on it.
 
 Builds at 2dd786c to 6ed76ae
 ----------------------------
@@ -169,6 +170,51 @@ latest gate's registers 167.5 ps late on average at the first round, against 78 
 rounds one node at a time) ended its hold repair after 187 buffers at -71.4 ps, at that same
 endpoint, against 9 buffers and -79.0 ps; setup after the tree's repair was -61.7 ps in both.
 So the cause of the stops is not settled, and that change is not in the flow.
+
+**Detailed route and final.** ``make wendover_ime-final`` from that global route (the tree and
+global route databases given to make as done with ``-o``, since the tree's stamp had been
+rewritten by the stopped start), with 14 threads for the route: one pass in 2,472 s left
+19,692 markers (run 015: 22,244 after 74 minutes). The routed repair is skipped (``route_eco
+0``, 151 s), fill took 38 s, and the final stage with the GDS 385 s. The final stage's own
+timing (SPEF, flow SDC): setup -276.1 ps at SS (``u_selector.beats[24]_reg``, TNS -20.6 ns),
+hold -24.1 ps at SS (``ctu_ready_reg``) and -88.7 ps at FF (``chain_cost[83]_reg``).
+
+**Sign-off, three checks.** ``signoff run signoff/wendover_ime.toml -j 12 --only
+slack,clocks,electrical`` on the final database at 910852c (no sign-off verdict, by
+``--only``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst items, as sign-off prints them
+   * - slack (40 of 54 items)
+     - setup in func at SS -276.1 ps (``u_selector.cost[148]_reg`` to
+       ``u_selector.beats[24]_reg``, 489 of 23,100 endpoints); hold in func -88.7 ps at FF (513
+       endpoints), -34.4 ps at TT, -5.2 ps at SS; hold in shift -274.5 ps at SS
+       (``u_engine7/coarse_cost1[5]`` to ``u_selector.cost[275]_reg/D``, 235 endpoints) and
+       output hold in shift -291.6 ps (``u_engine3/scan_out[3]`` to ``scan_out[63]``); capture
+       as func. Setup in shift passes (run 015: -845.6 ps).
+   * - electrical (1 of 19 items)
+     - slew 1.94 ns at SS on ``clone_1_u_shift_clocks.u_phase1.u_cell/SE`` and
+       ``clone_1_u_shift_clocks.u_phase2.u_cell/SE`` (the tree's clones of the phase gates,
+       whose ``scan_en`` input no repair reached), 1,150 pins over 320 ps at SS; capacitance
+       31.4 fF at ``_31267_/Y`` against 23.04 fF, 3 pins. The constant outputs' 8 ns slew of run
+       015 is gone.
+   * - clocks
+     - had not ended when this record was written
+
+The shift hold misses that the session after the tree had repaired (+10.0 ps there) are back
+on the routed wires: that session runs before global routing, and nothing after it times
+shift mode.
+
+**Own scripts.** ``make layout-check LEVEL=wendover_ime`` fails: SLVT 10.9% of 55,764 cells,
+utilization 9.9% and every engine channel 12.000 um pass, but 3 of 1,502 clock nets have no
+parasitics in the SPEF (``clkbuf_leaf_84_g_engine_reset[3].u_copy.clk/Y``,
+``clkbuf_leaf_17_g_engine_reset[1].u_copy.clk/Y``,
+``clkbuf_3_2_0_u_core_reset_in_fabric.clk/Y``), so the clock tree figures were not written.
+Flat timing, the scan checks and the rest of sign-off (drc, lvs, gatesim, rtl among them)
+were not run on this top.
 
 CI
 --

@@ -206,13 +206,13 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 9,006 um2
      - 51,097 without fill, decap and taps
    * - :doc:`016 <016-formatter-and-shift-hold>`
-     - 5021951
+     - 910852c
      - both
-     - engine again to GDS and sign-off (SIGNOFF OPEN, 25 passed); top to global route
-     - -227.5 ps (top, global route)
-     - -12.2 ns
-     - -44.1 ps at FF (top)
-     - 0 (top)
-     - -
-     - -
-     - 32,027 (top, synthesis)
+     - engine again to GDS and sign-off (SIGNOFF OPEN, 25 passed); top to GDS, one routing pass, sign-off slack, clocks and electrical
+     - -276 ps (top, sign-off)
+     - -25.7 ns
+     - -89 ps at FF (top)
+     - 0
+     - 19,692 after the first pass (top)
+     - 9,427 um2 (top)
+     - 55,764 without fill, decap and taps (top)

@@ -9,10 +9,11 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The top's final database (run 015): seven engines along the south edge, E7 above the hub, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
+![The top's final database (run 016, drawn by flow/scripts/picture.tcl): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
 
-The block is **not signed off**. Both levels have been routed to GDS (runs 010 and 015).
-The engine has had full sign-off runs; the top's was stopped in drc (run 015).
+The block is **not signed off**. Both levels have been routed to GDS (runs 010, 015 and 016).
+The engine has had full sign-off runs; the top's was stopped in drc (run 015), and the top of
+run 016 has had slack, clocks and electrical only.
 
 The engine was built again from an empty folder on a new machine (run 016) and gave the same
 layout as run 010: the same marker counts in detailed routing, and the same two open items at
@@ -20,13 +21,11 @@ sign-off, the functional IR drop (0.63% against its 0.4% share) and one clock pi
 (61.7 ps against 60 ps). Its sign-off run on the new machine is SIGNOFF OPEN with 25
 checks passed and the same figures as run 012.
 
-The top's last routed database is run 015's: one detailed routing pass and no timing repair
-after global routing, so that every miss is known. Its sign-off run was stopped in drc and
-has no verdict; it misses setup by 324 ps and hold by 113 ps in func, and more in shift, and
-one routing pass left 22,244 markers. Run 015 gives each cause.
+Run 015 routed the top once with no timing repair after global routing, so that every miss
+was known; run 015 gives each cause.
 
-Since then (run 016) the top's flow has these fixes, judged at placement, at the tree and at
-global routing, not yet routed in detail:
+Run 016 built the top again from synthesis with these fixes, and routed it (one detailed
+routing pass):
 
 - the whole result formatter stands in the strip above E7 with the result port, so that no
   path crosses the wire around E7 twice (placed WNS -25.9 ps, against -181.4 ps with only the
@@ -38,15 +37,15 @@ global routing, not yet routed in detail:
 - the shift clocks are also defined on the tree builder's clones of the phase gates, which
   were the cause of run 015's shift misses.
 
-The top built with them against the engine's final views reached global routing (run 016):
-the repair left setup at -33.7 ps at SS over 22 endpoints as it estimated it, but on the new
-route after it setup reads -227.5 ps at SS (TNS -12.2 ns) and hold -44.1 ps at FF, since the
-repair estimated the nets that it changed from placement. The hold repair stops early
-(RSZ-0064). Hold and setup pull against each other on many paths: the registers behind the
-FIFO entries' clock gates are clocked far after the mean, and allowed to break setup the
-repair met hold with 10,269 buffers and left setup at -899 ps. But the endpoint where it stops
-after the tree has 728 ps of setup slack, so the cause is not settled. It has not been routed
-in detail yet.
+At global routing the repair left setup at -33.7 ps as it estimated it, but the route after
+it reads -227.5 ps, since the repair estimated the nets that it changed from placement. The
+hold repair stops early (RSZ-0064). Hold and setup pull against each other on many paths
+(allowed to break setup, the repair met hold with 10,269 buffers and left setup at -899 ps),
+but the endpoint where it stops after the tree has 728 ps of setup slack, so the cause is not
+settled. On the routed top, sign-off's slack reads setup -276.1 ps at SS and hold -88.7 ps at
+FF in func, and hold -274.5 ps in shift, whose repair after the tree does not survive routing;
+shift setup now passes. Its electrical check finds 1.94 ns of slew on the scan enable of the
+tree's clones of the phase gates. One routing pass left 19,692 markers.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -58,16 +57,16 @@ each run's commit.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, build of 2000a17 to 90c3236 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
-| core clock, top | 0.943 ns at SS with OCV | routed top, no timing repair after global routing: setup -324.0 ps at SS, hold -112.7 ps at FF in func; shift -845.6 ps setup and -477.3 ps hold at SS (sign-off timing; flat timing agrees in func) (run 015). The current flow, not routed: after the tree setup -61.7 ps and hold -79.0 ps at SS, shift hold +10.0 ps; at global routing, setup -227.5 ps at SS and hold -44.1 ps at FF (flow timing, run 016) | runs 015, 016 |
+| core clock, top | 0.943 ns at SS with OCV | routed top, one routing pass: setup -276.1 ps at SS, hold -88.7 ps at FF in func; shift setup passes, shift hold -274.5 ps at SS (sign-off, slack only) | run 016 |
 | cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 012, 016 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 13.7% engine, 10.2% top (final databases, cells without fill, decap and taps) | `make layout-check`, runs 010, 015 |
+| SLVT | at most 32% of cells | 13.7% engine, 10.9% top (final databases, cells without fill, decap and taps) | `make layout-check`, runs 010, 016 |
 | engine utilization | 52% | 44.3% of the core less the macros and keep-outs: the engine is larger than the plan sized it | `make layout-check`, run 010 |
 | channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 015 |
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, build of 2000a17 to 90c3236 |
 | static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.23% VDD and 0.20% VSS; top: functional passes at sign-off (1.66% VDD and 1.56% VSS in its log), shift 0.34% and 0.33%; routed databases, all estimates | runs 012, 015, `make ir-shift` |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; routed top: 137 of 196 `clk_core` port registers beyond 47.15 ps and 66 of 4,162 `clk_fabric` ones beyond 62.5 ps at SS (sign-off, run 015); the current tree: every one within 30 ps at SS (flow estimate, not routed, run 016) | runs 012, 015, 016 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top: every port register within 30 ps at the tree (flow estimate, run 016); routed top of run 016: sign-off's clocks check had not ended when this was written | runs 012, 016 |
 
 ## What is closed and what is open
 
@@ -92,24 +91,25 @@ A routed top built from d59a9dd has not been checked yet.
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top timing. Run 015's routed top: setup -324 ps and hold -113 ps in func, setup -846 ps
-  and hold -477 ps in shift, with no timing repair after global routing or on the routed
-  wires. The current flow (run 016, not routed): the tree's hold repair stops after 9
-  buffers at -79.0 ps (RSZ-0064); hold and setup conflict on many paths, but the endpoint
-  where it stops has 728 ps of setup slack, so the cause is not settled. The reset path from
-  the core reset
-  synchronizer to the reset copy beside E5 misses setup by 61.7 ps after the tree's repair.
-  At global routing setup reads -227.5 ps at SS and hold -44.1 ps at FF once the top is routed
-  again after the repair, which judged the nets it changed from placement.
-- Top routing: one detailed routing pass (68 to 74 minutes on 14 threads) leaves 22,244
-  markers, so LVS finds 999 shorts, VDD to VSS among them, and its DRC is not
-  finished: 204 of 1,143 windows in an hour, six at a time.
+- Top timing (run 016, routed, sign-off slack): setup -276.1 ps at SS (489 endpoints, the
+  survivor selector's cost to beats paths), hold -88.7 ps at FF in func, shift hold -274.5 ps
+  and shift output hold -291.6 ps. The repair after global routing judges the nets it changes
+  from placement, and the route after it undoes most of the gain (-33.7 ps estimated, -227.5
+  ps routed). The hold repair stops early for a reason not settled. The shift hold repair
+  runs only after the tree. The reset path to the reset copy beside E5 missed setup by
+  61.7 ps after the tree.
+- Top routing: one detailed routing pass leaves 19,692 markers (run 016, 41 minutes on 14
+  threads; 22,244 in run 015, whose LVS found 999 shorts, VDD to VSS among them). drc, lvs,
+  gatesim and rtl have not been run on the top of run 016; run 015's drc was not finished
+  (204 of 1,143 windows in an hour, six at a time).
 - Top clocks: 137 of 196 `clk_core` and 66 of 4,162 `clk_fabric` port registers stand
   outside sign-off's window in run 015's routed top (every one within 30 ps at the current
   tree, run 016), and 19 clock pins have up to 130 ps of slew at TT against 60 ps.
-- Top electrical: one tie cell fed 96 constant output pins (8 ns of slew), and the
-  shift-clock gate enables carry 148 fF against 46 fF; both are fixed in the flow (47a9439),
-  not yet routed.
+- Top electrical (run 016): 1.94 ns of slew on the scan enable of the tree's clones of the
+  phase gates, which no repair reaches, 1,150 pins over 320 ps at SS, and 3 pins over their
+  capacitance limit. The constant outputs' 8 ns slew of run 015 is gone.
+- Top layout check (run 016): 3 of 1,502 clock nets have no parasitics in the SPEF, so the
+  clock tree figures were not written.
 - Top gate-level bench: `scan_phase` failed on run 015's final netlist, whose shift bursts
   move the chains while the bench's port checkers read the ports. The bench now ignores the
   ports while `test_mode` is high (11405f1), and `scan_phase` passes on that netlist outside
