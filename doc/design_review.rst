@@ -361,7 +361,8 @@ Rows 18 to 40 were found while the design was built.
      - Each shift clock is also defined on the clones' outputs, and the Gray pointers into the
        synchronizers keep a crossing's bound in shift (2dd786c).
      - flow timing of run 015's routed top with the shift constraints: setup +102.7 ps, hold
-       -46.9 ps (``scan_out[172]``); sign-off's ``slack`` in shift
+       -46.9 ps (``scan_out[172]``); sign-off's ``slack`` in shift on run 016's routed top:
+       setup passes, hold -274.5 ps (row 40)
      - open
    * - 38
      - The timing repair after global routing stopped at its first move with an edge usage of
@@ -386,8 +387,9 @@ Rows 18 to 40 were found while the design was built.
        gates and the logic between them, found by cone since synthesis names that logic apart
        (24be622). Every path on the long wire then goes one way.
      - placed WNS at SS from -181.4 ps (only the cells that keep the formatter's name moved)
-       to -25.9 ps, on a one-way path into the predictor history (run 016); the top's global
-       route and sign-off's ``slack``
+       to -25.9 ps, on a one-way path into the predictor history (run 016); at run 016's
+       global route and on its routed top no result path is the worst; sign-off's ``slack``
+       passing
      - open
    * - 40
      - The flow timed only the functional constraints, with ``scan_en`` free for hold, so
@@ -398,6 +400,8 @@ Rows 18 to 40 were found while the design was built.
      - high
      - After the tree the top repairs hold once more, in a session of its own with the shift
        constraints (5021951).
-     - trial tree of run 016: shift hold -108.4 ps to +10.0 ps with 762 buffers; sign-off's
-       ``slack`` in shift on a routed top built with it
+     - at run 016's tree: shift hold -108.4 ps to +10.0 ps with 764 buffers; but sign-off's
+       ``slack`` on run 016's routed top: shift hold -274.5 ps at SS
+       (``u_engine7/coarse_cost1[5]`` to ``u_selector.cost[275]_reg``), since nothing after
+       the tree times shift mode
      - open
