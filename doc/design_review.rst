@@ -388,8 +388,8 @@ Rows 18 to 40 were found while the design was built.
        (24be622). Every path on the long wire then goes one way.
      - placed WNS at SS from -181.4 ps (only the cells that keep the formatter's name moved)
        to -25.9 ps, on a one-way path into the predictor history (run 016); at run 016's
-       global route and on its routed top no result path is the worst; sign-off's ``slack``
-       passing
+       global route no result path is the worst for setup, but ``res_data[4]_reg`` is the
+       worst for hold at FF (-44.1 ps); sign-off's ``slack`` passing
      - open
    * - 40
      - The flow timed only the functional constraints, with ``scan_en`` free for hold, so
