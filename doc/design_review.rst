@@ -295,8 +295,9 @@ Rows 18 to 40 were found while the design was built.
      - After the tree, each clock gate whose port registers come late is fed from an earlier
        node of the tree, and the early port registers get a buffer on their leaf (dd9cced).
      - every port register within 30 ps of the mean at the tree, flow estimate (run 015);
-       sign-off's ``clocks`` and ``slack`` on a routed top built with it (the routed top of
-       run 015 predates it: 137 of 196 ``clk_core`` port registers over)
+       sign-off's ``clocks`` on run 016's routed top: every port skew item passes (run 015,
+       before the fix: 137 of 196 ``clk_core`` port registers over); the ``res_ready`` setup
+       on a top whose ``slack`` passes
      - open
    * - 32
      - Gated branches of the top's tree come 25 to 120 ps after the free ones, more once

@@ -181,7 +181,7 @@ hold -24.1 ps at SS (``ctu_ready_reg``) and -88.7 ps at FF (``chain_cost[83]_reg
 
 **Sign-off, three checks.** ``signoff run signoff/wendover_ime.toml -j 12 --only
 slack,clocks,electrical`` on the final database at 910852c (no sign-off verdict, by
-``--only``):
+``--only``; 1,723 s):
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,10 @@ slack,clocks,electrical`` on the final database at 910852c (no sign-off verdict,
        whose ``scan_en`` input no repair reached), 1,150 pins over 320 ps at SS; capacitance
        31.4 fF at ``_31267_/Y`` against 23.04 fF, 3 pins. The constant outputs' 8 ns slew of run
        015 is gone.
-   * - clocks
-     - had not ended when this record was written
+   * - clocks (30 of 33 items)
+     - every port skew item passes: the port registers of both clocks stand within sign-off's
+       window; clock pin slew 140.4 ps at TT at ``u_selector.arrived[1]_reg/CLK``, 10 of
+       9,511 pins over 60 ps (run 015: 130 ps on 19 pins), in every mode
 
 The shift hold misses that the session after the tree had repaired (+10.0 ps there) are back
 on the routed wires: that session runs before global routing, and nothing after it times

@@ -45,7 +45,8 @@ but the endpoint where it stops after the tree has 728 ps of setup slack, so the
 settled. On the routed top, sign-off's slack reads setup -276.1 ps at SS and hold -88.7 ps at
 FF in func, and hold -274.5 ps in shift, whose repair after the tree does not survive routing;
 shift setup now passes. Its electrical check finds 1.94 ns of slew on the scan enable of the
-tree's clones of the phase gates. One routing pass left 19,692 markers.
+tree's clones of the phase gates. Its clocks check passes every port skew item; 10 clock
+pins have up to 140 ps of slew at TT against 60 ps. One routing pass left 19,692 markers.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -66,7 +67,7 @@ each run's commit.
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels | `make scan-check`, `make scan-sim`, build of 2000a17 to 90c3236 |
 | static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.23% VDD and 0.20% VSS; top: functional passes at sign-off (1.66% VDD and 1.56% VSS in its log), shift 0.34% and 0.33%; routed databases, all estimates | runs 012, 015, `make ir-shift` |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top: every port register within 30 ps at the tree (flow estimate, run 016); routed top of run 016: sign-off's clocks check had not ended when this was written | runs 012, 016 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top: every port register within 30 ps at the tree (flow estimate, run 016); routed top of run 016: every port skew item of sign-off's clocks check passes | runs 012, 016 |
 
 ## What is closed and what is open
 
@@ -102,9 +103,9 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   threads; 22,244 in run 015, whose LVS found 999 shorts, VDD to VSS among them). drc, lvs,
   gatesim and rtl have not been run on the top of run 016; run 015's drc was not finished
   (204 of 1,143 windows in an hour, six at a time).
-- Top clocks: 137 of 196 `clk_core` and 66 of 4,162 `clk_fabric` port registers stand
-  outside sign-off's window in run 015's routed top (every one within 30 ps at the current
-  tree, run 016), and 19 clock pins have up to 130 ps of slew at TT against 60 ps.
+- Top clocks (run 016): every port register stands within sign-off's window (run 015: 137
+  of 196 `clk_core` and 66 of 4,162 `clk_fabric` outside it), but 10 clock pins have up to
+  140 ps of slew at TT against 60 ps (`u_selector.arrived[1]_reg/CLK`).
 - Top electrical (run 016): 1.94 ns of slew on the scan enable of the tree's clones of the
   phase gates, which no repair reaches, 1,150 pins over 320 ps at SS, and 3 pins over their
   capacitance limit. The constant outputs' 8 ns slew of run 015 is gone.
