@@ -1,6 +1,9 @@
 # wendover_ime sign-off configuration
 include = ["signoff/wendover_ime.limits.toml", "signoff/wendover_ime.bumps.toml"]
 design = "design.json"
+# drc and lvs read the top's whole GDS with its eight engines, so every tool gets six times its
+# usual time.
+patience = 6
 
 [files]
 synth = "build/wendover_ime/1_synth.v"
