@@ -172,6 +172,8 @@ reason = "scan inputs are read only while scan_en is 1, in shift; in func and ca
 
 [[crossing]]
 scheme = "static"
-from = ["u_ref_slice*.g_entry[*].word[*]_reg", "refill_read_address[*]_reg"]
+from = ["u_ref_slice*.g_entry[*].word[*]_reg"]
 to = ["scan_out"]
 reason = "a chain's last flop drives its scan_out, which the tester reads only in shift, on the chain's own shift clock"
+# The chains are stitched by location, so the fabric-clock flops that end them follow the layout:
+# in run 015 some were refill_read_address registers, in run 016 only reference FIFO words.
