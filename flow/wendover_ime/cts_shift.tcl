@@ -5,12 +5,43 @@
 # checks differ from any in func: run 015's routed top missed hold in shift by 46.9 ps at
 # scan_out[172] and by 33.6 ps at u_selector.g_hold[5].u_gate.enable_reg/SI at SS, with nothing
 # in the flow to repair them. This session reads the tree's database with the shift constraints
-# (make passes them as SDC), repairs hold at both corners, and saves the database again.
+# (make passes them as SDC), repairs hold at both corners, gives the tree's and the repairs'
+# clones tie cells of their own, and saves the database again.
+
+# Repair each corner in a session of its own
+# The shift clocks are generated clocks, and with two corners loaded their latency mixes them: on
+# run 016's tree a session with SS and FF read -450.0 ps at u_merge0.taken_x[3]_reg at SS, one
+# with SS alone -199.9 ps, and sign-off -164.0 ps on the routed top. make passes both corners.
+if {[llength $::env(CORNERS)] > 1} {
+    foreach corner $::env(CORNERS) {
+        puts "Shift hold repair at $corner, in a session of its own"
+        exec env CORNERS=$corner openroad -no_init -no_splash -exit $::env(LEVEL_DIR)/cts_shift.tcl >@ stdout 2>@ stderr
+    }
+    exit
+}
+
 source flow/scripts/setup.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 source flow/scripts/constrain.tcl
+# Clock wires are estimated on the tree's layer, as in the tree's own session. The platform's
+# estimate, nearly three times M5's resistance, makes the top's long clock paths late against the
+# engines' short ones: on run 016's tree (SS and FF loaded) the worst shift hold read -611.2 ps
+# with it and -512.2 ps with M5's.
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# Time the gated registers and the engines as sign-off does
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with scan_en at 1 the
+# engines and the registers behind the top's own clock gates had no clock in this session: it
+# read +6.1 ps on run 016's routed top, where sign-off read -164.0 ps at u_merge0.taken_x[3]_reg
+# (an engine output) and -291.6 ps at scan_out[63]. scan_en is left free, and the select of the
+# clock-group muxes (shifting, test_mode and scan_en) is held at 1 in its place, so that every
+# register stays on its shift clock. The same session then reads -164.0 ps at u_merge0, and
+# -483.7 ps at scan_out[63], whose output budget in the flow's constraints is stricter than
+# sign-off's.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_nets shifting] -filter "direction == output"]
 
 proc shift_hold {label} {
     puts "Shift hold $label"
@@ -23,8 +54,55 @@ proc shift_hold {label} {
 }
 shift_hold "before repair"
 
-# The shift period is 2.5 ns, so the setup margin of the repair's buffers is wide.
-repair_timing -hold -hold_margin $hold_margin
+# The shift period is 2.5 ns, but the buffers also stand on the same paths in func, so the
+# repair keeps the setup slack in shift above the difference of the two periods: a path that
+# keeps it has setup slack left at the functional period as well, the clocks aside.
+# A hold margin of 30 ps took 4,145 buffers at SS and 13,946 more at FF on run 016's tree, where
+# 9,005 chain links stood within 30 ps at FF, so the flow's own margin is kept.
+set shift_period [get_property [get_clocks clk_core] period]
+repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$shift_period - $clock_period}]
+
+# Give each load of a tie cell a tie cell of its own again, beside it
+# The placement stage splits synthesis's tie cells, but the tree's and the repairs' clones of a
+# cell share the original's tie: one TIELO cell fed the SE pins of three clones of the phase-3
+# gate across the spine, and six phase-gate SE pins read 1.0 to 1.94 ns of slew in shift at
+# sign-off (run 016), against 0.32 ns.
+set block [ord::get_db_block]
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    if {$output eq ""} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach load [lrange $loads 1 end] {
+        set tie [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_tree_split$ties"]
+        set net [odb::dbNet_create $block "[$inst getName]_tree_split${ties}_net"]
+        $load disconnect
+        $load connect $net
+        [$tie findITerm [[$output getMTerm] getName]] connect $net
+        set box [[$load getInst] getBBox]
+        $tie setLocation [$box xMin] [$box yMin]
+        $tie setPlacementStatus PLACED
+        incr ties
+    }
+}
+global_connect
+puts "$ties tie cells added, one for each load that shared a tie cell"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,7 +21,15 @@ set core_margin 2.16
 # At 0.50 (run 011) the hub's cells stood at 0.5 to 0.8 of 20 um bins beside E1 once hold
 # buffers were in, about 400 a bin, and detailed routing left 35,802 markers after its first pass.
 # The top's cells fill under a tenth of the L's free rows, so there is room to spread them.
-set place_density 0.35
+# At 0.35 (run 016) the global placer packed the hub's and the survivor selector's cells to 34 to
+# 42% of 25 um bins; the placement and route repairs and the hold buffers took them to 45 to 55%,
+# and those bins held most of the 19,692 markers that detailed routing left after its first pass.
+set place_density 0.20
+# Detailed placement keeps a site free on each side of every cell, so that the repairs' and the
+# tree's new cells are spread and each pin keeps room for access on M2.
+if {[info commands set_placement_padding] ne ""} {
+    set_placement_padding -global -left 1 -right 1
+}
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t
