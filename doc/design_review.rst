@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 40 were found while the design was built.
+Rows 18 to 44 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -405,4 +405,58 @@ Rows 18 to 40 were found while the design was built.
        ``slack`` on run 016's routed top: shift hold -274.5 ps at SS
        (``u_engine7/coarse_cost1[5]`` to ``u_selector.cost[275]_reg``), since nothing after
        the tree times shift mode
+     - open
+   * - 41
+     - The GDS stream placed the flipped engine E7 (``FS``) with its mirror but without the
+       offset of the flip: E7 stood at y 91.3 to 278.1 um, over E0, where the database has it
+       at 277.0 to 462.8 um. The engine's abstract has no ``ORIGIN``, and the ``klayout``
+       0.30.8 binary that streams the GDS then gives a flipped instance no offset. Every top
+       GDS since E7 was flipped was of a wrong layout, run 015's hand-off GDS and its drc and
+       lvs runs among them.
+     - high
+     - The stream reads every LEF whose macros lack an ``ORIGIN`` from a copy with ``ORIGIN
+       0 0`` added (aa6c8a3).
+     - run 016's GDS streamed again: E7 read back at (2.160, 462.780) um mirrored; sign-off's
+       ``lvs`` finds every cell at its place (run 017)
+     - closed
+   * - 42
+     - The shift hold session after the tree saw almost none of shift mode's hold checks.
+       OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so with
+       ``scan_en`` at 1 the engines and the registers behind the top's gates had no clock; the
+       shift clocks are generated clocks, whose latency mixes corners when SS and FF are
+       loaded together; and clock wires were estimated on the platform's resistance, not M5's.
+       Run 016's session read +10.0 ps after its repair, sign-off -274.5 ps on the routed top.
+     - high
+     - The session holds the clock-group select in place of ``scan_en``, estimates clock
+       wires on M5, repairs each corner in a session of its own and keeps setup slack for the
+       functional period (e473195).
+     - on run 016's routed top the session's timing reads -164.0 ps at
+       ``u_merge0.taken_x[3]_reg``, as sign-off does (run 017); run 017's build: shift hold
+       after the tree +9.9 ps at SS and +10.0 ps at FF (2,741 buffers), on its routed top
+       -168.4 ps at SS as the session times it (-483.7 ps on run 016's), and the session's
+       buffers cost func setup on the reference read path at the tree (-48.6 to -275.9 ps,
+       estimated); sign-off's ``slack`` in shift on a routed top
+     - open
+   * - 43
+     - With the global placer's density at 0.35, the hub's and the survivor selector's cells
+       stood at 34 to 42% of 25 um bins after global placement, and the repairs and hold
+       buffers took those bins to 45 to 55%; they held most of the 19,692 markers that one
+       detailed routing pass left on run 016's top (M2 end-of-line and shorts first).
+     - high
+     - The top places at a density of 0.20, with a free site beside every cell in detailed
+       placement (e473195).
+     - densest 25 um bin after detailed placement 35.8% (44.9% in run 016), but the first
+       detailed routing pass left 18,642 markers (19,692), so the density is not what leaves
+       them (run 017); the top needs the router's later passes; sign-off's ``routing``,
+       ``drc`` and ``lvs``
+     - open
+   * - 44
+     - The tree's and the repairs' clones of a gate keep the original's tie cell: one
+       ``TIELO`` cell fed the SE pins of three clones of the phase-3 gate across the spine,
+       and six phase-gate SE pins read 1.0 to 1.94 ns of slew in shift at sign-off (run 016).
+     - medium
+     - After the tree, every load that shares a tie cell gets one of its own beside it
+       (e473195).
+     - 6 tie cells added on run 016's tree and on run 017's; sign-off's ``electrical`` on a
+       routed top built with it
      - open
