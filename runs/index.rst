@@ -216,3 +216,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 19,692 after the first pass (top)
      - 9,427 um2 (top)
      - 55,764 without fill, decap and taps (top)
+   * - :doc:`017 <017-top-signoff-and-spread>`
+     - aa6c8a3 (sign-off), e473195 (build)
+     - top
+     - sign-off in full on run 016's routed top (GDS streamed again); the top built again with the cells spread and the shift session fixed, to GDS with one routing pass
+     - -276 ps (run 016's top, sign-off); -202 ps at global route (new build)
+     - -25.7 ns; -29.4 ns
+     - -89 ps at FF; -238 ps at FF at global route
+     - 0
+     - 18,642 after the first pass (new build); 13,887 by sign-off's routing check (run 016's top)
+     - 10,075 um2 at global route (new build)
+     - 63,399 without taps at global route (new build)
