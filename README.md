@@ -22,15 +22,18 @@ offset. The stream now reads such an abstract from a copy with `ORIGIN 0 0` (aa6
 run 016's GDS was streamed again for the sign-off run. Run 015's hand-off GDS and its drc and
 lvs runs were of that wrong layout.
 
-On run 016's routed top (one detailed routing pass, 19,692 markers) sign-off passes 21
+On run 016's routed top (one detailed routing pass, 19,692 markers) sign-off passes 22
 checks, among them bench, coverage, mutants, gatesim (24 of 24), equivalence, crossings,
 the power grid, IR drop and the constraint checks. It fails slack (func setup -276.1 ps at
 SS, hold -88.7 ps at FF; shift hold -274.5 ps), clocks (clock pin slew 140.4 ps on 10 pins),
 electrical (1.94 ns of slew on the phase gates' tied SE pins), routing (13,887 violations
 from the one routing pass), lvs (1,041 shorts, VDD to VSS among them, from the same
 markers) and rtl (1,030 of 9,945 registers differ on the routed netlist, cause not found).
-Its drc check, which reads the top's GDS in 1,143 windows six at a time, had not ended when
-this was written; the run's verdict and its row in `runs/signoff.csv` come with it.
+Its drc, on 1,143 of the die's 5,712 windows as its draw gives, fails 16 of 19 items (M4
+bends 1,734, M4 spacing 1,580 and 552, V3 spacing 44, ...), from the same markers. The run
+ends SIGNOFF FAIL: routing was not on the pending list when the run judged it (it is now);
+open are rtl, drc, lvs, slack, clocks, electrical and levels (the engine's own run is
+OPEN). Its figures are in `runs/signoff.csv`.
 
 Run 017 also found why the shift-mode hold repair after the tree saw almost nothing
 (clock gates whose SE is held at 1 pass no clock in OpenSTA; the shift clocks' latency mixes
