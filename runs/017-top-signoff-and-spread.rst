@@ -117,6 +117,21 @@ LEVEL=wendover_ime`` passes: 180 chains, 74,085 flops through the engines' shift
 shifts unloaded with 0 errors after capture, 290 s of simulation. ``make layout-check`` and
 ``make flat-timing`` on this top are run 016's (both fail; see there).
 
+After the sign-off run, at 5846f4d: ``make reset-sim`` on both synthesis netlists passes (no
+control output unknown after reset; the fabric's known from fabric cycle -5 on); ``make
+latency`` passes (12.9 core cycles at worst over 12 passes, against 16); ``make handoff`` wrote
+the top's hand-off views from run 016's final database, with the GDS streamed again (a timing
+view for each mode at SS and FF, the abstract, netlists, SPEF, constraints and scan chains);
+``make ir-shift`` gives the engine 0.23% on VDD and 0.20% on VSS at 1.25 times its 7.68 mW of
+shift power (routed database, typical SRAM power: an estimate), as before. The top, on run 016's routed database, reads 0.34% on VDD and 0.39% on VSS at 1.25 times
+67.71 mW, against 2.50% (an estimate on the same terms; run 015: 0.34% and 0.33%).
+
+CI
+--
+
+``.ci/run`` from a clean clone with an empty HOME at e473195 and at fe96dda: 10 of 10 steps
+passed each time, in about 40 and 34 minutes (beside the build and the sign-off run).
+
 The shift hold session
 ----------------------
 

@@ -54,7 +54,7 @@ each run's commit.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off run 012 |
-| survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, build of 2000a17 to 90c3236 |
+| survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, build of 2000a17 to 90c3236; again at 5846f4d (run 017) |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
 | core clock, top | 0.943 ns at SS with OCV | routed top, one routing pass: setup -276.1 ps at SS, hold -88.7 ps at FF in func; shift setup passes, shift hold -274.5 ps at SS (sign-off) | run 016's top, sign-off in full in run 017 |
 | cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 012, 016 |
@@ -64,7 +64,7 @@ each run's commit.
 | channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 015 |
 | outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels (the top: 180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, build of 2000a17 to 90c3236; the top of run 016 again in run 017 |
-| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.23% VDD and 0.20% VSS; top: functional passes at sign-off (1.66% VDD and 1.56% VSS in its log), shift 0.34% and 0.33%; routed databases, all estimates | runs 012, 015, `make ir-shift` |
+| static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.23% VDD and 0.20% VSS; top: functional passes at sign-off (1.66% VDD and 1.56% VSS in its log), shift 0.34% and 0.39% (run 016's top, run 017); routed databases, all estimates | runs 012, 015, 017, `make ir-shift` |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top: every port register within 30 ps at the tree (flow estimate, run 016); routed top of run 016: every port skew item of sign-off's clocks check passes | runs 012, 016 |
 
 ## What is closed and what is open
@@ -73,7 +73,7 @@ Closed: the full-size RTL of both levels passes its self-checking bench (16 runs
 with coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its
 reason in runs 013 and 014); the reference model and its 33 tests; the engine from RTL to GDS,
 with every mode timed clean at sign-off, DRC and LVS clean, and its gate-level bench passing
-from random and all-ones starts; both levels routed to GDS (runs 010 and 015); the top's gate-level bench at sign-off (`gatesim`, 24 of 24 items on run 016's routed top, run 017); the scan chain check
+from random and all-ones starts; both levels routed to GDS (runs 010 and 015); the top's gate-level bench at sign-off (`gatesim`, 24 of 24 items on run 016's routed top, run 017); the top's hand-off views from run 016's routed top with the fixed GDS (`make handoff`, run 017; run 015's carried E7 over E0); the scan chain check
 and the scan shift simulation of both levels; the four-state reset simulation of both
 netlists; the survivor latency; the shift IR drop of both routed levels; the layout targets
 of the routed top (SLVT, channels).
@@ -114,8 +114,6 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   e473195 the clones get tie cells of their own.
 - Top layout check (run 016): 3 of 1,502 clock nets have no parasitics in the SPEF, so the
   clock tree figures were not written.
-- Hand-off views: run 015's (`make handoff`) carry the GDS with E7 over E0; none have been
-  made since the stream was fixed.
 - Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
   more M5 and M6 straps), and one clock pin of 8,073 has 61.7 ps of slew against 60 ps at
   TT.
