@@ -19,8 +19,8 @@ wendover_ime_BLOCKS = ime_engine
 # Threads of each level's stages
 # A stage's stamp holds its thread count, since results repeat exactly only at a fixed count.
 # The top's detailed route is the longest stage of the build, so it gets more of the machine.
-ime_engine_THREADS ?= $(THREADS)
-wendover_ime_THREADS ?= 9
+ime_engine_THREADS ?= 8
+wendover_ime_THREADS ?= 7
 # A stage may have a count of its own, LEVEL_STAGE_THREADS. The top's detailed route takes the
 # machine's 15 cores but one, since nothing else runs beside it.
 wendover_ime_5_2_route_THREADS ?= 14

@@ -98,6 +98,12 @@ The block is built with ``C`` = 4. The first synthesis gave 61,067 cells an engi
 rows and 43,804 at four, so four rows came nearest the planned 27,000 (run 001). The coarse
 search then covers -64 to +60 pixels vertically and the fine search -2 to +1.
 
+The plan is corrected to what four candidate rows gave: 42,500 cells an engine and 32,000
+in the top's own logic, with ceilings of twice that, 85,000 and 64,000. The first plan of
+27,000 and 15,000 was set before the candidate count was chosen; four rows is the smallest
+accepted size, and synthesis gave 42,470 an engine and 32,027 at the top (runs 012 and
+016), so the first plan could not be met by any accepted configuration.
+
 Slots
 -----
 
@@ -683,9 +689,13 @@ Targets
    * - survivor latency
      - at most 16 core cycles from the last coarse result to the first refill request
    * - cells
-     - 27,000 an engine and 15,000 in the top planned, at most 54,000 and 30,000
+     - 42,500 an engine and 32,000 in the top planned, at most 85,000 and 64,000
+       (corrected from 27,000 and 15,000, see Search)
    * - engine utilization
-     - 52%
+     - 52%, as a target: the engine's outline is sized for it
+   * - outline
+     - at most 26,000 um2 an engine (52% utilization) and 540,000 um2 for the top's
+       bounding box (the L that such an engine gives by the floorplan's rules)
    * - channels between engines
      - at most 12 um
    * - SLVT

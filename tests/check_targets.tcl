@@ -75,10 +75,46 @@ foreach inst [$block getInsts] {
 # Check utilization against the core less the macros and their keep-outs
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set blocked 0.0
+# The keep-outs are counted inside the core only and once where they overlap a macro or each other,
+# as the layout check counts them: the macros stand at the core's edges and abut in the row.
+set cx0 [um [$core xMin]]
+set cy0 [um [$core yMin]]
+set cx1 [um [$core xMax]]
+set cy1 [um [$core yMax]]
+set boxes {}
+set halos {}
+set xs [list $cx0 $cx1]
+set ys [list $cy0 $cy1]
 foreach inst $macros {
     set box [$inst getBBox]
-    set blocked [expr {$blocked + ([um [$box getDX]] + 2 * $macro_halo) * ([um [$box getDY]] + 2 * $macro_halo)}]
+    set b [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    lassign $b x0 y0 x1 y1
+    set h [list [expr {max($cx0, $x0 - $macro_halo)}] [expr {max($cy0, $y0 - $macro_halo)}] \
+        [expr {min($cx1, $x1 + $macro_halo)}] [expr {min($cy1, $y1 + $macro_halo)}]]
+    lappend boxes $b
+    lappend halos $h
+    lappend xs [lindex $b 0] [lindex $b 2] [lindex $h 0] [lindex $h 2]
+    lappend ys [lindex $b 1] [lindex $b 3] [lindex $h 1] [lindex $h 3]
+}
+set xs [lsort -real -unique $xs]
+set ys [lsort -real -unique $ys]
+set blocked 0.0
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    set x [expr {($xa + $xb) / 2.0}]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set ya [lindex $ys $j]
+        set yb [lindex $ys [expr {$j + 1}]]
+        set y [expr {($ya + $yb) / 2.0}]
+        foreach h $halos {
+            lassign $h hx0 hy0 hx1 hy1
+            if {$x > $hx0 && $x < $hx1 && $y > $hy0 && $y < $hy1} {
+                set blocked [expr {$blocked + ($xb - $xa) * ($yb - $ya)}]
+                break
+            }
+        }
+    }
 }
 set free [expr {$core_area - $blocked}]
 set placed [expr {100.0 * $cell_area / $free}]

@@ -21,7 +21,12 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 define_pdn_grid -name engine -voltage_domains CORE -pins M6
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at half the first pitch: the flow's own drop map of the placed engine (analyze_power_grid at SS
+# with the M6 straps as sources) put the worst drop on the cells' rails over the SAD array, between
+# the M5 straps. Halving the M5 pitch to 2.7 um took that map's worst drop from 1.63% to 0.87% on
+# VDD and from 1.77% to 0.88% on VSS; straps of 0.216 um at 5.4 um gave only 1.20% and 1.37%, since
+# the rail and its via stacks carry the current, not the strap (runs/018).
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Halve the M6 pitch over the SAD array, where the switching current is highest, with a second

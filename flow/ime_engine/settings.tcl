@@ -14,7 +14,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DF
 set max_layer M6
 set utilization 0.52
 # Taps, port buffers, repair, the clock tree and about five hold buffers on each SRAM input
-set placed_growth 1.15
+set placed_growth 1.13
 set macro_halo 2.16
 set core_margin 1.08
 

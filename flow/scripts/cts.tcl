@@ -39,7 +39,12 @@ puts "Took [llength $macro_clock_pins] macro clock pins off the tree"
 clock_tree_synthesis -root_buf ${clock_buffer}_$vt_tag -buf_list ${clock_buffer}_$vt_tag \
     -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
-# Hang each macro clock pin on the nearest leaf of the register tree
+# Clock each macro from a buffer of its own beside its clock pin, driven from the net that feeds
+# the nearest leaf buffer of the register tree
+# A macro's clock pin loads 25 fF, as much as some 40 flops. Hung on a leaf net, it raised that
+# leaf's slew to 61.7 ps at TT at the registers beside the best-per-shape memory (run 012), over
+# the 60 ps limit. A buffer of the leaves' own kind on the leaves' own input net keeps the macro's
+# clock arrival at the leaves' level.
 proc center_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -57,10 +62,21 @@ foreach net [$block getNets] {
             set clocks_registers 1
         }
     }
-    if {$driver ne "" && $clocks_registers} {
-        lappend leaves [list $net {*}[center_of [$driver getBBox]]]
+    if {$driver eq "" || !$clocks_registers} {
+        continue
+    }
+    set parent ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set parent [$iterm getNet]
+        }
+    }
+    if {$parent ne ""} {
+        lappend leaves [list $parent {*}[center_of [$driver getBBox]]]
     }
 }
+set macro_buffer_master [[ord::get_db] findMaster ${clock_buffer}_$vt_tag]
+set macro_buffers 0
 foreach iterm $macro_clock_pins {
     lassign [center_of [$iterm getBBox]] pin_x pin_y
     set nearest ""
@@ -73,10 +89,34 @@ foreach iterm $macro_clock_pins {
             set nearest_distance $distance
         }
     }
-    $iterm connect $nearest
-    puts [format "Clocked %s/%s from %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+    set name clkbuf_macro_$macro_buffers
+    incr macro_buffers
+    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+    set clock_net [odb::dbNet_create $block ${name}_net]
+    $clock_net setSigType CLOCK
+    # Beside the pin, outside the macro's keep-out; legalization below finds the nearest row.
+    set macro_box [[$iterm getInst] getBBox]
+    set halo_dbu [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set place_x [expr {[$macro_box xMin] - $halo_dbu - [$macro_buffer_master getWidth]}]
+    } else {
+        set place_x [expr {[$macro_box xMax] + $halo_dbu}]
+    }
+    $buffer setLocation $place_x $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isInputSignal]} {
+            $buffer_iterm connect $nearest
+        } elseif {[$buffer_iterm isOutputSignal]} {
+            $buffer_iterm connect $clock_net
+        }
+    }
+    $iterm connect $clock_net
+    puts [format "Clocked %s/%s from %s through %s, %.1f um from the leaf" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$nearest getName] $name [ord::dbu_to_microns $nearest_distance]]
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Balance the level's own clock pins, such as a hardened block's, against the tree

@@ -187,14 +187,15 @@ if {abs($measured - $core_area) > 1.0} {
 set free [expr {$core_area - $blocked}]
 
 # Check utilization
-# The engine target is a whole percent, so figures up to 52.5% meet it. The top has no target, so its
-# figures are given without a bar.
+# The engine's 52% is a target, not a ceiling: its outline is sized for it, so a figure more than
+# one point away from it, either way, fails. The top has no target, so its figures are given
+# without a bar.
 if {$free <= 0} {
     target utilization 0 [format "no free core: %.0f um2 core, %.0f um2 under macros and keep-outs" $core_area $blocked]
 } elseif {$level eq "ime_engine"} {
     set placed [expr {100.0 * $cell_area / $free}]
-    target utilization [expr {$placed <= $engine_utilization + 0.5}] \
-        [format "%.1f%% (%.0f um2 of cells in %.0f um2, the core less %d macros and their %.2f um keep-outs), target %.0f%%" \
+    target utilization [expr {abs($placed - $engine_utilization) <= 1.0}] \
+        [format "%.1f%% (%.0f um2 of cells in %.0f um2, the core less %d macros and their %.2f um keep-outs), target %.0f%% within one point" \
             $placed $cell_area $free [llength $macros] $macro_halo $engine_utilization]
 } else {
     set engine_area 0.0
