@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 44 were found while the design was built.
+Rows 18 to 48 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -459,4 +459,38 @@ Rows 18 to 44 were found while the design was built.
        (e473195).
      - 6 tie cells added on run 016's tree and on run 017's; sign-off's ``electrical`` on a
        routed top built with it
+     - open
+   * - 45
+     - The engine's outline left it at 44.3% utilization against the specification's 52%
+       (run 010): the floorplan counted whole keep-out rings where the macros stand at the
+       core's edges and abut, and tied the height to the top's bound.
+     - medium
+     - Keep-outs counted inside the core, the bound taken as a ceiling, the growth factor
+       from the first pass's final database (27ab5f0): 146.88 x 174.96 um, 52.0% estimated.
+     - run 018 (floorplan); ``make layout-check`` on a final database of this outline
+     - open
+   * - 46
+     - The engine's functional drop was 0.63% against its 0.4% share (run 012); the drop lay
+       on the rails over the SAD array, between M5 straps 5.4 um apart.
+     - medium
+     - M5 straps at 2.7 um (27ab5f0): 1.63% to 0.87% in the flow's own map of the placed
+       engine.
+     - run 018 (flow estimate); sign-off's ``ir`` on a final database of this grid
+     - open
+   * - 47
+     - A macro clock pin (25 fF) hung on a leaf net raised that leaf's slew to 61.7 ps at TT
+       (run 012).
+     - low
+     - Each macro clock pin gets a clock buffer of its own from the leaves' input net
+       (27ab5f0).
+     - run 018 builds it; sign-off's ``clocks`` on a final database
+     - open
+   * - 48
+     - The global router gives no track over a hardened engine on any layer, M7 included,
+       although the engine's abstract blocks only M1 to M6, so the top's M7 over the engines
+       is unused and vertical top wires crowd the channels and the hub.
+     - high
+     - Found in run 018: the router blocks the whole area of a BLOCK master; typed CORE in the
+       session, M7 is free and M2 to M6 stay blocked. Not yet used in the flow.
+     - run 018 (capacity figures); a top global route with it
      - open

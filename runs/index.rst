@@ -227,3 +227,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 18,642 after the first pass (new build); 13,887 by sign-off's routing check (run 016's top)
      - 10,075 um2 at global route (new build)
      - 63,399 without taps at global route (new build)
+   * - :doc:`018 <018-engine-outline-and-grid>`
+     - 27ab5f0
+     - engine
+     - detailed route (new outline, grid and macro clock buffers)
+     - -1.1 ps at global route
+     - -
+     - +9.8 ps at FF at global route
+     - 0
+     - 0 violations after detailed routing
+     - 7,290 um2 at global route
+     - 51,808 with 3,300 taps at global route

@@ -46,6 +46,17 @@ which take hours. Flow timing of its final database reads setup -204.7 ps at SS 
 ps), and shift hold -168.4 ps at SS as the shift session now times it (-483.7 ps on run
 016's top). Sign-off was not run on it.
 
+**Run 018 (27ab5f0), on a new machine, rebuilt from the committed files.** The engine is now
+sized for the specification's 52% (146.88 x 174.96 um, from 152.06 x 185.76 um: the
+floorplan counted whole keep-out rings and tied the height to the top's bound), its M5
+straps stand 2.7 um apart (the flow's own drop map of the placed engine: 1.63% to 0.87%),
+and each macro clock pin has a clock buffer of its own. That engine routed with 0 violations
+in 25 minutes; its final stage, views and sign-off had not run when the session ended, so
+the engine's `ir` and `clocks` stay open. The global router was found to block M7 over every
+engine although the abstract blocks only M1 to M6 (it blocks the whole area of a BLOCK
+master); the flow does not use that M7 yet. The top was not built past placement on this
+machine. The figures of runs 016 and 017 below are of the earlier outline.
+
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
 
@@ -57,12 +68,12 @@ each run's commit.
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, build of 2000a17 to 90c3236; again at 5846f4d (run 017) |
 | core clock, engine | 0.943 ns at SS with OCV | setup +0.6 ps, hold +8.9 ps at FF, every mode, sign-off timing | run 012 |
 | core clock, top | 0.943 ns at SS with OCV | routed top, one routing pass: setup -276.1 ps at SS, hold -88.7 ps at FF in func; shift setup passes, shift hold -274.5 ps at SS (sign-off) | run 016's top, sign-off in full in run 017 |
-| cells | 27,000 an engine and 15,000 the top planned, at most 54,000 and 30,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 012, 016 |
+| cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 (corrected plan) | 42,470 an engine, 32,027 the top (synthesis) | runs 012, 016 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 13.7% engine, 10.9% top (final databases, cells without fill, decap and taps) | `make layout-check`, runs 010, 016 |
-| engine utilization | 52% | 44.3% of the core less the macros and keep-outs: the engine is larger than the plan sized it | `make layout-check`, run 010 |
+| engine utilization | 52%, within one point | 52.0% estimated at the floorplan of 27ab5f0 (146.88 x 174.96 um, 25,698 um2, at most 26,000); 44.3% in the first pass (152.06 x 185.76 um) | floorplan log, run 018; `make layout-check`, run 010 |
 | channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 015 |
-| outline | 2.5:1 box, 40% notch | 1,189.35 x 475.74 um, notch 40.0% | run 011 |
+| outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2) with the engine of 27ab5f0, notch 40.0%; 1,189.35 x 475.74 um in runs 011 to 017 | floorplan log, run 018; run 011 |
 | scan chains | at most 600 flops, no phase over 30% | at most 585 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain of both levels (the top: 180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, build of 2000a17 to 90c3236; the top of run 016 again in run 017 |
 | static IR drop | under 3% at 1.25x peak, each mode (0.4% engine, 2.0% top) | engine: functional 0.63% (sign-off), shift 0.23% VDD and 0.20% VSS; top: functional passes at sign-off (1.66% VDD and 1.56% VSS in its log), shift 0.34% and 0.39% (run 016's top, run 017); routed databases, all estimates | runs 012, 015, 017, `make ir-shift` |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes; top: every port register within 30 ps at the tree (flow estimate, run 016); routed top of run 016: every port skew item of sign-off's clocks check passes | runs 012, 016 |
