@@ -92,5 +92,51 @@ adjustment, the global router gives M7 2,679,878 resources with the engines in p
 obstructions on M1 to M6 only. With the engine master's type set from BLOCK to CORE in the
 session, M7 has 7,623,192 while M2 to M6 keep their blocked figures (M2 4,225,420 against
 4,223,642). So the global router blocks every layer over an instance of a BLOCK master,
-beyond its obstructions. The flow does not use this yet; the route with M7 over the engines
-had not ended when the session did.
+beyond its obstructions. The flow does not use this yet.
+
+A first global route of this build's placed top (no tree, the flow's layer adjustments, no
+rip-up iterations, scratch sessions) with and without M7 over the engines:
+
+.. list-table:: Overflow after the first route, by layer
+   :header-rows: 1
+
+   * - layer
+     - engines BLOCK
+     - engines CORE in the session
+   * - M2
+     - 58,913
+     - 34,409
+   * - M3
+     - 24,480
+     - 24
+   * - M4
+     - 224,089
+     - 131,021
+   * - M5
+     - 11,200
+     - 176
+   * - M6
+     - 64,786
+     - 176,851
+   * - M7
+     - 4 (2,649 of demand)
+     - 615 (97,685 of demand)
+   * - total
+     - 383,472
+     - 343,096
+
+M7 over the engines takes almost all the vertical overflow (M3 and M5), but the total falls
+only 10.5%: the horizontal layers M4 and M6 carry most of it, and M6 more than before. So the
+hub's and the spine's horizontal capacity is the bottleneck, not vertical access, and the
+top's next floorplan has to give the hub and spine more height (the box bound leaves about
+8 um) or move horizontal wires out of them.
+
+Engine final stage
+------------------
+
+The final database of this build (flow report): setup -11.4 ps at SS
+(``candidate_rows[487]_reg/D``), hold +8.15 ps at FF, slew misses at SS on data pins (367 ps
+against 320 ps at ``_73125_/A``), the routed repair having run as configured. ``make
+layout-check``: utilization 52.3% (7,302 um2 of cells in 13,971 um2), SLVT 13.8%, clock
+insertion 264.4 to 343.5 ps at SS (mean 280.1 ps, skew 79.1 ps over 8,073 registers), the 9
+macro clock pins at 277.9 to 294.6 ps (mean 287.1 ps).
