@@ -140,3 +140,15 @@ against 320 ps at ``_73125_/A``), the routed repair having run as configured. ``
 layout-check``: utilization 52.3% (7,302 um2 of cells in 13,971 um2), SLVT 13.8%, clock
 insertion 264.4 to 343.5 ps at SS (mean 280.1 ps, skew 79.1 ps over 8,073 registers), the 9
 macro clock pins at 277.9 to 294.6 ps (mean 287.1 ps).
+
+Sign-off of the two engine items
+--------------------------------
+
+``signoff run signoff/ime_engine.toml --only ir,clocks -j 4`` on this build's final database
+(2048e35's configuration, 542 s and 591 s): every item of ``ir`` and ``clocks`` passes; each
+failed only on its pending row, which had nothing left under it and is now removed. Static
+drop 0.316% (2.21 mV) on the worse rail against the 0.4% share (run 012: 0.63%), fed at the
+engine's 49 M6 pin shapes of each rail, an estimate on Liberty SRAM power; clock pin slew at
+most 26.8 ps at TT (run 012: 61.7 ps); skew 73.7 ps, latency 262.0 ps at SS. The rest of
+sign-off (slack, electrical and the others) was not run on this build: the flow's own report
+shows setup -11.4 ps and slew misses, so slack and electrical are expected to fail.

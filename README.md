@@ -51,8 +51,10 @@ sized for the specification's 52% (146.88 x 174.96 um, from 152.06 x 185.76 um: 
 floorplan counted whole keep-out rings and tied the height to the top's bound), its M5
 straps stand 2.7 um apart (the flow's own drop map of the placed engine: 1.63% to 0.87%),
 and each macro clock pin has a clock buffer of its own. That engine routed with 0 violations
-in 25 minutes; its final stage, views and sign-off had not run when the session ended, so
-the engine's `ir` and `clocks` stay open. The global router was found to block M7 over every
+in 25 minutes and reached its final database (52.3% by `make layout-check`). On it,
+sign-off's `ir` and `clocks` pass (0.316% drop against 0.4%, clock slew 26.8 ps against 60;
+`--only ir,clocks`), but the flow reports setup -11.4 ps and slew misses, and the rest of
+sign-off was not run on it. The global router was found to block M7 over every
 engine although the abstract blocks only M1 to M6 (it blocks the whole area of a BLOCK
 master); the flow does not use that M7 yet. The top was not built past placement on this
 machine. The figures of runs 016 and 017 below are of the earlier outline.
