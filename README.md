@@ -127,9 +127,9 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   e473195 the clones get tie cells of their own.
 - Top layout check (run 016): 3 of 1,502 clock nets have no parasitics in the SPEF, so the
   clock tree figures were not written.
-- Engine: the functional IR drop is 0.63% against the engine's 0.4% share (its grid needs
-  more M5 and M6 straps), and one clock pin of 8,073 has 61.7 ps of slew against 60 ps at
-  TT.
+- Engine: run 012's IR drop (0.63%) and clock slew (61.7 ps) are fixed on the build of run 018
+  (0.316% and 26.8 ps by sign-off's `ir` and `clocks`); that build's own report shows setup
+  -11.4 ps at SS and slew misses, and its full sign-off has not run.
 - Global routing gives no track over an engine, M7 included, so no top wire crosses an
   engine; the CTU ports stand at the foot of the E0 to E1 channel.
 - Cells: the engine is 57% over the planned 27,000 at the smallest accepted size, and the
