@@ -180,26 +180,8 @@ pictures: $(BUILD)/ime_engine/3_5_place_dp.odb $(BUILD)/wendover_ime/3_5_place_d
 	BUILD_DIR=$(BUILD)/wendover_ime PICTURE_ODB=$(BUILD)/wendover_ime/3_5_place_dp.odb PICTURE=doc/images/wendover_ime.png \
 	    PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
-# Hand-off views of the routed top: abstract, a timing view for each mode and corner, GDS,
-# netlists, SPEF, constraints and the scan chains
-HANDOFF_DIR = $(BUILD)/handoff
-handoff: $(BUILD)/wendover_ime/6_final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	@for mode in func shift capture; do for corner in SS FF; do \
-	    echo "=== hand-off view $$mode $$corner"; \
-	    LEVEL_DIR=$(wendover_ime_FLOW) BUILD_DIR=$(BUILD)/wendover_ime SDC=$(wendover_ime_CONSTRAINTS)/$$mode.sdc \
-	        BLOCK_VIEWS=views MODE=$$mode CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) \
-	        $(call openroad,handoff) > $(HANDOFF_DIR)/$$mode.$$corner.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_DIR)/$$mode.$$corner.log; exit 1; }; \
-	done; done
-	cp $(BUILD)/wendover_ime/6_final.gds $(HANDOFF_DIR)/wendover_ime.gds
-	cp $(BUILD)/wendover_ime/6_final.v $(HANDOFF_DIR)/wendover_ime.v
-	cp $(BUILD)/ime_engine/6_final.v $(HANDOFF_DIR)/ime_engine.v
-	cp $(BUILD)/wendover_ime/6_final.spef $(HANDOFF_DIR)/wendover_ime.spef
-	cp $(BUILD)/ime_engine/6_final.spef $(HANDOFF_DIR)/ime_engine.spef
-	cp $(wendover_ime_CONSTRAINTS)/*.sdc $(HANDOFF_DIR)/
-	cp $(BUILD)/wendover_ime/reports/scan_chains.json $(HANDOFF_DIR)/wendover_ime_scan_chains.json
-	cp $(BUILD)/ime_engine/reports/scan_chains.json $(HANDOFF_DIR)/ime_engine_scan_chains.json
+# Hand-off views of both levels
+include flow/handoff.mk
 
 # Targets by level
 engine: ime_engine-final ime_engine-views

@@ -1,42 +1,290 @@
 Integration
 ===========
 
-wendover-ime is one hard macro, an L-shaped block that wraps the upper-right 40% of its
-bounding box around the encoder's reference cache. It talks to three neighbours: the
-command source on ``ctu_``, the reference cache on ``refill_`` and ``ref_``, and the result
-sink on ``res_``. Every port, packet, request and reset outcome is given in the Interface
-document, and the sizes behind them in the Specification. This page lists what you must
-provide around the block, and what the block will deliver.
+wendover-ime is one hard macro, an L-shaped block whose notch, the upper-right 40% of its
+bounding box, holds the encoder's reference cache. It has three neighbours: the command
+source on ``ctu_``, the reference cache on ``ref_`` and ``refill_``, and the result sink on
+``res_``. The Interface document gives every port, packet and reset outcome. This page gives
+what you need to place, power, clock, reset and test the block, and what its port budgets
+assume of your side.
 
-Placement and pins
-------------------
+Outline
+-------
+
+The figures below are those of run 018's floorplan (commit 27ab5f0), which the flow draws
+from the engine's abstract of 146.88 x 174.96 um. Coordinates are in um from the lower-left
+corner of the bounding box.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - pins
-     - clock
-   * - ``ctu_``
-     - south edge, west end
-     - ``clk_core``
-   * - ``ref_``, ``refill_``
-     - vertical notch edge, beside the hub
-     - ``clk_fabric``
-   * - ``res_``
-     - west edge, top end
-     - ``clk_core``
-   * - clocks, resets, test controls, ``scan_phase`` and the top's chains
-     - west edge, beside the hub
-     -
-   * - engine chains
-     - south edge under E0 to E6, north edge above E7
-     - shift clocks
+   * - item
+     - size
+   * - bounding box
+     - 1,140.75 x 456.3 um (2.5:1, 520,524 um2)
+   * - notch
+     - 976.104 x 213.3 um, from (164.646, 243.0) to (1,140.75, 456.3), 40.0% of the box
+   * - inside the L
+     - 312,321 um2
+   * - left arm width, bottom arm height
+     - 164.646 um, 243.0 um
+   * - die outline
+     - (0, 0), (1,140.75, 0), (1,140.75, 243.0), (164.646, 243.0), (164.646, 456.3), (0, 456.3)
+   * - engines
+     - E0 to E6 at y = 6.48 um from x = 2.16 um, 12.0 um apart; E7 mirrored about the x axis
+       (``MX``) at (2.16, 268.38) um, above the hub
 
-The notch belongs to the cache. The block puts no cell, wire, pin or grid there. Its size is
-about 816 x 194 um in a bounding box of 994 x 398 um (estimate, fixed with the floorplan).
-Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, so a neighbour's
-register should sit close to the pins.
+The block puts no cell, row, wire, pin or grid in the notch (checked on run 018's placed
+top). Over the rest of the L it uses every layer from M1 to M9: the engines route signals up
+to M6, the top up to M7, and M8 and M9 carry the power mesh over the whole L. Route nothing
+of your own across the block.
+
+Pins
+----
+
+Every signal pin is a shape of minimum width, 0.4 um deep, at the die edge.
+
+.. list-table:: Pins in run 018's placed top
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span (um)
+     - layers
+   * - ``ctu_`` (130)
+     - south, at the foot of the channel between E0 and E1
+     - x 151.2 to 158.8
+     - M5, M7
+   * - ``ref_`` (258) and ``refill_`` (66)
+     - the notch's vertical edge, x = 164.646, beside the hub
+     - y 245.2 to 261.9 (``ref_``), 261.9 to 266.1 (``refill_``)
+     - M4, M6
+   * - ``res_`` (130)
+     - west, at the top
+     - y 443.3 to 454.0
+     - M4, M6
+   * - ``clk_core``, ``clk_fabric``, the resets, ``test_mode``, ``scan_en``, ``scan_phase``
+       and the top's chains 160 to 179
+     - west, beside the hub
+     - y 183.6 to 264.5
+     - M4, M6
+   * - engine chains 0 to 139
+     - south, under each engine's own scan pins
+     - under E0 to E6
+     - M5
+   * - engine chains 140 to 159
+     - north, above E7
+     - x 26.7 to 124.4
+     - M5
+   * - ``VDD``, ``VSS``
+     - the M9 straps over the whole L
+     -
+     - M9
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loading 5 fF,
+so your registers or buffers for these ports must stand close to the pins.
+
+Power
+-----
+
+VDD and VSS bumps alternate on one 50 um array whose first site, a VDD bump, is at
+(25, 25) um, so each rail's bumps lie on a 70.7 um diagonal grid. A site is used when its
+whole 16 um pad lies inside the L, which gives 64 VDD and 63 VSS bumps on run 018's outline
+and none over the notch. Each bump feeds the M9 straps of its own rail under its pad, three
+straps with eight points each, 2 um apart.
+
+.. list-table:: Power grid of the top
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch of one rail
+   * - M1, M2
+     - rails of the top's rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps of the top's rows
+     - 0.12 um
+     - 4.32 um
+   * - M6
+     - straps of the top's rows
+     - 0.288 um
+     - 8.64 um
+   * - M7
+     - straps over the whole L, joined to every engine's M6 supply pins
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - mesh from the bumps, VDD and VSS straps 2.5 um apart
+     - 1.6 um
+     - 5.0 um
+
+Each engine brings its own grid on M1 to M6 and is fed only through the top's M7 straps, so
+the drops of the two levels add. The specification's limit of 3% static drop at 1.25 times
+each mode's peak is therefore shared out as below. The drop is linear in current, so each
+share at the measured peak is its share at 1.25 times the peak divided by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at each mode's peak
+     - at 1.25 times the peak
+   * - ``ime_engine``
+     - 0.4%
+     - 0.5%
+   * - ``wendover_ime``
+     - 2.0%
+     - 2.5%
+   * - total
+     - 2.4%
+     - 3.0%
+
+The block's drop is computed with every bump as an ideal source at its pad. The drop in the
+package and the bumps is yours, outside the 3%. The grid stage writes the bumps' source points
+to ``reports/bumps.toml`` in the build folder, and sign-off reads the committed copy,
+``signoff/wendover_ime.bumps.toml``, and checks that it equals the one just built.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - ``func``
+     - ``capture``
+     - ``shift``
+   * - ``clk_core``
+     - 0.943 ns (1.06 GHz)
+     - 0.943 ns, at speed
+     - 2.5 ns (400 MHz) from the tester
+   * - ``clk_fabric``
+     - 1.25 ns (800 MHz)
+     - 1.25 ns, at speed
+     - 2.5 ns (400 MHz) from the tester
+
+The two clocks are asynchronous in ``func`` and ``capture``, and no phase or frequency
+relation between them is needed. Every clock is timed with 30 ps of setup and 8 ps of hold
+uncertainty, so your jitter must fit in those, and with 5% derates, early and late, at SS
+(0.63 V, 100 C), with hold also at FF. Both clock pins are timed as driven by a
+``BUFx4_ASAP7_75t_R``, like every input.
+
+The fabric clock sets the reference port's capacity. The eight windows of a pass, 1,608
+words at four candidate rows, are requested from about cycle 1,330 of a 4,096-cycle slot and
+must all arrive within it. So at 800 MHz the cache has about 590 ns to start answering
+(Specification, section Refills), and with no cache latency at all the fabric clock can fall
+to about 620 MHz (both estimates).
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are active low and asynchronous. Each is synchronized in
+both domains inside the block, so you can drive them from any clock or from none. At power-up,
+assert both with both clocks running, for at least three cycles of each clock, and release
+them in either order. Either may be asserted alone at any time, and the logic behind it
+leaves reset two or three cycles after the pin rises. The Interface document (section Resets)
+gives what each reset alone does to the traffic on every port.
+
+In ``test_mode`` each reset pin bypasses its synchronizers and reaches every register of its
+domain directly, so the tester must move it only with both clocks parked low, at least
+2.5 ns before the next rising edge.
+
+Test
+----
+
+Connect ``test_mode``, ``scan_en``, ``scan_in[179:0]``, ``scan_out[179:0]`` and
+``scan_phase[1:0]`` to the test controller. In function, hold ``test_mode`` and ``scan_en``
+low. ``scan_en`` must be low whenever ``test_mode`` is low, because it selects ``SI`` at
+every scan flop whatever ``test_mode`` is. Change either one only with both clock pins parked
+low. The block reads ``scan_in`` only while it shifts, so you can tie it low where no tester
+drives it.
+
+In shift (``test_mode`` and ``scan_en`` high) the tester drives 400 MHz on both clock pins,
+and the block divides it into four shift clocks of 100 MHz, 2.5 ns apart. Engines ``e`` and
+``e + 4`` shift on phase ``e`` and top chain ``160 + c`` on phase ``c % 4``. No chain is
+longer than 586 flops in run 018's stitch (at most 600 by the specification), so a load takes
+at most 6 us. The Scan document gives every chain, the waveforms of a load, a capture and an
+unload, and the windows of the scan ports.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that belongs to your side of the boundary. It
+counts from the mean arrival of the clock at the block's registers, not from the clock pin,
+so the edge that you time against lies later than the pin's edge by the block's insertion
+delay (about 1.0 ns at SS at the tree of run 011). Sign-off holds the registers on port paths
+within 5% of the period or 30 ps of that mean. The hand-off's timing views time the ports
+from the clock pins, so they contain the insertion delay.
+
+.. list-table:: ``func`` and ``capture``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``ctu_valid``, ``ctu_data`` in, ``ctu_ready`` out
+     - ``clk_core``
+     - 420 ps
+     - 420 ps
+   * - ``ref_valid``, ``ref_data`` in, ``ref_ready`` out
+     - ``clk_fabric``
+     - 500 ps
+     - 500 ps
+   * - ``refill_ready`` in, ``refill_valid``, ``refill_data`` out
+     - ``clk_fabric``
+     - 500 ps
+     - 500 ps
+   * - ``res_ready`` in, ``res_valid``, ``res_data`` out
+     - ``clk_core``
+     - 470 ps
+     - 470 ps
+   * - ``scan_in`` in, ``scan_out``, ``scan_phase`` out
+     - ``clk_core``
+     - 470 ps, and at most 2.5 ns to any register
+     - 470 ps, not timed
+
+.. list-table:: ``shift``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the shift clock of chain ``k``
+     - 2.5 ns
+     - 2.5 ns
+   * - ``scan_phase``
+     - ``clk_core``
+     -
+     - 1.25 ns
+   * - ``ctu_``, ``ref_``, ``refill_``, ``res_``
+     - ``clk_core``
+     - 1.25 ns, not timed
+     - 1.25 ns, not timed
+
+Every minimum delay is 0. The budgets assume this of your side:
+
+- An input delay is the time from the clock edge to the signal at the pin: your register's
+  clock to output, your wire and a ``BUFx4_ASAP7_75t_R`` driving the pin. The block takes the
+  rest of the period, less the uncertainty.
+- An output delay is the time that you need from the pin to your register, its setup
+  included, with no more than 5 fF on the pin.
+- A minimum of 0 means that the block meets its hold when an input changes at the clock edge
+  itself, and that an output never changes before that edge. Your register's hold time and
+  the clock skew between the two sides are yours to cover.
+
+The ready signals are budgeted like the data of their interface, in the opposite direction.
+``test_mode`` and ``scan_en`` are constants in every mode: 0 and 0 in ``func``, 1 and 1 in
+``shift``, 1 and 0 in ``capture``. The reset pins are bounded to one period of their own
+clock in ``func`` (0.943 and 1.25 ns to their synchronizers) and to 2.5 ns in ``shift`` and
+``capture``, with no hold or removal check. The functional ports are cut in ``shift``, and
+``scan_out`` and ``scan_phase`` in ``func`` and ``capture``, because nothing captures or
+reads them then.
 
 Reference cache
 ---------------
@@ -48,7 +296,7 @@ The block keeps no tags and never knows the picture size, so the cache has these
 - Build the decimated words with the rounding given in the Interface document (section
   Search). The block never decimates reference pixels itself.
 - Send window words at one word per fabric cycle, and start answering a window request
-  within about 710 ns, so that a pass fits in 4,096 core cycles.
+  within the time given under Clocks.
 - Reset with ``rst_fabric_n``. The block takes nothing to be owed after a fabric reset and
   never accepts a word that is not owed.
 
@@ -71,117 +319,55 @@ comes from a pass that lost reference words to a fabric reset, and its shape wor
 unspecified. The sink may stall ``res_ready`` for any time. No new slot starts while the
 results are stalled, and every result is the same as without the stall.
 
-Clocks
-------
+Hand-off
+--------
 
-.. list-table::
+``make handoff`` gathers the hand-off from the routed databases: the GDS of the whole L with
+the eight engines merged, the top's abstract, its timing views for each mode, the netlists
+and SPEF of both levels, the SDC of each mode, and the chain file, which gives each chain's
+cells in shift order, with its shift clock and phase. The IR and hold results go with them.
+
+.. list-table:: Hold and IR drop by mode, latest figures
    :header-rows: 1
 
-   * - pin
-     - ``func`` and ``capture``
+   * - level
+     - mode
+     - worst hold
+     - static IR drop (estimates)
+     - run
+   * - engine
+     - every mode
+     - met, +8.9 ps at FF (sign-off)
+     -
+     - 012, engine of 152.06 x 185.76 um
+   * - engine
+     - ``func``
+     - +8.15 ps at FF (flow report)
+     - 0.316% on the worse rail, against 0.4% (sign-off)
+     - 018, engine of 146.88 x 174.96 um
+   * - engine
      - ``shift``
-   * - ``clk_core``
-     - 1.06 GHz (0.943 ns)
-     - 400 MHz (2.5 ns) from the tester
-   * - ``clk_fabric``
-     - 800 MHz (1.25 ns)
-     - 400 MHz (2.5 ns) from the tester
+     -
+     - 0.23% VDD, 0.20% VSS at 1.25 times the peak, against 0.5% (``make ir-shift``)
+     - 017
+   * - top
+     - ``func``, ``capture``
+     - -88.7 ps at FF (sign-off)
+     - 1.66% VDD, 1.56% VSS, against 2.0% (sign-off)
+     - 017, on run 016's routed top
+   * - top
+     - ``shift``
+     - -274.5 ps at SS, -291.6 ps at ``scan_out[63]`` (sign-off)
+     - 0.34% VDD, 0.39% VSS at 1.25 times the peak, against 2.5% (``make ir-shift``)
+     - 017, on run 016's routed top
 
-The two clocks are asynchronous to each other, and no phase or frequency relation is
-required. The fabric clock sets the reference port's capacity. A pass moves 1,744 words of
-256 bits, 1,680 of them after the selection, so a fabric clock below about 600 MHz cannot
-deliver the windows within a 4,096-cycle pass even with no cache latency.
+The IR figures rest on the SRAMs' Liberty or typical power and are estimates.
 
-Resets
+Status
 ------
 
-``rst_core_n`` and ``rst_fabric_n`` are active low and asynchronous, each synchronized
-inside the block. At power-up, assert both with both clocks running, for at least three
-cycles of each clock, and release them in either order. Either reset may also be asserted
-alone at any time, and the block is ready two or three cycles after its pin rises. While a
-domain is in reset its ports accept nothing.
-
-After a core reset alone, restart the command stream at a packet boundary. A result packet
-that was being sent is cut off, and the next word on ``res_`` is a header, so a sink that
-was not reset must drop the partial packet when a header arrives. After a fabric reset
-alone the passes that lost reference words end with the error flag.
-
-Test controller
----------------
-
-.. list-table:: Scan chains
-   :header-rows: 1
-
-   * - ports
-     - level
-     - phase
-   * - ``scan_in[20e + c]``, ``scan_out[20e + c]``, ``c`` from 0 to 19
-     - engine ``e``
-     - ``e % 4``
-   * - ``scan_in[160 + c]``, ``scan_out[160 + c]``, ``c`` from 0 to 19
-     - top
-     - ``c % 4``
-
-These rules apply:
-
-- Change ``test_mode`` and ``scan_en`` only with both clock pins parked low. ``scan_en``
-  must be low whenever ``test_mode`` is low.
-- In shift (``test_mode`` and ``scan_en`` high), drive 400 MHz on both clock pins. The
-  first rising edge of ``clk_core`` in a burst pulses phase 0, and each phase shifts once
-  every 10 ns.
-- Time each chain by ``scan_phase``. It changes just after each rising edge of
-  ``clk_core`` and names the phase that shifts at the next rising edge. Change ``scan_in``
-  and sample ``scan_out`` of a chain while its phase clock is low, away from that edge.
-- Each chain inverts at every flop. The chain description gives the length and polarity of
-  every chain, at most 600 flops, which takes 6 us to shift.
-- In capture (``test_mode`` high, ``scan_en`` low) the clocks run at their functional
-  periods and stay asynchronous, so patterns must not rely on paths between the domains.
-- In test mode the reset synchronizers follow their pins, so both resets act directly.
-
-Power
------
-
-VDD and VSS bumps alternate on one 50 um array over the whole L and none over the notch.
-The block's IR figures take each bump as an ideal source, so the drop in the package and
-the bumps is outside the block's 3%.
-
-Hand-off views
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - contents
-   * - GDS
-     - the whole L, with the eight engines merged
-   * - LEF
-     - abstract of the top: outline, pins, blockages and power pins
-   * - Liberty
-     - timing model of the top for each mode, at the slow and fast corners
-   * - netlist
-     - Verilog of the engine and the top, with scan inserted
-   * - SPEF
-     - extracted parasitics of the engine and the top, for each corner
-   * - SDC
-     - constraints of the top for ``func``, ``shift`` and ``capture``
-   * - scan
-     - chain and shift-clock description
-   * - results
-     - IR drop and hold results for each mode, and the signed-off databases of both
-       levels
-
-``make handoff`` gathers these views from the routed databases in ``build/handoff``: the
-top's abstract and its timing views for each mode at SS and FF, each written in a session of
-its own and without port drivers, the GDS, the netlists and SPEF of both levels, the SDC of
-each mode and the scan chain descriptions. The engine's own views (abstract, and Liberty at
-SS, TT and FF) are written from its final database by ``make ime_engine-views``.
-
-Open items
-----------
-
-- The engine's views exist and its sign-off run leaves two checks open. The top's views
-  need its routed database, and neither level is signed off.
-- The notch size and the arm widths rest on first estimates of the engine area and of the
-  spine's wire count. The bounding box and the notch's share of 40% do not change.
-- Every row of the design review is open until its runs have passed.
+Neither level is signed off. Run 018's outline has been floorplanned and placed, not routed.
+The last routed top, run 016's, and the hand-off views made from it in run 017 have the
+earlier outline, a box of 1,189.35 x 475.74 um with a notch of 1,019.736 x 221.94 um, for an
+engine of 152.06 x 185.76 um. Until a top of the new outline is routed, its pins and bumps
+are those given above, but its timing and IR figures are not known.
