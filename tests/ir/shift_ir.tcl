@@ -15,7 +15,9 @@ proc fail {message} {
 # Check the inputs
 set inputs [list $odb constraints/$level/shift.sdc signoff/$level.limits.toml]
 if {$level eq "wendover_ime"} {
-    lappend inputs $::env(ENGINE_POWER) $::env(BUMPS) build/ime_engine/views/ime_engine_$corner.lib
+    set engine_lib [expr {[info exists ::env(ENGINE_LIB)] && $::env(ENGINE_LIB) ne "" ? \
+        $::env(ENGINE_LIB) : "build/ime_engine/views/ime_engine_$corner.lib"}]
+    lappend inputs $::env(ENGINE_POWER) $::env(BUMPS) $engine_lib
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     lappend inputs $::env(SPEF)
@@ -53,7 +55,7 @@ if {$level eq "ime_engine"} {
         read_liberty $lib_dir/$macro.lib
     }
 } else {
-    read_liberty build/ime_engine/views/ime_engine_$corner.lib
+    read_liberty $engine_lib
 }
 
 # Read the database
@@ -142,6 +144,7 @@ if {$level eq "wendover_ime"} {
 set total 0.0
 set srams 0
 set engines 0
+set channel [open $out/instances.tsv w]
 foreach cell [get_cells *] {
     set instance [sta::sta_to_db_inst $cell]
     set master [[$instance getMaster] getName]
@@ -155,8 +158,13 @@ foreach cell [get_cells *] {
         set power [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
     }
     set total [expr {$total + $power}]
+    set box [$instance getBBox]
+    puts $channel [join [list [$instance getName] $master $power [ord::dbu_to_microns [$box xMin]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] \
+        [$instance getOrient]] \t]
     set_pdnsim_inst_power -inst [$instance getName] -power [expr {$scale * $power}]
 }
+close $channel
 puts [format "shift power: %.2f mW (%d SRAMs, %d engines), %.2f mW at %s times" \
     [expr {1e3 * $total}] $srams $engines [expr {1e3 * $scale * $total}] $scale]
 report_power > $out/power.rpt
@@ -231,6 +239,7 @@ foreach net {VDD VSS} {
 # Judge each rail against the level's share
 set verdict PASS
 set figures {}
+set channel [open $out/drop.txt w]
 dict for {net result} $results {
     lassign $result percent drop - name x y
     set state [expr {$percent <= $limit ? "within" : "over"}]
@@ -240,7 +249,9 @@ dict for {net result} $results {
     puts [format "%s %s: %.2f mV, %.2f%% at %s times the shift power, %s %.2f%%; worst at %s (%s, %s)" \
         $level $net [expr {1e3 * $drop}] $percent $scale $state $limit $name $x $y]
     lappend figures [format "%s %.2f%%" $net $percent]
+    puts $channel "$net $percent $supply $name $x $y"
 }
+close $channel
 set basis [format "%s database, %s, typical SRAM power, %s corner (%.2f V): an estimate" \
     [expr {$routed ? "routed" : "placed"}] $wires $corner $supply]
 puts [format "IR SHIFT %s %s: %s against %.2f%% at %s times %.2f mW (%s)" $verdict $level [join $figures {, }] \
