@@ -322,10 +322,14 @@ results are stalled, and every result is the same as without the stall.
 Hand-off
 --------
 
-``make handoff`` gathers the hand-off from the routed databases: the GDS of the whole L with
-the eight engines merged, the top's abstract, its timing views for each mode, the netlists
-and SPEF of both levels, the SDC of each mode, and the chain file, which gives each chain's
-cells in shift order, with its shift clock and phase. The IR and hold results go with them.
+``make handoff RUN=NNN`` packs the final databases of both levels as they stand, one folder a
+level under ``build/handoff/``, and builds no flow stage, so that the hand-off is exactly what
+sign-off judged. Each level gets its database, GDS (the top's with the eight engines merged),
+abstract, netlist, SPEF (ASAP7 has one set of extraction rules, so one SPEF serves every
+corner), the SDC of each mode with a copy resolved for use outside the project, a timing view
+for each mode at SS, TT and FF, and the chain file, which gives each chain's cells in shift
+order with its shift clock and phase. ``manifest.toml`` names every file with its hash, the
+commit and the run. The command fails when a level has no final database.
 
 .. list-table:: Hold and IR drop by mode, latest figures
    :header-rows: 1

@@ -30,3 +30,7 @@ set tree_options {}
 
 # Routing
 set route_adjustment 0.25
+# Before the routed repair of run 019, the detailed routes over the SAD array had left 135 nets
+# over the slew limit and setup at -27.5 ps at SS, and the repair's reroutes then detoured more
+# (-182.3 ps in the final database). So the repair after global routing keeps margins.
+set route_margins [dict create slew 20 setup 30]

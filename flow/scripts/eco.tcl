@@ -3,6 +3,7 @@ source flow/scripts/setup.tcl
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 source flow/scripts/constrain.tcl
+source flow/scripts/block_type.tcl
 set block [ord::get_db_block]
 
 # Pass the routed database on unrepaired, where a level skips this stage
@@ -55,7 +56,9 @@ if {[info exists drop_clock_rules] && $drop_clock_rules} {
 
 # Repair slew, setup and hold on the extracted wires
 # Hold is repaired with the scan enable free, as after the tree.
+set_block_type CORE
 global_route -start_incremental
+set_block_type BLOCK
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -143,7 +146,9 @@ foreach name [dict keys $reroute] {
 }
 set changed [dict size $reroute]
 puts "[llength $touched] cells new, moved or resized; rerouting $changed nets"
+set_block_type CORE
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+set_block_type BLOCK
 
 # Route the changed nets again
 # Should the router still find a pin without access (DRT-1231), every signal wire is taken off and

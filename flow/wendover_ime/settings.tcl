@@ -53,11 +53,8 @@ set route_layer_adjustments {M2 0.5 M3 0.35}
 set route_repair_unrouted 1
 # The routed repair takes off any rule left as well.
 set drop_clock_rules 1
-# The router's first pass over the top took 93 minutes on 9 threads in run 014 and left 22,244
-# markers; its second pass had reached 10% of the top in 24 minutes with 18,534 markers. So the
-# top stops after its first pass (the count starts at 0) for now, and sign-off's drc counts the
-# markers left.
-set route_options {-droute_end_iter 0}
-# With that many markers the routed repair would route the whole top again, so the top skips it
-# for now, and its setup and hold misses after global routing stand.
-set route_eco 0
+# The router's first pass over the top took 93 minutes on 9 threads in run 014 and 85 minutes in
+# run 016, and stopping it there left 13,887 violations for sign-off (run 017). The route now runs
+# to the end. The router cannot be continued from a saved routed database: started again on one,
+# it stopped on pins without an access point (DRT-1231, run 019).
+set route_options {-drc_report_iter_step 8}
