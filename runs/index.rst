@@ -238,3 +238,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 violations after detailed routing
      - 7,290 um2 at global route
      - 51,808 with 3,300 taps at global route
+   * - :doc:`019 <019-engine-signoff-and-top-route>`
+     - 63434f2
+     - engine
+     - sign-off in full: SIGNOFF PASS, 28 checks
+     - +5.0 ps
+     - 0
+     - +9.3 ps at FF
+     - 0
+     - 0 (routing and drc)
+     - 7,260 um2
+     - 49,086 placed, 42,470 at synthesis
