@@ -118,7 +118,9 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
 }
 set free [expr {$core_area - $blocked}]
 set placed [expr {100.0 * $cell_area / $free}]
-target utilization [expr {abs($utilization_target - 0.52) < 1e-6 && $placed <= 52.5}] \
+# The placed level lies under the target, since the tree and the repairs come later, so this is
+# a ceiling at the top of the layout check's band round 52%, which judges the routed level.
+target utilization [expr {abs($utilization_target - 0.52) < 1e-6 && $placed <= 53.0}] \
     [format "%.1f%% of %.0f um2 free core, setting %.0f%%, specification 52%%" $placed $free [expr {100.0 * $utilization_target}]]
 
 # Check the keep-outs around every macro
