@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 48 were found while the design was built.
+Rows 18 to 52 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -467,24 +467,24 @@ Rows 18 to 48 were found while the design was built.
      - medium
      - Keep-outs counted inside the core, the bound taken as a ceiling, the growth factor
        from the first pass's final database (27ab5f0): 146.88 x 174.96 um, 52.0% estimated.
-     - run 018 (floorplan); ``make layout-check`` on a final database of this outline
-     - open
+     - run 018 (floorplan); ``make layout-check`` on run 019's final database: 52.7%
+     - closed
    * - 46
      - The engine's functional drop was 0.63% against its 0.4% share (run 012); the drop lay
        on the rails over the SAD array, between M5 straps 5.4 um apart.
      - medium
      - M5 straps at 2.7 um (27ab5f0): 1.63% to 0.87% in the flow's own map of the placed
        engine.
-     - run 018 (flow estimate); sign-off's ``ir`` on a final database of this grid
-     - open
+     - run 018 (flow estimate); sign-off's ``ir`` on run 019's final database: 0.320%
+     - closed
    * - 47
      - A macro clock pin (25 fF) hung on a leaf net raised that leaf's slew to 61.7 ps at TT
        (run 012).
      - low
      - Each macro clock pin gets a clock buffer of its own from the leaves' input net
        (27ab5f0).
-     - run 018 builds it; sign-off's ``clocks`` on a final database
-     - open
+     - run 018 builds it; sign-off's ``clocks`` on run 019's final database: 27.5 ps
+     - closed
    * - 48
      - The global router gives no track over a hardened engine on any layer, M7 included,
        although the engine's abstract blocks only M1 to M6, so the top's M7 over the engines
@@ -493,4 +493,38 @@ Rows 18 to 48 were found while the design was built.
      - Found in run 018: the router blocks the whole area of a BLOCK master; typed CORE in the
        session, M7 is free and M2 to M6 stay blocked. Not yet used in the flow.
      - run 018 (capacity figures); a top global route with it
+     - open
+   * - 49
+     - The top's global route kept about 60 overflows on E7's pin edge through every
+       iteration: the router puts a macro pin in the 0.57 um gcell that holds its centre, and
+       E7's pin centres lay 0.006 um inside a gcell row wholly within E7.
+     - high
+     - E7 lowered by 0.216 um, so its pins lie in a row that is mostly hub (run 019).
+     - run 019: 64 to 11 overflows after 5 iterations on the tree database; the top's global
+       route stage
+     - open
+   * - 50
+     - The engine's routed repair fixed 135 nets over the slew limit, and the reroutes around
+       its buffers detoured: setup -11.4 ps and slew misses in run 018, -182.3 ps with margins
+       on that repair.
+     - medium
+     - The repair after global routing keeps 20% slew and 30 ps setup margin, so the routed
+       repair has almost nothing left (63434f2).
+     - run 019: engine SIGNOFF PASS, setup +4.97 ps
+     - closed
+   * - 51
+     - The detailed router cannot be continued from a saved routed database: started again on
+       one, it stopped on pins without an access point (DRT-1231).
+     - medium
+     - The top's detailed route runs to the end in one session, with its markers reported
+       every 8 iterations (63434f2).
+     - run 019 (engine case); the top's route stage
+     - open
+   * - 52
+     - At the peak of the workload the top's own functional drop is 2.59% on VSS against its
+       2.5% share at 1.25 times the power (placed top, an estimate); both levels added read
+       2.90% and 2.82% against 3%, and the signed-off engine 0.47% and 0.50% against 0.5%.
+     - medium
+     - None yet; the figure rests on the placed top and charges every engine at its own peak.
+     - ``make ir-func`` on a routed top
      - open

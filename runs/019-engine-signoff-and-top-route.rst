@@ -65,8 +65,10 @@ The project's own scripts on the same database: ``make layout-check LEVEL=ime_en
 passes (utilization 52.7%, SLVT 14.3%, insertion 263.5 to 343.8 ps at SS, mean 280.4 ps,
 skew 80.3 ps; the 9 macro clock pins at 277.3 to 294.5 ps).
 
-The functional IR drop at the peak of the workload, which sign-off does not judge, misses
-(``make ir-func``, a new script): 0.74% on VDD and 0.57% on VSS at 1.25 times the busiest
-64-cycle window's 57.42 mW, against 0.5%, on the final database of the dropped attempt above
-(same grid and placement; typical SRAM models, an estimate). Sign-off's 0.320% is at the
-workload's mean power and the typical corner. The grid is the same as run 018's.
+The functional IR drop at the peak of the workload, which sign-off does not judge, was measured
+by a new script (``make ir-func``: activity of the busiest 64-cycle window of the sustained
+workload, 1.25 times its power, typical SRAM power, SS, an estimate). On the signed-off engine
+it reads 0.47% on VDD and 0.50% on VSS at 1.25 times 53.39 mW, against 0.5%: a pass with no
+margin. On the dropped attempt's final database (same grid, 232 more buffers, 57.42 mW) it read
+0.74% and 0.57%. With the placed top of this run, the top alone reads 2.44% and 2.59% against
+2.5% (placement estimate), and both levels added 2.90% and 2.82% against 3%.
