@@ -72,3 +72,110 @@ it reads 0.47% on VDD and 0.50% on VSS at 1.25 times 53.39 mW, against 0.5%: a p
 margin. On the dropped attempt's final database (same grid, 232 more buffers, 57.42 mW) it read
 0.74% and 0.57%. With the placed top of this run, the top alone reads 2.44% and 2.59% against
 2.5% (placement estimate), and both levels added 2.90% and 2.82% against 3%.
+
+M7 over the engines
+-------------------
+
+Run 018 found that the global router blocks every layer over an instance of a BLOCK master,
+also the layers above the abstract's obstructions. The global routing and routed repair
+scripts now type the hardened levels' masters CORE while the global router builds its grid or
+routes, and BLOCK again before anything places cells or writes the database
+(``flow/scripts/block_type.tcl``). The engine has no hardened level inside, so its result is
+unchanged.
+
+E7's pin edge
+-------------
+
+With M7 open, the top's global route on its tree database still needed more than 40 extra
+iterations and was stopped. Five iterations on the same database left 64 overflows, all in
+two gcell rows at E7's interface edge (y 267.90 to 269.04 um, x 9 to 108 um), on E7's own
+nets::
+
+    V 0 3 3 15.3900 267.9000 15.9600 268.4700 net:u_merge7.best_cost\[13\] ...
+    V 1 6 5 37.0500 267.9000 37.6200 268.4700 net:net4319 net:net4321 ...
+    H 0 3 3 15.3900 268.4700 15.9600 269.0400 net:u_merge7.best_cost\[10\] ...
+
+(type, capacity, usage, overflow, gcell). The router's gcells are 0.57 um, and a macro pin
+goes into the gcell that holds its centre. E7 is mirrored, so its pins (0.192 um deep) stand on
+its lower edge at y = 268.38 um with their centres at 268.476 um, 0.006 um above the row
+boundary at 268.47 um: in a row that lies wholly within E7, where every edge has almost no
+capacity. E0's pins, on its upper edge, have their centres in a row that is mostly hub, and
+E0's edge showed no overflow although 507 top cells stand within 5.6 um of it (290 at E7's).
+Moved down by 0.216 um in a scratch session, E7 left 11 overflows after the same five
+iterations, none at its edge, so ``flow/wendover_ime/macros.tcl`` now places it there. A
+grid origin given to the router (``-grid_origin``) changed nothing.
+
+Top route
+---------
+
+The top was rebuilt with both changes at 7836535 (engine views of 63434f2's signed-off
+engine). The global route stage ended without overflow after 9 extra iterations (run 017:
+13), in 1,254 s with its repairs; flow timing after it read setup -158.3 ps at SS (the
+``scan_in`` input budget into a gated decoder register) and TNS -14.8 ns.
+
+The detailed route ran to the end for the first time, on 14 threads, in 2,477 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time
+   * - 0
+     - 18,221
+     - 14 min
+   * - 1
+     - 2,573
+     - 16 min
+   * - 2
+     - 1,304
+     - 6 min
+   * - 3
+     - 20
+     - 3 min
+   * - 4 to 6
+     - 1, 1, 0
+     - under 1 min
+
+Total wire 1,532,244 um (M7 14,188 um), 750,067 vias. The first pass left about the same
+number of markers as in runs 016 and 017 (18,642 and 19,692), so the later passes, not the
+first, were what the top needed; they took 27 minutes.
+
+The detailed router cannot be continued from a saved routed database: started again on the
+engine's database after one pass, it stopped at its first iteration on pins without an access
+point (``DRT-1231``, 4 pins). The route is one stage, which at 41 minutes needs no checkpoint.
+
+The rtl check and pin swapping
+------------------------------
+
+Sign-off's ``rtl`` check was run on each stage's netlist of this build (``--only rtl`` with a
+scratch configuration naming the stage's database). The netlists of the scan stitch and of
+detailed placement pass (7 of 7); the tree stage's fails as run 016's routed netlist did (1,054
+of 9,944 registers, the outputs ``refill_data[49]``, ``[62]`` and ``[63]``, 21 engine inputs).
+The tree stage was repeated in a scratch session, saving the database after each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - rtl
+   * - scan enable repair
+     - pass
+   * - tree and macro clock buffers
+     - pass
+   * - the top's engine and port balancing
+     - pass
+   * - setup repair
+     - fail, 1,054 registers
+   * - setup repair without pin swapping (``-skip_pin_swap``)
+     - pass
+   * - setup repair with pin swapping alone (``-sequence swap``)
+     - fail, 1,054 registers
+
+So the pin swaps of the setup repair bring the difference. The swap-only repair swapped pins
+on 166 instances of 35 cell types; every swap looked at exchanges pins that the cell's function
+treats alike (``A1`` and ``A2`` of an ``OA21x2``, ``B`` and ``C`` of an ``AOI211x1``, ``A``
+and ``C`` of a ``MAJx2``). Whether the resizer or the check is wrong is not yet separated, and
+no smaller netlist was made. The top's setup repairs now skip pin swapping
+(``repair_timing_options`` in its settings); the engine's routed netlist passes ``rtl`` with
+them and keeps them.

@@ -135,7 +135,10 @@ report_clock_latency
 # Repair setup, then hold with the scan enable free
 # Shift mode differs from the functional one inside the engine only by scan_en, and hold does not
 # depend on the period, so timing both values at once repairs the worst hold of both modes.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {![info exists repair_timing_options]} {
+    set repair_timing_options {}
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$repair_timing_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -56,11 +56,14 @@ if {[info exists drop_clock_rules] && $drop_clock_rules} {
 
 # Repair slew, setup and hold on the extracted wires
 # Hold is repaired with the scan enable free, as after the tree.
+if {![info exists repair_timing_options]} {
+    set repair_timing_options {}
+}
 set_block_type CORE
 global_route -start_incremental
 set_block_type BLOCK
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_timing_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

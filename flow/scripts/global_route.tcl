@@ -22,6 +22,9 @@ estimate_parasitics -global_routing
 # Repair slew, capacitance and fanout on the routed wires
 # A level may keep margins on the global routes' estimates (route_margins in its settings), since
 # the detailed routes come out longer where the level is dense.
+if {![info exists repair_timing_options]} {
+    set repair_timing_options {}
+}
 if {![info exists route_margins]} {
     set route_margins [dict create slew 0 setup $setup_margin]
 }
@@ -43,7 +46,7 @@ estimate_parasitics -global_routing
 # estimates, changed ones are estimated from placement, and the level is routed again after.
 if {[info exists route_repair_unrouted] && $route_repair_unrouted} {
     est::set_parasitics_src placement
-    repair_timing -setup -setup_margin [dict get $route_margins setup] -repair_tns 100
+    repair_timing -setup -setup_margin [dict get $route_margins setup] -repair_tns 100 {*}$repair_timing_options
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]
@@ -54,7 +57,7 @@ if {[info exists route_repair_unrouted] && $route_repair_unrouted} {
     set_block_type BLOCK
 } elseif {![info exists route_repair_timing] || $route_repair_timing} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin [dict get $route_margins setup] -repair_tns 100
+    repair_timing -setup -setup_margin [dict get $route_margins setup] -repair_tns 100 {*}$repair_timing_options
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]

@@ -39,6 +39,11 @@ set hold_margin 10
 # The tree builder's latency balancing padded the gated and muxed branches with 16,287 delay
 # buffers and about 30 ns of latency, so it is turned off, and the engines are balanced by hand.
 set tree_options {-no_insertion_delay}
+# With pin swapping, the setup repair after the tree turned a netlist that sign-off's rtl check
+# passes into one with 1,054 registers differing (run 019), and the swaps alone do it, although
+# each swap looked at exchanges pins that the cell's function treats alike. Until the cause is
+# separated, the top's setup repairs leave pins as they are.
+set repair_timing_options {-skip_pin_swap}
 
 # Routing
 # The top's cells are sparser than the engine's, so fewer tracks are held back for pin access.
