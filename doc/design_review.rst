@@ -499,7 +499,8 @@ Rows 18 to 52 were found while the design was built.
        iteration: the router puts a macro pin in the 0.57 um gcell that holds its centre, and
        E7's pin centres lay 0.006 um inside a gcell row wholly within E7.
      - high
-     - E7 lowered by 0.216 um, so its pins lie in a row that is mostly hub (run 019).
+     - E7 lowered by 0.216 um, so that its pin centres lie in a row of which 0.264 um is
+       hub and 0.306 um E7 (run 019).
      - run 019: 64 to 11 overflows after 5 iterations on the tree database; the top's global
        route stage
      - open

@@ -5,9 +5,9 @@ The top is an L around the reference cache. Seven engines stand in a row along t
 edge, the hub sits above E0 at the junction of the two arms, the spine runs east from the
 hub above E1 to E6, and E7 stands above the hub, mirrored so that its interface pins face
 down. The scripts in ``flow/wendover_ime`` draw all of it from the size of the engine's
-abstract, so every figure below follows the engine when its outline changes. The figures
-given here are those that the scripts print for the placed engine's abstract of
-152.064 x 185.76 um.
+abstract, so every figure below follows the engine when its outline changes. The engine's
+own floorplan script sets that outline from its cells at 52% utilization. The figures given
+here are those of run 019, whose placed engine's abstract is 146.88 x 174.96 um.
 
 Margins
 -------
@@ -83,7 +83,7 @@ M4 has 20.8 tracks per um (48 nm pitch) and M6 15.6 (64 nm). The top's own M6 st
 0.288 um pair every 8.64 um, take 8% of M6, so 35.2 tracks per um are left. At half of them
 the spine carries 17.6 wires per um, and 1,080 wires need 61.4 um, which the script rounds
 up to 228 rows (61.56 um). The bottom arm is then the south strip, an engine and the spine,
-253.8 um. A first spine filled to 65% (47.25 um) overflowed horizontally in global routing
+243.0 um. A first spine filled to 65% (47.25 um) overflowed horizontally in global routing
 where the spine leaves the hub, because the spine's own cells and repeaters need M2 to M6
 tracks as well.
 
@@ -100,35 +100,37 @@ Bounding box
 
 Three conditions set the box. Call its width ``B``, so its height is ``B / 2.5``.
 
-- The engine row needs ``B >= 7 W + 6 x 4.32 + 2 x 2.16`` (1,094.69 um), with two halos as
+- The engine row needs ``B >= 7 W + 6 x 4.32 + 2 x 2.16`` (1,058.4 um), with two halos as
   the narrowest channel.
 - The left arm needs ``B / 2.5 >=`` south strip + 2 ``H`` + least hub + north strip
-  (470.61 um, so ``B >= 1,176.5`` um).
+  (449.01 um, so ``B >= 1,122.5`` um).
 - The notch must be 40% of the box and still leave the left arm ``a`` (E7, its halo and
-  the result channel, 169.34 um) and the bottom arm ``h`` (253.8 um). The notch is
+  the result channel, 164.16 um) and the bottom arm ``h`` (243.0 um). The notch is
   ``(B - a) x (B / 2.5 - h) = 0.16 B^2``, so ``0.24 B^2 - (h + 0.4 a) B + a h >= 0``, whose
-  larger root is ``B = 1,189.4`` um.
+  larger root is ``B = 1,140.3`` um.
 
 The script takes the largest of the three and rounds the height up to a whole row. For this
 engine the notch binds.
 
-.. list-table:: Outline for a 152.064 x 185.76 um engine
+.. list-table:: Outline for a 146.88 x 174.96 um engine (run 019)
    :header-rows: 1
 
    * - item
      - size
    * - bounding box
-     - 1,189.35 x 475.74 um (2.5:1)
+     - 1,140.75 x 456.3 um (2.5:1)
    * - notch
-     - 1,019.736 x 221.94 um, 40.0% of the box
+     - 976.104 x 213.3 um, 40.0% of the box
    * - inside the L
-     - 339,498 um2
+     - 312,321 um2
    * - bottom arm height
-     - 253.8 um
+     - 243.0 um
    * - left arm width
-     - 169.614 um
+     - 164.646 um
    * - hub
-     - 169.614 x 84.78 um, its top 23.22 um above the notch corner
+     - 164.646 x 86.94 um, its top 25.38 um above the notch corner
+   * - E7's lower edge
+     - 268.164 um, 0.216 um below the hub's top
    * - engine channels
      - 12.0 um, spread evenly and never over 12 um
 
@@ -141,15 +143,27 @@ Engines and pins
 ----------------
 
 E0 to E6 stand at the south strip's top edge, E0 at the core margin and the rest at equal
-channels. E7 stands above the hub in orientation MX. ``place_macro`` snaps every engine to
-the track grid, mirrored copies included.
+channels. E7 stands above the hub in orientation MX, 0.216 um below the hub's full height.
+``place_macro`` snaps every engine to the track grid, mirrored copies included.
 
-The plan ran the CTU ports under E0 and up over it on M7. OpenROAD's global router gives no
-vertical track over an engine, M7 included, and still none with the engine's obstructions
-taken out of its abstract, so on a trial route of the placed top every one of those columns
-overflowed. The ports therefore stand at the foot of the channel between E0 and E1, which
-is still the south edge's west end and holds about 580 vertical tracks for their 130 wires.
-No top wire crosses an engine.
+E7 is lowered because the global router puts a macro pin in the 0.57 um gcell that holds the
+pin's centre. E7's pins are 0.192 um deep, and at the hub's full height their centres lay
+0.006 um above the gcell boundary at 268.47 um, in a row wholly inside E7 whose edges have
+almost no capacity. About 60 overflows stayed in that row through every rip-up iteration.
+Lowered, E7's pin centres lie at 268.26 um, in the row from 267.90 um that reaches 0.264 um
+into the hub, and the top's global route of run 019 ended without overflow. The north strip
+grows to 13.176 um by the same amount.
+
+The plan ran the CTU ports under E0 and up over it on M7. The global router, however, blocks
+every layer over an instance of a BLOCK master, also those above the abstract's obstructions
+(M1 to M6), so on a trial route of the placed top every one of those columns overflowed. The
+ports therefore stand at the foot of the channel between E0 and E1, which is still the south
+edge's west end and holds about 580 vertical tracks for their 130 wires. The global routing
+and routed repair scripts now type the engine master CORE while the global router builds its
+grid or routes, and BLOCK again before anything places cells or writes the database
+(``flow/scripts/block_type.tcl``), so the top has M7 over the engines. In the routed top of
+run 019, 46 nets cross E7 on M7 (about 8,050 of the 14,200 um of M7 signal wire) and 4 cross
+E0 (355 um).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -184,24 +198,25 @@ Global placement pulls such a register towards whichever end has more nets, whic
 middle copy beside the hub and the east copy 250 um short of E6. After global placement,
 ``flow/wendover_ime/place.tcl`` finds these registers by that rule, moves each to the centre
 of the box around its driver and its loads (taking the latest place of a neighbouring
-pipeline register), repeats this until the chain settles, and legalizes. About 1,960
-registers are moved. Each stage then spans about half the distance between its two ends.
+pipeline register), repeats this until the chain settles, and legalizes. In run 019 it
+moved 1,958 registers, 106 um on average. Each stage then spans about half the distance
+between its two ends.
 
-.. list-table:: Where the spine stages settle
+.. list-table:: Where the spine stages settle (run 019)
    :header-rows: 1
 
    * - stage
      - x (um)
    * - hub registers (placed by global placement)
-     - about 260
+     - about 340
    * - middle copy
-     - about 520
+     - about 545
    * - west copy (E0, E7, E1, E2)
-     - about 290, east of the hub
+     - about 300
    * - centre copy (E3, E4)
-     - about 630
+     - about 625
    * - east copy (E5, E6)
-     - about 795
+     - about 790
 
 Power grid
 ----------
@@ -237,9 +252,11 @@ Power grid
 The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, to
 keep the via spacing rules. VDD and VSS bumps alternate on one 50 um array from (25, 25) um.
 A site is used when its whole 16 um pad lies inside the L, which gives 64 VDD and 63 VSS
-bumps. The power script reads the L from the die polygon, so it runs in a session of its own. Each bump becomes eight source points on each M9 strap of its
-rail under its pad, and the power script writes them to ``reports/bumps.toml`` in the
-build directory as a ``[power]`` table that you can give sign-off as ``power.sources``.
+bumps in run 019. The power script reads the L from the die polygon, so it runs in a session
+of its own. Each bump becomes eight source points on each M9 strap of its rail under its pad
+(1,536 VDD and 1,512 VSS points), and the power script writes them to ``reports/bumps.toml``
+in the build directory as a ``[power]`` table that you can give sign-off as
+``power.sources``.
 
 Clock trees
 -----------
@@ -253,7 +270,7 @@ because it cannot time through the group muxes and padded them with delay buffer
 
 Each engine's clock mux and gate stand beside the engine's clock pin, so the engine's branch
 ends where the H-tree reaches its mux. The engine's registers sit behind its own tree, whose
-mean latency the engine's views record (241.4 ps at SS). After the tree is built,
+mean latency the engine's views record (241.4 ps at SS in run 011). After the tree is built,
 ``flow/wendover_ime/cts.tcl`` balances the two levels at SS:
 
 1. It delays the four core group roots with BUFx12 buffers until the latest engine's

@@ -32,7 +32,7 @@ corner of the bounding box.
      - (0, 0), (1,140.75, 0), (1,140.75, 243.0), (164.646, 243.0), (164.646, 456.3), (0, 456.3)
    * - engines
      - E0 to E6 at y = 6.48 um from x = 2.16 um, 12.0 um apart; E7 mirrored about the x axis
-       (``MX``) at (2.16, 268.38) um, above the hub
+       (``MX``) at (2.16, 268.164) um, 0.216 um below the hub's full height, above the hub
 
 The block puts no cell, row, wire, pin or grid in the notch (checked on run 018's placed
 top). Over the rest of the L it uses every layer from M1 to M9: the engines route signals up

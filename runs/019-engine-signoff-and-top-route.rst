@@ -102,7 +102,9 @@ boundary at 268.47 um: in a row that lies wholly within E7, where every edge has
 capacity. E0's pins, on its upper edge, have their centres in a row that is mostly hub, and
 E0's edge showed no overflow although 507 top cells stand within 5.6 um of it (290 at E7's).
 Moved down by 0.216 um in a scratch session, E7 left 11 overflows after the same five
-iterations, none at its edge, so ``flow/wendover_ime/macros.tcl`` now places it there. A
+iterations, none at its edge, so ``flow/wendover_ime/macros.tcl`` now places it there. Its pin
+centres (268.26 um) then lie in the row from 267.90 to 268.47 um, of which 0.264 um is hub and
+0.306 um E7 (the comment in ``macros.tcl`` says mostly hub, which overstates it). A
 grid origin given to the router (``-grid_origin``) changed nothing.
 
 Top route

@@ -43,7 +43,7 @@ each run's commit.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, engine sign-off run 019 |
-| survivor latency | at most 16 core cycles | 12.9 cycles at worst | `make latency`, run 017 (5846f4d) |
+| survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency`, run 019 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +4.97 ps at SS, hold +9.29 ps at FF, every mode (sign-off) | run 019 (63434f2) |
 | core clock, top | 0.943 ns at SS with OCV | current outline, flow estimate after global routing: setup -158.3 ps at SS (TNS -14.8 ns); last sign-off (run 016's top, earlier outline): setup -276.1 ps at SS, hold -88.7 ps at FF, shift hold -274.5 ps | run 019 (7836535); run 017 |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 019, 016 |
