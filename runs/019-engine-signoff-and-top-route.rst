@@ -181,3 +181,26 @@ and ``C`` of a ``MAJx2``). Whether the resizer or the check is wrong is not yet 
 no smaller netlist was made. The top's setup repairs now skip pin swapping
 (``repair_timing_options`` in its settings); the engine's routed netlist passes ``rtl`` with
 them and keeps them.
+
+The routed repair of the top
+----------------------------
+
+The routed repair stage was on for the top in this build (it had been off since run 014). On
+the routed top above it found 758 slew and 5 capacitance violations, repaired setup and hold,
+and changed 5,308 cells, so it took the wires off 27,879 nets for rerouting. Its incremental
+global route of those nets was still in maze routing (``FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::endIncremental``) after 70 minutes. The top skips the routed repair again
+(``route_eco 0``), and its timing misses after global routing stand; the repairs have to
+move ahead of routing, or the repair has to change far fewer cells.
+
+A first try of this stage stopped with a Tcl error because ``eco.tcl`` was edited while the
+stage read it; it was run again from a copy of the scripts in a scratch folder.
+
+Top rebuilt without pin swaps
+-----------------------------
+
+At 2bf8322 the top was built again from its tree stage with pin swapping off. The tree stage
+took 1,428 s and the global route stage 1,427 s, ending without overflow; flow timing after
+global routing read setup -255.4 ps at SS and TNS -17.1 ns (-158.3 ps and -14.8 ns with pin
+swaps). The detailed route left 17,521 markers after its first pass and 2,354 after its
+second.

@@ -63,3 +63,7 @@ set drop_clock_rules 1
 # to the end. The router cannot be continued from a saved routed database: started again on one,
 # it stopped on pins without an access point (DRT-1231, run 019).
 set route_options {-drc_report_iter_step 8}
+# The routed repair of run 019's routed top changed 5,308 cells and took the wires off 27,879
+# nets, and its incremental global route of them had not ended after 70 minutes, so the top skips
+# the routed repair for now, and its misses after global routing stand.
+set route_eco 0
