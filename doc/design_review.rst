@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 52 were found while the design was built.
+Rows 18 to 53 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +529,11 @@ Rows 18 to 52 were found while the design was built.
      - None yet; the figure rests on the placed top and charges every engine at its own peak.
      - ``make ir-func`` on a routed top
      - open
+   * - 53
+     - Sign-off's ``rtl`` check found 1,030 to 1,054 registers of the routed top differing
+       from the RTL (runs 016, 017 and 019); the stage netlists differ from the tree stage's
+       setup repair on, and its pin swaps alone bring the difference.
+     - high
+     - The top's setup repairs skip pin swapping (2bf8322).
+     - run 019: ``rtl`` passes on the routed top built that way
+     - closed
