@@ -214,3 +214,50 @@ Sign-off's ``rtl`` check on this routed top passes every item::
 (the eighth item asks for the pending row to go, and it went). 5 of 33,609 compare points rest
 on random cycles, as at RTL freeze. So the difference of runs 016 and 017 came with the pin
 swaps.
+
+Sign-off of the rebuilt top
+---------------------------
+
+``signoff run signoff/wendover_ime.toml -j 10`` on the rebuilt top's final database, started at
+5226951. Checks as they ended (the run was still in ``routing`` and ``drc`` when this was
+written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - pass
+     - lock, rebuilt, size, structure, bench (16), equiv (6), crossings (12), design (14),
+       placement, coverage, grid (7), parasitics, corners (14), power, gatesim (24 of 24),
+       **rtl (7 of 7)**
+   * - lvs (6 of 7)
+     - 3 shorts, each a top net to the inside of an engine (``net51`` and ``net7380`` with
+       ``u_engine0``, ``net121`` and ``net15`` with ``u_engine1``, ``net4787`` with
+       ``u_engine7``); run 017: 1,041 shorts
+   * - macros (6 of 7)
+     - the engine's final abstract differs from the one the top was laid out with in 12
+       obstructions: the placed abstract ends its obstructions at x = 145.8 um, the core's
+       edge, and the final one at 146.723 um
+   * - slack (41 of 54)
+     - func setup -193.1 ps at SS (``chain_cost[98]_reg`` to ``chain_cost[128]_reg``, 347
+       endpoints); func hold -77.2 ps at SS, -169.8 ps at FF (a refill entry's clock gate
+       enable, 1,064 endpoints at FF); shift hold -198.1 ps at SS (``scan_in[177]``) and
+       -97.8 ps at FF; shift output hold -9.4 ps at TT
+   * - electrical (1 of 19)
+     - 969 pins over 320 ps at SS, worst the tied SE pins of the tree's clones of the phase
+       gates (1.57 ns); 6 pins over their capacitance limit (29.5 fF against 23.04 fF)
+
+The ``macros`` and ``lvs`` misses have one cause. The engine's tree stage places each macro
+clock buffer beside its macro, on the side nearer the pin; for the macro at the core's east edge
+that is outside the core, in the 1.08 um margin (x 145.8 to 146.723 um). The top is placed and
+routed against the engine's placed abstract, which has nothing there, so top wires ran through
+that strip (21 nets on M3 along E7's east edge alone) and touch the buffer. The fix is to keep
+the macro clock buffers inside the core, which changes the signed-off engine; it was not made in
+this run.
+
+``make layout-check LEVEL=wendover_ime`` on the same database: SLVT 10.3%, utilization 11.1%
+of the L's free core, channels 12.000 um; it fails because 4 of 1,600 clock nets have no
+parasitics. Each is the output net of a leaf buffer that the top's balancing left without a
+load, so it has no wire. ``flow/wendover_ime/cts.tcl`` now removes such buffers after the
+balancing (not yet built through).

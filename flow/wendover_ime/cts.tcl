@@ -318,6 +318,34 @@ foreach engine {0 1 2 3 4 5 6 7} {
     puts [format "Engine %d: %d delay buffers, registers %+.1f ps from the top's mean" $engine $added [expr {-$lead}]]
 }
 
+# Remove the tree's buffers that the balancing left without a load
+# Feeding a clock gate from an earlier node can take the last load off a leaf buffer. Four such
+# buffers stayed in run 019's routed top, each driving a net with no wire, so sign-off had no
+# parasitics for them and the layout check could not time the tree.
+set block [ord::get_db_block]
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match *_clock_delay* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            set net_name [$net getName]
+            delete_instance [get_cells [$inst getName]]
+            delete_net [get_nets $net_name]
+            incr removed
+            set found 1
+        }
+    }
+}
+puts "Removed $removed clock buffers without a load"
+
 # Repair the nets that switch only in the test modes
 # Case analysis holds test_mode and scan_en at 0 in the flow, so the enables of the shift-clock
 # gates were never repaired: 148 fF on u_shift_clocks.u_phase1.enable in shift at sign-off

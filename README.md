@@ -13,11 +13,12 @@ ASAP7 as an L around the encoder's reference cache.
 
 The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
 **SIGNOFF PASS** (28 checks) on the final database of run 019, built at 63434f2 and judged at
-that commit ([runs/019](runs/019-engine-signoff-and-top-route.rst)). The top is not: its last
-full sign-off run (run 017, on run 016's top of the earlier outline) ended SIGNOFF FAIL, and
-the top of the current outline has not been through sign-off yet.
+that commit ([runs/019](runs/019-engine-signoff-and-top-route.rst)). The top is not: run 019's
+routed top (built at 2bf8322 with the settings of cd1842f) fails slack, electrical, lvs (3
+shorts) and macros at sign-off, and its drc and routing checks had not ended when these
+figures were written.
 
-**Run 019 (63434f2 to 2bf8322).**
+**Run 019 (63434f2 to 5226951).**
 
 - The engine closes setup and slew: setup +4.97 ps at SS, hold +9.29 ps at FF, static drop
   0.320% against 0.4%, clock slew 27.5 ps, routing and drc clean, utilization 52.7%. The repair
@@ -27,11 +28,15 @@ the top of the current outline has not been through sign-off yet.
   routing cell wholly within E7. The global route ends without overflow after 9 extra
   iterations.
 - The top was routed to **0 violations** for the first time: the detailed route ran to the
-  end in 41 minutes (18,221 markers after its first pass, 0 after its seventh).
-- The difference that sign-off's `rtl` check finds on the routed top comes with the pin swaps
-  of the setup repair after the tree: every stage's netlist passes before that repair and
-  fails after it, also with swaps alone, and passes without them. The top's repairs now skip
-  pin swapping. Whether the resizer or the check is at fault is not separated.
+  end in 40 minutes (about 18,000 markers after its first pass, 0 after its seventh), twice.
+  Its final database and GDS exist. At sign-off, `lvs` finds 3 shorts (run 017: 1,041), each
+  a top wire touching a clock buffer that the engine's tree stage put outside its core, where
+  the placed abstract that the top is laid out against leaves the strip free.
+- The difference that sign-off's `rtl` check found on every routed top came with the pin
+  swaps of the setup repair after the tree: every stage's netlist passes before that repair
+  and fails after it, also with swaps alone. The top's repairs now skip pin swapping, and
+  `rtl` passes on the routed top (7 of 7). Whether the resizer or the check was at fault is not
+  separated.
 - New scripts: functional IR at the workload's busiest window (`make ir-func`), the hand-off
   of both levels with a manifest and a scan chain file (`make handoff`).
 
@@ -45,7 +50,7 @@ each run's commit.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, engine sign-off run 019 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency`, run 019 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +4.97 ps at SS, hold +9.29 ps at FF, every mode (sign-off) | run 019 (63434f2) |
-| core clock, top | 0.943 ns at SS with OCV | current outline, flow estimate after global routing: setup -158.3 ps at SS (TNS -14.8 ns); last sign-off (run 016's top, earlier outline): setup -276.1 ps at SS, hold -88.7 ps at FF, shift hold -274.5 ps | run 019 (7836535); run 017 |
+| core clock, top | 0.943 ns at SS with OCV | routed top: setup -193.1 ps at SS (347 endpoints), hold -169.8 ps at FF in func, shift hold -198.1 ps at SS (sign-off) | run 019 (routed top of 2bf8322, sign-off at 5226951) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 019, 016 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 14.3% engine (final database); 10.9% top (run 016's final database) | `make layout-check`, runs 019, 016 |
@@ -55,7 +60,7 @@ each run's commit.
 | scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, run 019 |
 | static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.44% and 2.59% (misses its share, placed top), both levels 2.90% and 2.82%; shift: engine 0.11%, top 1.13% and 1.53%, both 0.47% and 0.45%; sign-off's `ir` at the mean: engine 0.320%. All estimates (typical SRAM power, the top placed) | `make ir-func`, `make ir-shift`, engine sign-off, run 019 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 29.1 ps); top: every port skew item passes on run 016's routed top | runs 019, 017 |
-| routing | no violation | engine 0; top 0 after detailed routing (flow count), not yet judged by sign-off | run 019 |
+| routing | no violation | engine 0 (sign-off); top 0 after detailed routing (flow count), sign-off's check not ended; top `lvs`: 3 shorts | run 019 |
 
 ## What is closed and what is open
 
@@ -73,20 +78,23 @@ a report, a review or a failing test, given in its commit message. No RTL has ch
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- The top of the current outline has not been through sign-off. Its rows in
-  `signoff/pending` still give run 016's and 017's figures of the earlier outline, except where
-  run 019 says otherwise.
-- Top `rtl`: the difference comes with the pin swaps of the setup repair after the tree (run
-  019). The top now repairs without pin swaps; a top built that way has not finished, and
-  whether the resizer or the check is wrong is not separated.
-- Top timing (flow estimate after global routing in run 019): setup -158.3 ps at SS. The top's
+- Top `lvs` (3 shorts) and `macros`: the engine's tree stage puts the clock buffer of its
+  east-edge macro outside the core, and the top is laid out against the engine's placed
+  abstract, which leaves that strip free. The buffer has to move inside the core, which means
+  building and signing off the engine again.
+- Top `drc` and `routing`: not ended in run 019's sign-off run.
+- Top timing (sign-off, run 019): setup -193.1 ps at SS, hold -169.8 ps at FF, shift hold
+  -198.1 ps at SS. The routed repair is off for the top: on the routed top it changed 5,308
+  cells, and its incremental global route had not ended after 70 minutes. The top's
   clock tree is built without insertion delay and balanced by hand with delay buffers at the
   group roots (about 1.1 ns of insertion at SS), and the shift hold repair puts long chains of
   hold buffers on the scan inputs. The tree plan that balances gated and free branches, the
   engines' latency and the shift clocks, asked for in the review, is not done.
-- Top clocks, electrical and layout check: run 016's misses (clock pin slew 140 ps, 1,150
-  pins over 320 ps, 3 clock nets without parasitics) have not been measured on a top of the
-  current outline.
+- Top electrical (run 019): 969 pins over 320 ps at SS, worst the tied SE pins of the tree's
+  clones of the phase gates (1.57 ns), 6 over their capacitance limit.
+- Top layout check (run 019): 4 clock nets without parasitics, each the output of a leaf
+  buffer that the balancing left without a load; the tree stage now removes them, not yet
+  built.
 - Functional IR at the workload's busiest window: the top's own drop is 2.59% on VSS against
   its 2.5% share (placed top, an estimate); both levels added pass (2.90%).
 - Flat timing across both levels has not been run on routed databases of the current outline.
