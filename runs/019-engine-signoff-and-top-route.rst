@@ -248,13 +248,16 @@ written):
      - 969 pins over 320 ps at SS, worst the tied SE pins of the tree's clones of the phase
        gates (1.57 ns); 6 pins over their capacitance limit (29.5 fF against 23.04 fF)
 
-The ``macros`` and ``lvs`` misses have one cause. The engine's tree stage places each macro
-clock buffer beside its macro, on the side nearer the pin; for the macro at the core's east edge
-that is outside the core, in the 1.08 um margin (x 145.8 to 146.723 um). The top is placed and
-routed against the engine's placed abstract, which has nothing there, so top wires ran through
-that strip (21 nets on M3 along E7's east edge alone) and touch the buffer. The fix is to keep
-the macro clock buffers inside the core, which changes the signed-off engine; it was not made in
-this run.
+The ``macros`` and ``lvs`` misses have one cause. The engine's abstracts are written with
+``write_abstract_lef -bloat_occupied_layers``, which covers each layer up to the extent of
+its shapes. The placed abstract, which the top is placed and routed against, has only cells and
+rows, so its obstructions end at the core's east edge (x = 145.8 um). The engine's detailed
+router then put wires in the 1.08 um margin east of the core (219 route points of the final
+DEF lie beyond x = 145.8 um, up to 146.723 um), so the final abstract covers that strip. The
+top ran its own wires through the same strip (21 nets on M3 along E7's east edge alone), and
+three of them touch engine wires. The fix is a routing blockage on the engine's margins other
+than its pin edge, so that the two abstracts agree, which means building and signing off the
+engine again; it was not made in this run.
 
 ``make layout-check LEVEL=wendover_ime`` on the same database: SLVT 10.3%, utilization 11.1%
 of the L's free core, channels 12.000 um; it fails because 4 of 1,600 clock nets have no

@@ -30,8 +30,8 @@ figures were written.
 - The top was routed to **0 violations** for the first time: the detailed route ran to the
   end in 40 minutes (about 18,000 markers after its first pass, 0 after its seventh), twice.
   Its final database and GDS exist. At sign-off, `lvs` finds 3 shorts (run 017: 1,041), each
-  a top wire touching a clock buffer that the engine's tree stage put outside its core, where
-  the placed abstract that the top is laid out against leaves the strip free.
+  a top wire touching an engine wire in the engine's east margin, which the engine's router
+  uses but the placed abstract that the top is laid out against leaves free.
 - The difference that sign-off's `rtl` check found on every routed top came with the pin
   swaps of the setup repair after the tree: every stage's netlist passes before that repair
   and fails after it, also with swaps alone. The top's repairs now skip pin swapping, and
@@ -78,10 +78,10 @@ a report, a review or a failing test, given in its commit message. No RTL has ch
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top `lvs` (3 shorts) and `macros`: the engine's tree stage puts the clock buffer of its
-  east-edge macro outside the core, and the top is laid out against the engine's placed
-  abstract, which leaves that strip free. The buffer has to move inside the core, which means
-  building and signing off the engine again.
+- Top `lvs` (3 shorts) and `macros`: the engine's router puts wires in the 1.08 um margin east
+  of its core, and the top is laid out against the engine's placed abstract, which leaves that
+  strip free. A routing blockage on the engine's margins would make the two abstracts agree,
+  which means building and signing off the engine again.
 - Top `drc` and `routing`: not ended in run 019's sign-off run.
 - Top timing (sign-off, run 019): setup -193.1 ps at SS, hold -169.8 ps at FF, shift hold
   -198.1 ps at SS. The routed repair is off for the top: on the routed top it changed 5,308
