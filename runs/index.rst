@@ -249,3 +249,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 (routing and drc)
      - 7,260 um2
      - 49,086 placed, 42,470 at synthesis
+   * - :doc:`019 <019-engine-signoff-and-top-route>`
+     - 2bf8322
+     - top
+     - final database and GDS; sign-off in part (rtl passes, lvs 3 shorts)
+     - -193.1 ps
+     - -13.2 ns (flow)
+     - -169.8 ps at FF
+     - 0 after 9 extra iterations
+     - 0 violations after detailed routing
+     - 9,957 um2
+     - 63,212 without fill, decap and taps
