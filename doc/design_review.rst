@@ -10,7 +10,7 @@ the specification (or the reason for none), and the test or run that will cover 
 A row stays open until every run in its covering column has passed. Bench runs are those
 of the top-level testbench, which pass (12 runs) on the RTL and on the RTL as Yosys reads
 it. Model tests are those of the reference model in tests/model, which pass (32 tests).
-Rows 18 to 53 were found while the design was built.
+Rows 18 to 54 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +491,10 @@ Rows 18 to 53 were found while the design was built.
        is unused and vertical top wires crowd the channels and the hub.
      - high
      - Found in run 018: the router blocks the whole area of a BLOCK master; typed CORE in the
-       session, M7 is free and M2 to M6 stay blocked. Not yet used in the flow.
+       session, M7 is free and M2 to M6 stay blocked. Used in the flow since 63434f2 (run
+       019: 46 nets cross E7 on M7).
      - run 018 (capacity figures); a top global route with it
-     - open
+     - closed
    * - 49
      - The top's global route kept about 60 overflows on E7's pin edge through every
        iteration: the router puts a macro pin in the 0.57 um gcell that holds its centre, and
@@ -502,8 +503,8 @@ Rows 18 to 53 were found while the design was built.
      - E7 lowered by 0.216 um, so that its pin centres lie in a row of which 0.264 um is
        hub and 0.306 um E7 (run 019).
      - run 019: 64 to 11 overflows after 5 iterations on the tree database; the top's global
-       route stage
-     - open
+       route stage, without overflow after 9 extra iterations
+     - closed
    * - 50
      - The engine's routed repair fixed 135 nets over the slew limit, and the reroutes around
        its buffers detoured: setup -11.4 ps and slew misses in run 018, -182.3 ps with margins
@@ -519,16 +520,16 @@ Rows 18 to 53 were found while the design was built.
      - medium
      - The top's detailed route runs to the end in one session, with its markers reported
        every 8 iterations (63434f2).
-     - run 019 (engine case); the top's route stage
-     - open
+     - run 019: the top routed to 0 violations in 40 minutes; sign-off's ``routing`` passes
+     - closed
    * - 52
      - At the peak of the workload the top's own functional drop is 2.59% on VSS against its
        2.5% share at 1.25 times the power (placed top, an estimate); both levels added read
        2.90% and 2.82% against 3%, and the signed-off engine 0.47% and 0.50% against 0.5%.
      - medium
      - None yet; the figure rests on the placed top and charges every engine at its own peak.
-     - ``make ir-func`` on a routed top
-     - open
+     - ``make ir-func`` on run 019's routed top: 2.43% and 2.32%
+     - closed
    * - 53
      - Sign-off's ``rtl`` check found 1,030 to 1,054 registers of the routed top differing
        from the RTL (runs 016, 017 and 019); the stage netlists differ from the tree stage's
@@ -537,3 +538,12 @@ Rows 18 to 53 were found while the design was built.
      - The top's setup repairs skip pin swapping (2bf8322).
      - run 019: ``rtl`` passes on the routed top built that way
      - closed
+   * - 54
+     - The top is laid out against the engine's placed abstract, whose obstructions end at the
+       core's east edge, but the engine's router puts wires in the 1.08 um margin beyond it:
+       3 shorts at sign-off's ``lvs`` and the ``macros`` miss on run 019's top.
+     - high
+     - None yet. A routing blockage on the engine's margins other than its pin edge would
+       make the placed and final abstracts agree.
+     - sign-off's ``lvs`` and ``macros`` on a top built so
+     - open

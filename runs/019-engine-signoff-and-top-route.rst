@@ -219,8 +219,7 @@ Sign-off of the rebuilt top
 ---------------------------
 
 ``signoff run signoff/wendover_ime.toml -j 10`` on the rebuilt top's final database, started at
-5226951. Checks as they ended (the run was still in ``routing`` and ``drc`` when this was
-written):
+5226951. Checks as they ended (the run was still in ``drc`` when this was written):
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +229,13 @@ written):
    * - pass
      - lock, rebuilt, size, structure, bench (16), equiv (6), crossings (12), design (14),
        placement, coverage, grid (7), parasitics, corners (14), power, gatesim (24 of 24),
-       **rtl (7 of 7)**
+       **rtl (7 of 7)**, mutants, constrained (26), exceptions, sdc (30), ir (2)
+   * - routing (6 of 7)
+     - every routing item passes: no marker from the router's checker, no open, no short,
+       nothing outside the die; the seventh item asks for the pending row to go (it went)
+   * - clocks (30 of 33)
+     - clock pin slew 140.6 ps at TT at ``engine_middle[16]_reg/CLK``, 37 of 9,511 pins over
+       60 ps, in every mode; every port skew item passes
    * - lvs (6 of 7)
      - 3 shorts, each a top net to the inside of an engine (``net51`` and ``net7380`` with
        ``u_engine0``, ``net121`` and ``net15`` with ``u_engine1``, ``net4787`` with
@@ -264,3 +269,62 @@ of the L's free core, channels 12.000 um; it fails because 4 of 1,600 clock nets
 parasitics. Each is the output net of a leaf buffer that the top's balancing left without a
 load, so it has no wire. ``flow/wendover_ime/cts.tcl`` now removes such buffers after the
 balancing (not yet built through).
+
+Own scripts on the routed levels
+--------------------------------
+
+Static IR drop at 1.25 times each mode's peak, on both routed databases (typical SRAM power,
+the engine's abstract at the top, SS: estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - engine (limit 0.5%)
+     - top (limit 2.5%)
+     - both levels (limit 3%)
+   * - func, busiest 64-cycle window
+     - 0.47% VDD, 0.50% VSS
+     - 2.43%, 2.32%
+     - 2.90%, 2.82%
+   * - shift
+     - 0.11%, 0.11%
+     - 0.36%, 0.34%
+     - 0.47%, 0.45%
+   * - capture, 2 at-speed pulses in 64 cycles
+     - 0.14%, 0.14%
+     - 0.46%, 0.44%
+     - 0.60%, 0.58%
+
+Every rail stays within its share for up to 24 at-speed pulses in 64 cycles; with pulses
+without end the top would read 3.62%.
+
+``make flat-timing`` on both routed levels fails all six sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+   * - func SS
+     - -193.1 ps
+     - -123.5 ps
+   * - func FF
+     - +168.7 ps
+     - -169.8 ps
+   * - shift SS
+     - +960.5 ps
+     - -139.9 ps
+   * - shift FF
+     - +1,069.6 ps
+     - -105.2 ps
+   * - capture SS
+     - -193.1 ps
+     - -123.5 ps
+   * - capture FF
+     - +168.7 ps
+     - -169.8 ps
+
+``make layout-check`` as above; the scan chain check and simulation were not run on this
+top's final database.

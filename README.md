@@ -14,9 +14,9 @@ ASAP7 as an L around the encoder's reference cache.
 The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
 **SIGNOFF PASS** (28 checks) on the final database of run 019, built at 63434f2 and judged at
 that commit ([runs/019](runs/019-engine-signoff-and-top-route.rst)). The top is not: run 019's
-routed top (built at 2bf8322 with the settings of cd1842f) fails slack, electrical, lvs (3
-shorts) and macros at sign-off, and its drc and routing checks had not ended when these
-figures were written.
+routed top (built at 2bf8322 with the settings of cd1842f) passes `routing`, `rtl`, `ir` and
+20 more checks at sign-off, and fails slack, clocks, electrical, lvs (3 shorts) and macros;
+its drc check had not ended when these figures were written.
 
 **Run 019 (63434f2 to 5226951).**
 
@@ -58,9 +58,9 @@ each run's commit.
 | channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 015 |
 | outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2), notch 40.0% | floorplan log, runs 018 and 019 |
 | scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, run 019 |
-| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.44% and 2.59% (misses its share, placed top), both levels 2.90% and 2.82%; shift: engine 0.11%, top 1.13% and 1.53%, both 0.47% and 0.45%; sign-off's `ir` at the mean: engine 0.320%. All estimates (typical SRAM power, the top placed) | `make ir-func`, `make ir-shift`, engine sign-off, run 019 |
+| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels. All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 019 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 29.1 ps); top: every port skew item passes on run 016's routed top | runs 019, 017 |
-| routing | no violation | engine 0 (sign-off); top 0 after detailed routing (flow count), sign-off's check not ended; top `lvs`: 3 shorts | run 019 |
+| routing | no violation | engine and top: sign-off's `routing` passes; top `lvs`: 3 shorts | run 019 |
 
 ## What is closed and what is open
 
@@ -70,7 +70,8 @@ reason in runs 013 and 014); the reference model and its 33 tests; **the engine,
 (SIGNOFF PASS, run 019) with its layout check, chain check and scan simulation passing; the
 top's gate-level bench at sign-off (run 017); the scan chain check and scan shift simulation
 of both levels; the four-state reset simulation of both netlists; the survivor latency; the
-shift IR drop of both levels; the top's detailed route to 0 violations (run 019, flow count).
+static IR drop of both routed levels in every mode (estimates); the top's route, which sign-off's
+`routing` check passes (run 019).
 
 **RTL freeze is declared at d59a9dd.** From that commit on, an RTL change needs a reason from
 a report, a review or a failing test, given in its commit message. No RTL has changed since.
@@ -82,7 +83,7 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   of its core, and the top is laid out against the engine's placed abstract, which leaves that
   strip free. A routing blockage on the engine's margins would make the two abstracts agree,
   which means building and signing off the engine again.
-- Top `drc` and `routing`: not ended in run 019's sign-off run.
+- Top `drc`: not ended in run 019's sign-off run.
 - Top timing (sign-off, run 019): setup -193.1 ps at SS, hold -169.8 ps at FF, shift hold
   -198.1 ps at SS. The routed repair is off for the top: on the routed top it changed 5,308
   cells, and its incremental global route had not ended after 70 minutes. The top's
@@ -95,9 +96,9 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 - Top layout check (run 019): 4 clock nets without parasitics, each the output of a leaf
   buffer that the balancing left without a load; the tree stage now removes them, not yet
   built.
-- Functional IR at the workload's busiest window: the top's own drop is 2.59% on VSS against
-  its 2.5% share (placed top, an estimate); both levels added pass (2.90%).
-- Flat timing across both levels has not been run on routed databases of the current outline.
+- Flat timing across both routed levels fails all six sessions (func setup -193.1 ps at SS,
+  hold -169.8 ps at FF; shift hold -139.9 ps at SS), run 019.
+- Top clocks (run 019): clock pin slew 140.6 ps at TT on 37 of 9,511 pins.
 - Cells: the engine is 57% over the first plan of 27,000 at the smallest accepted size; the
   plan is corrected to 42,500 and 32,000 (ceilings 85,000 and 64,000), which both levels meet.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
