@@ -25,7 +25,7 @@ ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
 $(error make handoff needs the run that built the final databases, as RUN=NNN)
 endif
-handoff_missing := $(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(call handoff_files,$(level)),$(if $(wildcard $(file)),,$(file))))
+handoff_missing := $(strip $(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(call handoff_files,$(level)),$(if $(wildcard $(file)),,$(file)))))
 ifneq ($(handoff_missing),)
 $(error $(handoff_missing) missing, so there is no final database to hand off (make engine top builds them))
 endif

@@ -326,5 +326,11 @@ without end the top would read 3.62%.
      - +168.7 ps
      - -169.8 ps
 
-``make layout-check`` as above; the scan chain check and simulation were not run on this
-top's final database.
+``make scan-check LEVEL=wendover_ime`` passes on this top (no chain ends on a synchronizer's
+first stage, no lockup latch missing, phases 25.0%, 25.1%, 25.2% and 24.8% of 74,085 flops),
+and ``make scan-sim LEVEL=wendover_ime`` passes (180 chains, 74,085 flops, 98 s of
+simulation). The chain files written from both final databases match what the scan
+simulations shifted (``make chain-file-check``: 20 chains and 8,073 flops; 180 chains and
+74,085 flops). ``make handoff`` stopped at once on its first real use, since its check for
+missing databases took a list of blanks for a missing file; the list is now stripped, and a
+missing database still stops it.
