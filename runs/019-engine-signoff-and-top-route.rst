@@ -104,7 +104,7 @@ E0's edge showed no overflow although 507 top cells stand within 5.6 um of it (2
 Moved down by 0.216 um in a scratch session, E7 left 11 overflows after the same five
 iterations, none at its edge, so ``flow/wendover_ime/macros.tcl`` now places it there. Its pin
 centres (268.26 um) then lie in the row from 267.90 to 268.47 um, of which 0.264 um is hub and
-0.306 um E7 (the comment in ``macros.tcl`` says mostly hub, which overstates it). A
+0.306 um E7. A
 grid origin given to the router (``-grid_origin``) changed nothing.
 
 Top route

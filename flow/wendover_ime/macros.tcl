@@ -18,6 +18,6 @@ puts [format "floorplan: engine channels %.3f um" $channel]
 # The global router puts a macro pin in the gcell (0.57 um here) that holds the pin's centre. At the
 # hub's full height E7's pin centres lay 0.006 um inside a gcell row wholly within E7, whose edges
 # have almost no capacity, and about 60 overflows stayed on that row through every iteration
-# (run 019). Lowered by 0.216 um, E7's pins lie in a row that is mostly hub.
+# (run 019). Lowered by 0.216 um, E7's pin centres lie in a row whose lower 0.264 um is hub.
 set e7_y [expr {$hub_y + $hub - 0.216}]
 place_macro -macro_name u_engine7 -location [list $edge $e7_y] -orientation MX
