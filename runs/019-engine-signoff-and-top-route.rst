@@ -219,7 +219,14 @@ Sign-off of the rebuilt top
 ---------------------------
 
 ``signoff run signoff/wendover_ime.toml -j 10`` on the rebuilt top's final database, started at
-5226951. Checks as they ended (the run was still in ``drc`` when this was written):
+5226951, which ended in 3,754 s::
+
+    SIGNOFF FAIL wendover_ime (not signed off): 23 passed; failed: macros, routing, drc, record;
+    open: lvs, slack, clocks, electrical; not applicable: frozen, antenna, faults
+
+``routing`` and ``drc`` failed only on their pending rows, which had nothing left to cover and
+are removed; ``macros`` was not on the pending list when the run judged it (it is now); ``record``
+compares the figures with ``runs/signoff.csv``, which held run 016's top. The checks:
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +237,10 @@ Sign-off of the rebuilt top
      - lock, rebuilt, size, structure, bench (16), equiv (6), crossings (12), design (14),
        placement, coverage, grid (7), parasitics, corners (14), power, gatesim (24 of 24),
        **rtl (7 of 7)**, mutants, constrained (26), exceptions, sdc (30), ir (2)
+   * - drc (3 of 4)
+     - every judged item passes on the 1,058 of the die's 5,290 windows that the deck drew;
+       700,655 markers in 19 rules that stock blocks break too are not judged; run 017: 16 of
+       19 items failed
    * - routing (6 of 7)
      - every routing item passes: no marker from the router's checker, no open, no short,
        nothing outside the die; the seventh item asks for the pending row to go (it went)

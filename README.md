@@ -14,9 +14,9 @@ ASAP7 as an L around the encoder's reference cache.
 The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
 **SIGNOFF PASS** (28 checks) on the final database of run 019, built at 63434f2 and judged at
 that commit ([runs/019](runs/019-engine-signoff-and-top-route.rst)). The top is not: run 019's
-routed top (built at 2bf8322 with the settings of cd1842f) passes `routing`, `rtl`, `ir` and
-20 more checks at sign-off, and fails slack, clocks, electrical, lvs (3 shorts) and macros;
-its drc check had not ended when these figures were written.
+routed top (built at 2bf8322 with the settings of cd1842f) ends SIGNOFF FAIL at sign-off: it
+passes `drc`, `routing`, `rtl`, `ir` and 19 more checks, and misses slack, clocks,
+electrical, lvs (3 shorts) and macros, each now on the pending list with its figure.
 
 **Run 019 (63434f2 to 5226951).**
 
@@ -60,7 +60,7 @@ each run's commit.
 | scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, run 019 |
 | static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels. All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 019 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 29.1 ps); top: every port skew item passes on run 016's routed top | runs 019, 017 |
-| routing | no violation | engine and top: sign-off's `routing` passes; top `lvs`: 3 shorts | run 019 |
+| routing and DRC | no violation | engine and top: sign-off's `routing` and `drc` pass; top `lvs`: 3 shorts | run 019 |
 
 ## What is closed and what is open
 
@@ -83,7 +83,6 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   of its core, and the top is laid out against the engine's placed abstract, which leaves that
   strip free. A routing blockage on the engine's margins would make the two abstracts agree,
   which means building and signing off the engine again.
-- Top `drc`: not ended in run 019's sign-off run.
 - Top timing (sign-off, run 019): setup -193.1 ps at SS, hold -169.8 ps at FF, shift hold
   -198.1 ps at SS. The routed repair is off for the top: on the routed top it changed 5,308
   cells, and its incremental global route had not ended after 70 minutes. The top's
