@@ -345,3 +345,18 @@ simulations shifted (``make chain-file-check``: 20 chains and 8,073 flops; 180 c
 74,085 flops). ``make handoff`` stopped at once on its first real use, since its check for
 missing databases took a list of blanks for a missing file; the list is now stripped, and a
 missing database still stops it.
+
+Record, hand-off and CI
+-----------------------
+
+``signoff run signoff/wendover_ime.toml --only size,placement,slack,power --record`` wrote the
+top's figures of this routed top into ``runs/signoff.csv`` (setup -0.193 ns, hold -0.198 ns,
+520,520 um2 of die, 9,459.6 um2 of cells, 494.8 mW), replacing run 016's.
+
+``make handoff RUN=019`` at 6e8986c wrote both levels' views from these final databases (42
+files and a manifest with their hashes): database, GDS, abstract, netlist, SPEF, the SDC of
+each mode with a resolved copy, a timing view of each mode at SS, TT and FF, and the chain
+file. The top's views are of a design that is not signed off.
+
+``.ci/run`` from a clean clone with an empty HOME at b67b7c8 and at 6e8986c: 10 of 10 steps
+passed each time, in about 23 minutes beside the sign-off runs.
