@@ -13,4 +13,5 @@ search engines in an L-shaped top built in ASAP7.
    floorplan
    scan
    integration
+   results
    design_review

@@ -331,47 +331,13 @@ for each mode at SS, TT and FF, and the chain file, which gives each chain's cel
 order with its shift clock and phase. ``manifest.toml`` names every file with its hash, the
 commit and the run. The command fails when a level has no final database.
 
-.. list-table:: Hold and IR drop by mode, latest figures
-   :header-rows: 1
-
-   * - level
-     - mode
-     - worst hold
-     - static IR drop (estimates)
-     - run
-   * - engine
-     - every mode
-     - met, +8.9 ps at FF (sign-off)
-     -
-     - 012, engine of 152.06 x 185.76 um
-   * - engine
-     - ``func``
-     - +8.15 ps at FF (flow report)
-     - 0.316% on the worse rail, against 0.4% (sign-off)
-     - 018, engine of 146.88 x 174.96 um
-   * - engine
-     - ``shift``
-     -
-     - 0.23% VDD, 0.20% VSS at 1.25 times the peak, against 0.5% (``make ir-shift``)
-     - 017
-   * - top
-     - ``func``, ``capture``
-     - -88.7 ps at FF (sign-off)
-     - 1.66% VDD, 1.56% VSS, against 2.0% (sign-off)
-     - 017, on run 016's routed top
-   * - top
-     - ``shift``
-     - -274.5 ps at SS, -291.6 ps at ``scan_out[63]`` (sign-off)
-     - 0.34% VDD, 0.39% VSS at 1.25 times the peak, against 2.5% (``make ir-shift``)
-     - 017, on run 016's routed top
-
-The IR figures rest on the SRAMs' Liberty or typical power and are estimates.
+The hold and IR drop results of both levels in every mode, each with the run that made it,
+are in the Results document.
 
 Status
 ------
 
-Neither level is signed off. Run 018's outline has been floorplanned and placed, not routed.
-The last routed top, run 016's, and the hand-off views made from it in run 017 have the
-earlier outline, a box of 1,189.35 x 475.74 um with a notch of 1,019.736 x 221.94 um, for an
-engine of 152.06 x 185.76 um. Until a top of the new outline is routed, its pins and bumps
-are those given above, but its timing and IR figures are not known.
+The block is not signed off; its engine is (run 019). Run 019's routed top of
+the current outline passes sign-off's drc, routing and rtl checks, and misses slack, clocks,
+electrical, lvs (3 shorts between top wires and the engines' margins) and the engine abstract's
+match. The hand-off views of run 019 are of that top.
