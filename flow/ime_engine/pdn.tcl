@@ -45,3 +45,18 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo [lrepeat 
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Keep the router out of the core's east and west margins
+# The pins stand on the north edge, and the scan pins on the south one, so those margins stay open.
+# The engine's abstracts cover each layer to the extent of its shapes. Without these blockages the
+# detailed router put wires into the east margin, so the final abstract reached 0.9 um further
+# than the placed one that the top had been laid out against, and the top's own wires there shorted
+# to the engine's (runs/019). With them, both abstracts cover the die's width on M1 to M6.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set tech [[ord::get_db] getTech]
+foreach name {M1 M2 M3 M4 M5 M6} {
+    set layer [$tech findLayer $name]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$core xMin] [$die yMax]
+    odb::dbObstruction_create $block $layer [$core xMax] [$die yMin] [$die xMax] [$die yMax]
+}
