@@ -31,6 +31,71 @@ proc delay_net {net name} {
         -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 }
 
+# The clock pins below a net, through the tree's buffers, inverters and clock gates
+proc clock_sinks_below {net} {
+    set pins {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set ref [get_property $cell ref_name]
+        if {[regexp {^(BUF|INV|ICG)} $ref]} {
+            set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            if {$output ne ""} {
+                lappend pins {*}[clock_sinks_below $output]
+            }
+        } elseif {[get_property $load is_register_clock]} {
+            lappend pins $load
+        }
+    }
+    return $pins
+}
+
+# The roots of the top's clock groups: the output nets of the group muxes and of the tree's clones
+# of them, each with its clock
+proc group_roots {} {
+    set roots {}
+    foreach mux [get_cells -quiet {*u_core_group*.u_cell *u_fabric_group*.u_cell}] {
+        set clock [expr {[string match *fabric* [get_full_name $mux]] ? "clk_fabric" : "clk_core"}]
+        lappend roots [list [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]] $clock]
+    }
+    return $roots
+}
+
+# The mean clock arrival at SS of the registers below a root
+# A root that clocks registers on port paths is measured at those alone, since sign-off holds each
+# of them within 47 ps of the mean and only the early ones can be delayed after. Measured at all
+# its registers, group 0's root put the decoder's held-data registers, three buffers below their
+# gate, up to 82 ps after the mean, with 128 of the 196 port registers of clk_core outside the
+# window; measured at its port registers, 23 (the middle of their range: 103; the latest less
+# 40 ps: 66, on the placed top of run 019 and the same engine views).
+proc root_mean {net clock} {
+    set times {}
+    set port_times {}
+    foreach pin [clock_sinks_below $net] {
+        set time [arrival_at_clock $pin $clock]
+        if {$time ne ""} {
+            lappend times $time
+            if {[dict exists $::port_pins [get_full_name $pin]]} {
+                lappend port_times $time
+            }
+        }
+    }
+    if {[llength $port_times]} {
+        set times $port_times
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc arrival_at_clock {pin clock} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock SS]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $times $clock SS]]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set top_mean [mean_clock_arrival clk_core SS]
@@ -38,21 +103,52 @@ set arrivals [engine_arrivals]
 puts [format "Top registers' mean clock arrival at SS %.1f ps; engine registers %s ps (latency %.1f ps)" \
     $top_mean [lmap arrival $arrivals {format %.0f $arrival}] $engine_latency]
 
-# Delay the top's core groups until the latest engine leads them by less than a buffer
-# The engines' own trees put their registers behind the top's, and only the top's group roots can wait.
-set group_muxes [lsort [get_cells -quiet {*u_core_group*.u_cell}]]
-set added 0
-while {[tcl::mathfunc::max {*}$arrivals] - $top_mean > 20.0 && $added < 12} {
-    foreach mux $group_muxes {
-        set net [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
-        delay_net $net group_clock_delay${added}_[llength [get_cells -quiet group_clock_delay*]]
+# Bring every group root's registers to one mean arrival for each clock
+# The tree is built without insertion delay, so each group mux and each clone of it that the tree
+# builder makes has a tree of its own, balanced against no other: on run 019's routed top the
+# means of the core roots' registers ranged from 944 to 1,279 ps at SS, and func setup missed by
+# 193.1 ps from a register of group 2 (launched at 1,416 ps) to one of group 1. Each root waits
+# with delay buffers at its mux until its mean reaches the latest root's, and for clk_core the
+# latest engine's registers too, since an engine can only be delayed to the top's mean below.
+# The target is fixed from the first measure, and each root takes the whole buffers nearest to its
+# shortfall (a buffer there is about 23 ps at SS), so that no root overshoots and raises it.
+proc balance_group_roots {} {
+    set targets ""
+    for {set round 0} {$round < 4} {incr round} {
+        sta::worst_slack_cmd max
+        set means {}
+        set latest [dict create clk_core [tcl::mathfunc::max {*}[engine_arrivals]] clk_fabric 0.0]
+        foreach root [group_roots] {
+            lassign $root net clock
+            set mean [root_mean $net $clock]
+            if {$mean eq ""} {
+                continue
+            }
+            lappend means [list $net $clock $mean]
+            dict set latest $clock [expr {max([dict get $latest $clock], $mean)}]
+        }
+        if {$targets eq ""} {
+            set targets $latest
+            puts "Group root targets at SS: $targets ps"
+        }
+        set added 0
+        foreach entry $means {
+            lassign $entry net clock mean
+            set short [expr {[dict get $targets $clock] - $mean}]
+            puts [format "Round %d: root %s (%s) mean %.1f ps, %.1f ps before the target" $round \
+                [get_full_name $net] $clock $mean $short]
+            set count [expr {int(round($short / 23.0))}]
+            for {set index 0} {$index < $count} {incr index} {
+                delay_net $net group_clock_delay${round}_[llength [get_cells -quiet group_clock_delay*]]
+                incr added
+            }
+        }
+        if {!$added} {
+            break
+        }
+        estimate_parasitics -placement
     }
-    incr added
-    estimate_parasitics -placement
-    set top_mean [mean_clock_arrival clk_core SS]
-    set arrivals [engine_arrivals]
 }
-puts [format "Core groups: %d delay buffers each, mean arrival %.1f ps" $added $top_mean]
 
 # Bring the registers on port paths to the mean clock arrival
 # The SDC counts port budgets from the registers' mean clock arrival, and sign-off holds each
@@ -169,6 +265,18 @@ proc registers_below {net} {
 # the tree, more once the clock wires were routed: u_selector's gated cost registers launched
 # 278 ps after the ungated registers that they feed, and missed setup by 265 ps at global route.
 # The engines' own gates are balanced by the engine delays below.
+# A gate or a leaf buffer is moved only to a node whose driver stands within 80 um of it
+# Run 019 moved the eight clock gates of refill slice 2 onto a node of group 2's tree 210 um away:
+# their clock pins read 0.55 ns of slew at TT, and the node's 76 fF load made the whole subtree
+# below it 111 ps later.
+set gate_move_reach 80.0
+proc driver_distance {net pin} {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x0 y0
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x1 y1
+    return [ord::dbu_to_microns [expr {abs($x0 - $x1) + abs($y0 - $y1)}]]
+}
+
 proc balance_clock_gates {clock limit} {
     set gates {}
     foreach gate [get_cells -quiet -hier * -filter "ref_name =~ ICG*"] {
@@ -203,7 +311,7 @@ proc balance_clock_gates {clock limit} {
         foreach gate $late {
             set clock_pin [get_pins [get_full_name $gate]/CLK]
             set ancestor [lindex [tree_ancestors $clock_pin $clock] 1 0]
-            if {$ancestor ne ""} {
+            if {$ancestor ne "" && [driver_distance $ancestor $clock_pin] <= $::gate_move_reach} {
                 set iterm [sta::sta_to_db_pin $clock_pin]
                 $iterm disconnect
                 $iterm connect [sta::sta_to_db_net $ancestor]
@@ -223,46 +331,59 @@ proc report_port_offsets {clock pins label} {
         [llength $offsets] $clock [lindex $offsets 0 0] [lindex $offsets end 0] $beyond]
 }
 
+# The clock pin to feed from an earlier node for a late register, with that node's net: the pin of
+# the clock gate that the register hangs below, where that node lies within reach
+proc earlier_feed {pin clock} {
+    set gate [clock_source_cell $pin]
+    if {$gate ne "" && [string match ICG* [get_property $gate ref_name]]} {
+        set gate_pin [get_pins [get_full_name $gate]/CLK]
+        set ancestor [lindex [tree_ancestors $gate_pin $clock] 1 0]
+        if {$ancestor ne "" && [driver_distance $ancestor $gate_pin] <= $::gate_move_reach} {
+            return [list [get_full_name $gate_pin] [get_full_name $ancestor]]
+        }
+    }
+    return ""
+}
+
 proc balance_port_registers {clock limit} {
     global clock_buffer vt_tag
     set pins [port_register_clock_pins $clock]
     report_port_offsets $clock $pins "Before balancing"
 
     # Feed each clock gate whose port registers come late from an earlier node of the tree, a
-    # node at a time, since the longer wire and the mean's own move take back part of each step
+    # node at a time, since the longer wire and the mean's own move take back part of each step.
     set moved [dict create]
     for {set round 0} {$round < 4} {incr round} {
         set late [dict create]
         foreach offset [port_offsets $clock $pins] {
             lassign $offset value pin
             if {$value > $limit} {
-                set gate [clock_source_cell $pin]
-                if {$gate ne "" && [string match ICG* [get_property $gate ref_name]]} {
-                    dict lappend late [get_full_name $gate] $value
+                set move [earlier_feed $pin $clock]
+                if {$move ne ""} {
+                    lassign $move cell_pin ancestor
+                    if {![dict exists $late $cell_pin] || [lindex [dict get $late $cell_pin] 1] < $value} {
+                        dict set late $cell_pin [list $ancestor $value]
+                    }
                 }
             }
         }
         if {![dict size $late]} {
             break
         }
-        dict for {gate values} $late {
-            set clock_pin [get_pins $gate/CLK]
-            set ancestor [lindex [tree_ancestors $clock_pin $clock] 1 0]
-            if {$ancestor eq ""} {
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $clock_pin]
+        dict for {cell_pin entry} $late {
+            lassign $entry ancestor value
+            set iterm [sta::sta_to_db_pin [get_pins $cell_pin]]
             $iterm disconnect
-            $iterm connect [sta::sta_to_db_net $ancestor]
-            dict incr moved $gate
-            puts [format "Round %d: clock gate %s with %d port registers up to %+.0f ps late, now fed from %s" \
-                $round $gate [llength $values] [tcl::mathfunc::max {*}$values] [get_full_name $ancestor]]
+            $iterm connect [sta::sta_to_db_net [get_nets $ancestor]]
+            dict incr moved $cell_pin
+            puts [format "Round %d: clock pin %s, with port registers up to %+.0f ps late, now fed from %s" \
+                $round $cell_pin $value $ancestor]
         }
         estimate_parasitics -placement
     }
 
     # Delay the early port registers on each leaf net, a buffer at a time
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 5} {incr round} {
         set early [dict create]
         foreach offset [port_offsets $clock $pins] {
             lassign $offset value pin
@@ -294,7 +415,18 @@ proc balance_port_registers {clock limit} {
     report_port_offsets $clock $pins "After balancing"
 }
 
-# Balance the registers on port paths of both clocks, then the engines against the new mean
+# Balance the group roots, then the registers on port paths of both clocks, then the engines
+# against the new mean
+set port_pins [dict create]
+foreach clock {clk_core clk_fabric} {
+    foreach pin [port_register_clock_pins $clock] {
+        dict set port_pins [get_full_name $pin] 1
+    }
+}
+balance_group_roots
+set top_mean [mean_clock_arrival clk_core SS]
+puts [format "Group roots balanced, top registers' mean arrival %.1f ps" $top_mean]
+
 # 30 ps at SS leaves 17 ps of the 47 ps window for the other corners and the routed wires.
 balance_clock_gates clk_core 20.0
 balance_clock_gates clk_fabric 20.0
@@ -345,6 +477,10 @@ while {$found} {
     }
 }
 puts "Removed $removed clock buffers without a load"
+
+# Buffer the clock wires that the balancing made long
+estimate_parasitics -placement
+repair_clock_nets
 
 # Repair the nets that switch only in the test modes
 # Case analysis holds test_mode and scan_en at 0 in the flow, so the enables of the shift-clock

@@ -88,6 +88,14 @@ foreach inst [$block getInsts] {
             lappend loads $iterm
         }
     }
+    # The original tie moves beside the load that keeps it: the tree's clone of the phase-1 gate
+    # kept the tie that stood beside the original gate, 660 um away, and its SE pin read 1.57 ns
+    # of slew at TT at sign-off (run 019).
+    if {[llength $loads]} {
+        set box [[[lindex $loads 0] getInst] getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+    }
     foreach load [lrange $loads 1 end] {
         set tie [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_tree_split$ties"]
         set net [odb::dbNet_create $block "[$inst getName]_tree_split${ties}_net"]

@@ -63,6 +63,10 @@ set drop_clock_rules 1
 # to the end. The router cannot be continued from a saved routed database: started again on one,
 # it stopped on pins without an access point (DRT-1231, run 019).
 set route_options {-drc_report_iter_step 8}
+# Run 019's routed top read 969 pins over the slew limit at SS at sign-off, nearly all on data
+# nets, with setup at -193.1 ps, and it has no routed repair: so the repair after global routing
+# keeps the engine's margins on the global routes' estimates.
+set route_margins [dict create slew 20 setup 30]
 # The routed repair of run 019's routed top changed 5,308 cells and took the wires off 27,879
 # nets, and its incremental global route of them had not ended after 70 minutes, so the top skips
 # the routed repair for now, and its misses after global routing stand.
