@@ -43,6 +43,16 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_nets shifting] -filter "direction == output"]
 
+# A scan flop takes SI while the chains shift, so with scan_en left free the hold checks at its D
+# pin are false here: between the phases they asked for up to 400 ps of delay on functional paths.
+# On run 020's first tree this session put 2,496 hold buffers in at SS and 1,108 at FF, twelve in
+# a row on the reference read path into broadcast_hub, whose func setup then read -448.5 ps at
+# global route. Sign-off's shift mode holds scan_en at 1 and times SI alone; the functional and
+# capture hold at D is repaired in the tree's own session, on one clock.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+puts "Shift hold at the D pins of [llength $scan_flops] scan flops is not timed"
+
 proc shift_hold {label} {
     puts "Shift hold $label"
     report_worst_slack -min
