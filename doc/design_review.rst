@@ -543,7 +543,38 @@ Rows 18 to 54 were found while the design was built.
        core's east edge, but the engine's router puts wires in the 1.08 um margin beyond it:
        3 shorts at sign-off's ``lvs`` and the ``macros`` miss on run 019's top.
      - high
-     - None yet. A routing blockage on the engine's margins other than its pin edge would
-       make the placed and final abstracts agree.
-     - sign-off's ``lvs`` and ``macros`` on a top built so
+     - Routing blockages on M1 to M6 over the engine core's east and west margins (bc64a40);
+       the north and south margins hold the pins. The engine's placed and final abstracts now
+       have the same obstructions, the die's width on M1 to M6.
+     - run 020: the two abstracts agree; sign-off's ``lvs`` and ``macros`` on the top built
+       against them
+     - open
+   * - 55
+     - The top's clock tree is built without insertion delay, so each group mux, and each
+       clone of one that the tree builder makes, has a tree of its own balanced against no
+       other; the same nine delay buffers stood at every root. On run 019's routed top the
+       roots' register means ranged from 944 to 1,279 ps at SS, and func setup missed by
+       193.1 ps from a group 2 register launched at 1,416 ps to a group 1 register.
+     - high
+     - Each root waits with delay buffers until its registers' mean, or its port registers'
+       where it has any, reaches a target fixed from the latest root and engine (94c09f8).
+     - run 020: the tree stage's roots and the routed top's setup at sign-off
+     - open
+   * - 56
+     - The tree stage fed late clock gates from an earlier node of the tree however far it
+       stood: refill slice 2's eight gates hung on a node 210 um away, their clock pins read
+       0.55 ns of slew at TT, and the node's 76 fF load delayed the whole subtree below it.
+     - high
+     - A gate moves only to a node whose driver stands within 80 um, and long clock wires are
+       buffered after the balancing (94c09f8).
+     - run 020: electrical and clocks at sign-off
+     - open
+   * - 57
+     - Tie cells stayed where the original stood when the tree builder or a repair cloned
+       their load: a phase-gate clone's SE pin was tied from 660 um away (1.57 ns of slew), a
+       reset synchronizer's SETN from 400 um (0.87 ns).
+     - medium
+     - The shift-mode session after the tree moves each tie beside the load that keeps it,
+       and gives every other load a tie of its own (94c09f8).
+     - run 020: electrical at sign-off
      - open

@@ -260,3 +260,14 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 violations after detailed routing
      - 9,957 um2
      - 63,212 without fill, decap and taps
+   * - :doc:`020 <020-engine-margins-and-group-roots>`
+     - bc64a40
+     - engine
+     - sign-off in full: SIGNOFF PASS, 28 checks (margins blocked)
+     - +2.8 ps
+     - 0
+     - +9.3 ps at FF
+     - 0 after extra iterations
+     - 0 (routing and drc)
+     - 7,258 um2
+     - 42,470 at synthesis

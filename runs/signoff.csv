@@ -1,17 +1,17 @@
 name,figure,value
 ime_engine,bench_ctu_cycles,3703
-ime_engine,cell_area_um2,7259.83
+ime_engine,cell_area_um2,7258.2
 ime_engine,core_area_um2,25007.6
 ime_engine,die_area_um2,25698.1
 ime_engine,excepted_endpoints,0
 ime_engine,exceptions,4
-ime_engine,hold_slack_ns,0.009288
+ime_engine,hold_slack_ns,0.009259
 ime_engine,period_ns,0.943
-ime_engine,power_mw,58.7404
-ime_engine,setup_slack_ns,0.004974
+ime_engine,power_mw,58.7284
+ime_engine,setup_slack_ns,0.002753
 ime_engine,synth_cells,42470
 ime_engine,timed_endpoints,51702
-ime_engine,wire_length_um,372065
+ime_engine,wire_length_um,370976
 wendover_ime,bench_ctu_cycles,3703
 wendover_ime,cell_area_um2,9459.65
 wendover_ime,core_area_um2,513644

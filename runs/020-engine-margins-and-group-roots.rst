@@ -1,0 +1,160 @@
+Run 020: the engine's margins blocked, and the top's group roots balanced
+=========================================================================
+
+The engine was rebuilt from its power grid on with routing blockages over its east and west
+margins (bc64a40), signed off again, and the top was rebuilt from its floorplan against the new
+views with a new balance of its clock tree's group roots (94c09f8). Both levels ran on the
+machine of run 019 (engine stages at 8 threads, the top at 7 and its detailed route at 14).
+
+Engine margins
+--------------
+
+Run 019 found that the engine's detailed router put wires into the 1.08 um margin east of the
+core, which the placed abstract (from the placement, whose shapes end at the core's edge) left
+free and the top routed through: 3 shorts at the top's ``lvs`` and the ``macros`` miss.
+``flow/ime_engine/pdn.tcl`` now puts a routing obstruction on each of M1 to M6 over the die's
+strips west and east of the core. The north margin holds the engine's ports and the south one
+its 42 scan ports, so both stay open: a first build that also blocked the south margin stopped
+in global routing with 117 overflows, 30 of them scan port nets on the south edge in gcells of
+no capacity (GRT-0116). With east and west blocked only, the engine's global route ended without
+overflow after its extra iterations, and the detailed route in 1,628 s at 8 threads.
+
+``write_abstract_lef -bloat_occupied_layers`` counts the obstructions as occupied, so both of the
+engine's abstracts now cover the die (0 to 146.88 um) on M1 to M6; the obstructions of
+``views/ime_engine.lef`` and ``views_placed/ime_engine.lef`` are the same, line for line (run
+019: 145.8 against 146.723 um).
+
+Engine sign-off
+---------------
+
+``signoff run signoff/ime_engine.toml -j 6 --record`` at 94c09f8 (the engine's files as at
+bc64a40) on the rebuilt final database ended in 1,390 s::
+
+    SIGNOFF PASS ime_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 019
+     - run 020
+   * - setup at SS, func
+     - +4.974 ps
+     - +2.753 ps (``u_windows.data_swap_reg`` to ``candidate_rows[465]_reg``)
+   * - hold at FF, func and shift
+     - +9.288 ps
+     - +9.259 ps
+   * - shift hold at SS
+     - -
+     - +23.4 ps (``scan_in[1]`` to ``u_decimator.chain[414]_reg/SI``)
+   * - clock pin slew at TT
+     - 27.5 ps
+     - 29.9 ps (``u_windows.data_pair_reg/CLK``)
+   * - port register skew at SS
+     - 29.1 ps
+     - 30.5 ps, against 47.15 ps
+   * - static drop, VDD and VSS
+     - 0.320%
+     - 0.306% and 0.254%, against 0.4% (typical SRAM power: an estimate)
+   * - cell area, wire length
+     - 7,259.8 um2, 372,065 um
+     - 7,258.2 um2, 370,976 um
+   * - mutants
+     - 2 of 2
+     - 2 of 2; survivors 15, 90, 95 and 109 as in run 019
+
+The top's clock groups
+----------------------
+
+Run 019's routed top missed setup by 193.1 ps at SS from ``chain_cost[98]_reg`` to
+``chain_cost[128]_reg``: the launch register's clock arrived at 1,416 ps and the capture
+register's at 943 ps after its edge, 473 ps of skew on a path between two clock groups. The
+clock arrival of every register below each group mux was read on run 019's final database with
+its SPEF at SS (a script of this run, not committed)::
+
+    root                        registers  min    mean   max (ps)
+    u_core_group0.u_cell              661   977   1016   1122
+    clone_1_u_core_group0.u_cell      512  1089   1094   1100
+    u_core_group1.u_cell             1263   997   1014   1072
+    u_core_group2.u_cell             1358  1221   1279   1372
+    u_core_group3.u_cell               35   872    944    956
+    clone_1_u_core_group3.u_cell     1488   964   1045   1166
+
+The tree is built without insertion delay, so each group mux, and each clone of one that the
+tree builder makes in its own session (the clones are not in the placed database and are in
+the tree's), has a tree of its own balanced against no other; the tree stage then put the same
+nine delay buffers at every root. Group 2, along the middle spine, came out 260 ps after the
+others. Two more causes showed in the same database:
+
+- The tree stage feeds a late clock gate from an earlier node of the tree. It had moved refill
+  slice 2's eight gates (at x = 130 um) onto a node of group 2's tree whose driver stands at
+  x = 338 um: their clock pins read 0.55 ns of slew at TT at sign-off, and the node's 76 fF made
+  the subtree below it 111 ps slower.
+- The phase-gate clones' SE pins were tied from 660 um away (1.57 ns of slew at sign-off) and
+  ``u_fabric_reset_in_core.stages[1]_reg/SETN`` from 400 um (0.87 ns): the shift-mode session
+  gave each extra load of a tie cell a tie of its own beside it, but left the original tie,
+  with the load that kept it, where it stood.
+
+The tree stage (``flow/wendover_ime/cts.tcl``, 94c09f8) now balances each root on its own: it
+fixes a target from the latest root's mean and the latest engine's registers, and gives each
+root the number of delay buffers nearest to its shortfall (a buffer there is about 23 ps at
+SS). A first version that raised the target each round ratcheted it up by overshoots. A root
+that clocks registers on port paths is measured at those alone; measured at all its registers,
+group 0's root left the decoder's held-data registers, three buffers below their clock gate, up
+to 82 ps after the mean, with 128 of the 196 port registers of ``clk_core`` outside the 47 ps
+window (at the middle of their range: 103; at the latest less 40 ps: 66; at their mean: 23,
+kept, and 22 in the build). These variants were judged on run 019's placed top with the same
+engine views, after the balancing and before any repair. A gate now moves only to a node within
+80 um, long clock wires are buffered after the balancing (``repair_clock_nets``), and each tie
+moves beside its load.
+A first top tree built this way (on the rebuilt placement, against the rebuilt engine's views)
+came out of the tree stage with setup +5.3 ps after the tree's repair, but its global route stage
+read -448.5 ps at SS before its repair, at ``broadcast_hub[206]_reg/D``. The path from
+``ref_read_address[0]_reg`` ran through twelve hold buffers in a row, put in by the shift-mode
+session after the tree (2,496 buffers at SS, 1,108 at FF). That session leaves ``scan_en`` free
+so that the gated registers keep their shift clocks, and so it also timed hold at every scan
+flop's D pin between the shift phases, where a scan flop takes SI. Those checks are false in
+shift, and sign-off's shift mode, with ``scan_en`` at 1, times SI alone. The session now sets a
+false path for hold to the 9,501 D pins (30ea358), and the run was stopped at global route and
+started again from the tree.
+
+The tree stage of the second build, at SS with placement parasitics (the flow's own figures,
+from ``build/wendover_ime/logs/4_cts.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 019 (tree stage)
+     - run 020 (tree stage)
+   * - core root means, placement estimate
+     - -
+     - 942 (group 0, measured at its port registers) and 994 to 1,047 ps
+   * - delay buffers at the roots
+     - 9 at each
+     - by root, to a target of 1,046.1 ps
+   * - clock gate moves
+     - every late gate with a node above it, in rounds of 29, 27, 20 and 17
+     - 78, each within 80 um
+   * - port registers of ``clk_core`` outside 47 ps of the mean
+     - 0 of 196
+     - 22 of 196, up to +51.4 ps
+   * - port registers of ``clk_fabric`` outside the window
+     - 0 of 4,162
+     - 0 of 4,162
+   * - setup after the tree's repair
+     - -0.06 ps
+     - +5.27 ps
+   * - func hold after the tree's repair (scan_en free)
+     - -155.3 ps (RSZ-0064)
+     - -37.5 ps (RSZ-0064)
+   * - shift hold buffers, SS and FF sessions
+     - 1,594 and 1,166
+     - 221 and 214
+
+The global route stage ended without overflow after 9 extra iterations on its first route and 7
+on the route after its repair. Its repair after the first route buffered 733 nets for slew with
+the new margins; setup read -185.2 ps at SS before the setup repair and -59.7 ps after it
+without margin (the repair stopped at -89.7 ps with its 30 ps margin, at the decoder's held-data
+gate enable), and hold needed 4,638 buffers. On the final global route the flow read setup
+-111.7 ps at ``u_builder.chosen_y[2]_reg/D`` and hold -27.9 ps at SS and -30.7 ps at FF.

@@ -12,33 +12,27 @@ ASAP7 as an L around the encoder's reference cache.
 ![The top after its clock tree (run 019, drawn by flow/scripts/picture.tcl): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
 
 The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
-**SIGNOFF PASS** (28 checks) on the final database of run 019, built at 63434f2 and judged at
-that commit ([runs/019](runs/019-engine-signoff-and-top-route.rst)). The top is not: run 019's
-routed top (built at 2bf8322 with the settings of cd1842f) ends SIGNOFF FAIL at sign-off: it
-passes `drc`, `routing`, `rtl`, `ir` and 19 more checks, and misses slack, clocks,
-electrical, lvs (3 shorts) and macros, each now on the pending list with its figure.
+**SIGNOFF PASS** (28 checks) on the final database of run 020, built from bc64a40 and judged at
+94c09f8 ([runs/020](runs/020-engine-margins-and-group-roots.rst)). The top is not: run 019's
+routed top ended SIGNOFF FAIL (slack, clocks, electrical, lvs with 3 shorts, macros), and run
+020 rebuilds it against the new engine views with a new balance of its clock groups; its
+sign-off figures are in runs/020 once that run has judged it.
 
-**Run 019 (63434f2 to 5226951).**
+**Run 020 (bc64a40 to 30ea358).**
 
-- The engine closes setup and slew: setup +4.97 ps at SS, hold +9.29 ps at FF, static drop
-  0.320% against 0.4%, clock slew 27.5 ps, routing and drc clean, utilization 52.7%. The repair
-  after global routing keeps margins, so the routed repair has almost nothing left to move.
-- The top's global router now has M7 over the engines (it had blocked every layer over a
-  BLOCK instance), and E7 stands 0.216 um lower, so that its pins no longer fall in a global
-  routing cell wholly within E7. The global route ends without overflow after 9 extra
-  iterations.
-- The top was routed to **0 violations** for the first time: the detailed route ran to the
-  end in 40 minutes (about 18,000 markers after its first pass, 0 after its seventh), twice.
-  Its final database and GDS exist. At sign-off, `lvs` finds 3 shorts (run 017: 1,041), each
-  a top wire touching an engine wire in the engine's east margin, which the engine's router
-  uses but the placed abstract that the top is laid out against leaves free.
-- The difference that sign-off's `rtl` check found on every routed top came with the pin
-  swaps of the setup repair after the tree: every stage's netlist passes before that repair
-  and fails after it, also with swaps alone. The top's repairs now skip pin swapping, and
-  `rtl` passes on the routed top (7 of 7). Whether the resizer or the check was at fault is not
-  separated.
-- New scripts: functional IR at the workload's busiest window (`make ir-func`), the hand-off
-  of both levels with a manifest and a scan chain file (`make handoff`).
+- The engine's router is kept out of the core's east and west margins by routing blockages on
+  M1 to M6, so the engine's placed and final abstracts now have the same obstructions (run 019:
+  145.8 against 146.723 um, the cause of the top's 3 lvs shorts and the macros miss). The
+  engine was rebuilt from its power grid and signed off again: setup +2.75 ps at SS, hold
+  +9.26 ps at FF, static drop 0.306% VDD and 0.254% VSS against 0.4% (an estimate), clock
+  slew 29.9 ps.
+- The top's clock groups were each balanced against no other (root means from 944 to 1,279 ps
+  on run 019's routed top, and setup -193.1 ps between groups 2 and 1). Each group root now
+  waits with delay buffers for a common target; clock gates move only to nodes within 80 um
+  (a move of 210 um had left 0.55 ns of slew); each tie cell stands beside its load (a tie
+  660 um away had left 1.57 ns of slew); and the shift-mode hold repair no longer times the
+  scan flops' D pins, which had put twelve hold buffers in a row on functional paths.
+- CI from a clean clone with an empty HOME passed at 30ea358 (10 of 10 steps, about 19 minutes).
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -49,17 +43,17 @@ each run's commit.
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, engine sign-off run 019 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency`, run 019 |
-| core clock, engine | 0.943 ns at SS with OCV | setup +4.97 ps at SS, hold +9.29 ps at FF, every mode (sign-off) | run 019 (63434f2) |
+| core clock, engine | 0.943 ns at SS with OCV | setup +2.75 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 020 (built from bc64a40, judged at 94c09f8) |
 | core clock, top | 0.943 ns at SS with OCV | routed top: setup -193.1 ps at SS (347 endpoints), hold -169.8 ps at FF in func, shift hold -198.1 ps at SS (sign-off) | run 019 (routed top of 2bf8322, sign-off at 5226951) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 019, 016 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 14.3% engine (final database); 10.9% top (run 016's final database) | `make layout-check`, runs 019, 016 |
-| engine utilization | 52%, within one point | 52.7% (7,356 um2 of cells in 13,971 um2; die 146.88 x 174.96 um, 25,698 um2, at most 26,000) | `make layout-check`, run 019 |
+| SLVT | at most 32% of cells | 14.3% engine (final database); 10.9% top (run 016's final database) | `make layout-check`, runs 020, 016 |
+| engine utilization | 52%, within one point | 52.6% (7,354 um2 of cells in 13,971 um2; die 146.88 x 174.96 um, 25,698 um2, at most 26,000) | `make layout-check`, run 020 |
 | channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 015 |
 | outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2), notch 40.0% | floorplan log, runs 018 and 019 |
 | scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, run 019 |
 | static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels. All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 019 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 29.1 ps); top: every port skew item passes on run 016's routed top | runs 019, 017 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps); top: every port skew item passes on run 016's routed top | runs 020, 017 |
 | routing and DRC | no violation | engine and top: sign-off's `routing` and `drc` pass; top `lvs`: 3 shorts | run 019 |
 
 ## What is closed and what is open
