@@ -180,6 +180,12 @@ pictures: $(BUILD)/ime_engine/3_5_place_dp.odb $(BUILD)/wendover_ime/3_5_place_d
 	BUILD_DIR=$(BUILD)/wendover_ime PICTURE_ODB=$(BUILD)/wendover_ime/3_5_place_dp.odb PICTURE=doc/images/wendover_ime.png \
 	    PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
+# Layout picture of the top's final database, committed under doc/images
+picture-final: $(BUILD)/wendover_ime/6_final.odb
+	@mkdir -p doc/images
+	BUILD_DIR=$(BUILD)/wendover_ime PICTURE_ODB=$< PICTURE=doc/images/wendover_ime_final.png \
+	    PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 1 flow/scripts/picture.tcl
+
 # Hand-off views of both levels
 include flow/handoff.mk
 
@@ -193,5 +199,5 @@ ci:
 signoff:
 	tests/signoff.sh
 
-.PHONY: engine top views ci-engine ci signoff handoff scan-check scan-sim pictures FORCE
+.PHONY: engine top views ci-engine ci signoff handoff scan-check scan-sim pictures picture-final FORCE
 FORCE:

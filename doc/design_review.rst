@@ -546,9 +546,9 @@ Rows 18 to 54 were found while the design was built.
      - Routing blockages on M1 to M6 over the engine core's east and west margins (bc64a40);
        the north and south margins hold the pins. The engine's placed and final abstracts now
        have the same obstructions, the die's width on M1 to M6.
-     - run 020: the two abstracts agree; sign-off's ``lvs`` and ``macros`` on the top built
-       against them
-     - open
+     - run 020: the two abstracts agree line for line; sign-off's ``lvs`` (no short; run 019:
+       3) and ``macros`` pass on the top built against them
+     - closed
    * - 55
      - The top's clock tree is built without insertion delay, so each group mux, and each
        clone of one that the tree builder makes, has a tree of its own balanced against no
@@ -558,8 +558,9 @@ Rows 18 to 54 were found while the design was built.
      - high
      - Each root waits with delay buffers until its registers' mean, or its port registers'
        where it has any, reaches a target fixed from the latest root and engine (94c09f8).
-     - run 020: the tree stage's roots and the routed top's setup at sign-off
-     - open
+     - run 020: core root means 942 to 1,047 ps at the tree stage; setup at sign-off -115.3 ps
+       at SS inside the survivor selector (run 019: -193.1 ps between groups)
+     - closed
    * - 56
      - The tree stage fed late clock gates from an earlier node of the tree however far it
        stood: refill slice 2's eight gates hung on a node 210 um away, their clock pins read
@@ -567,8 +568,9 @@ Rows 18 to 54 were found while the design was built.
      - high
      - A gate moves only to a node whose driver stands within 80 um, and long clock wires are
        buffered after the balancing (94c09f8).
-     - run 020: electrical and clocks at sign-off
-     - open
+     - run 020: no clock pin of a gate among the top's slew misses at sign-off (run 019: the eight
+       gates at 0.55 ns); worst slew 0.44 ns at a data pin
+     - closed
    * - 57
      - Tie cells stayed where the original stood when the tree builder or a repair cloned
        their load: a phase-gate clone's SE pin was tied from 660 um away (1.57 ns of slew), a
@@ -576,5 +578,37 @@ Rows 18 to 54 were found while the design was built.
      - medium
      - The shift-mode session after the tree moves each tie beside the load that keeps it,
        and gives every other load a tie of its own (94c09f8).
-     - run 020: electrical at sign-off
+     - run 020: no SE or SETN pin among the slew misses at sign-off in any mode (run 019: 1.57 ns and
+       0.87 ns)
+     - closed
+   * - 58
+     - In shift, every group mux, engine clock mux and fabric group mux takes its phase's
+       shift clock, so functional paths between the core groups, the fabric groups and the
+       engines become paths on one clock, and sign-off times hold at their scan flops' D pins.
+       The core groups' trees, delayed to the engines in func, stand after the others there:
+       up to 236.3 ps of hold miss at SS on run 020's routed top. Repairing them in the flow
+       put up to twelve hold buffers on functional paths and func setup at -448.5 ps.
+     - high
+     - None yet; the flow's shift hold repair leaves the D pins out (30ea358). The shift clocks
+       need balancing where such paths cross, or the crossings a reason of their own.
+     - sign-off's shift hold on a top built with such a balance
+     - open
+   * - 59
+     - The group root that clocks the hub's port registers is balanced at their mean, but
+       the decoder's held-data registers, three buffers below their clock gate, and the
+       formatter's spread over about 110 ps below it, wider than the 94 ps window: port skew
+       51.4 ps at SS against 47.15 ps on run 020's routed top, and port hold misses at
+       ``ctu_data`` and ``res_ready``.
+     - medium
+     - None yet: a shallower tree under the decoder's gate, or the gate fed earlier.
+     - sign-off's ``clocks`` port skew items
+     - open
+   * - 60
+     - Flat timing across both levels reads setup -232.4 ps at SS from ``broadcast_edge[157]_reg``
+       into an engine 7 input register, through a 684 ps stage from a BUFx24 of the top to the
+       engine's first buffer behind its pin; the top's own timing with the engine's view reads
+       its worst path at -115.3 ps.
+     - high
+     - None yet: the broadcast to the engines needs its own buffering at the engines' pins.
+     - ``make flat-timing`` on a top built so
      - open

@@ -158,3 +158,61 @@ the new margins; setup read -185.2 ps at SS before the setup repair and -59.7 ps
 without margin (the repair stopped at -89.7 ps with its 30 ps margin, at the decoder's held-data
 gate enable), and hold needed 4,638 buffers. On the final global route the flow read setup
 -111.7 ps at ``u_builder.chosen_y[2]_reg/D`` and hold -27.9 ps at SS and -30.7 ps at FF.
+
+The detailed route ran to the end at 14 threads: 17,313 markers after the first pass, then
+2,182, 1,064, 10 and 0. The top's routed repair stays off. The flow's own final report read
+setup -115.3 ps at SS (``u_selector.beats[174]_reg``) and hold -32.0 ps at SS and -34.7 ps at
+FF.
+
+Sign-off of the rebuilt top
+---------------------------
+
+``signoff run signoff/wendover_ime.toml -j 10 --record`` at 30ea358 on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 019
+     - run 020
+   * - lvs
+     - 3 shorts, top nets to engine wires in the engines' east margins
+     - passes: no short; only the pending row was left to remove (removed)
+   * - macros
+     - 12 obstructions differ between the engine's abstracts
+     - passes; only the pending row was left to remove (removed)
+   * - slack, func setup at SS
+     - -193.1 ps, ``chain_cost[98]_reg`` to ``chain_cost[128]_reg`` (between groups 2 and 1),
+       347 endpoints
+     - -115.3 ps, ``u_selector.cost[195]_reg`` to ``u_selector.beats[174]_reg``, 240 endpoints
+   * - slack, func hold
+     - -77.2 ps at SS, -169.8 ps at FF at a refill entry's clock gate enable (1,064 endpoints)
+     - -64.2 ps at SS (``ctu_data[108]`` into ``u_decoder.held_data[108]_reg``), -57.7 ps at
+       FF (``res_ready`` into ``res_data[127]_reg``, 415 endpoints)
+   * - slack, shift hold
+     - -198.1 ps at SS at ``scan_in[177]``, -97.8 ps at FF; output hold -9.4 ps at TT
+     - -236.3 ps at SS (``u_engine7/coarse_dy1[5]`` to ``u_selector.dy[110]_reg/D``, 186
+       endpoints), -175.8 ps at FF (``u_ref_slice1`` to ``broadcast_hub[178]_reg/D``); output
+       hold passes
+   * - clocks
+     - slew 140.6 ps at TT, 37 pins over 60 ps; port skew passes
+     - slew 133.6 ps at TT at ``engine_middle[16]_reg/CLK``, 24 pins over; port skew 51.4 ps
+       at SS (30 of 196 port registers over 47.15 ps), 52.7 ps at TT, 53.5 ps at FF
+   * - electrical
+     - 969 pins over 320 ps at SS (worst 1.57 ns, a tied SE pin); 6 over capacitance
+     - 173 pins over at SS (worst 0.44 ns, ``u_decoder.held_data[71]_reg/D``), 6 at TT, 4 at
+       FF; 1 over capacitance (23.05 fF against 23.04 fF)
+   * - rtl, gatesim, equiv, bench, ir, sdc, constrained, exceptions, crossings, mutants
+     - pass
+     - pass
+
+The shift hold misses are the D-pin checks that the flow's shift session now leaves out: sign-off
+times them, contrary to what 30ea358's comment assumed (the comment is corrected). In shift each
+group mux, engine clock mux and fabric group mux takes the shift clock of its phase, so a path
+from a fabric group (``u_ref_slice1``) or an engine to a core group on the same phase is a path on
+one clock, and the core groups' trees, delayed to the engines' registers in func, stand about
+230 ps after them there. Repairing those checks in the flow is what put twelve hold buffers on a
+functional path and func setup at -448.5 ps; what is needed is a balance of the shift clocks
+where such paths cross (review row 58). The func hold misses are port paths into the hub: the
+decoder's held-data registers hang three buffers below their clock gate, and group 0's root is
+balanced at the mean of its port registers, which spread over about 110 ps (row 59).

@@ -43,12 +43,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_nets shifting] -filter "direction == output"]
 
-# A scan flop takes SI while the chains shift, so with scan_en left free the hold checks at its D
-# pin are false here: between the phases they asked for up to 400 ps of delay on functional paths.
-# On run 020's first tree this session put 2,496 hold buffers in at SS and 1,108 at FF, twelve in
-# a row on the reference read path into broadcast_hub, whose func setup then read -448.5 ps at
-# global route. Sign-off's shift mode holds scan_en at 1 and times SI alone; the functional and
-# capture hold at D is repaired in the tree's own session, on one clock.
+# A scan flop takes SI while the chains shift, so the hold checks at its D pin guard no data in
+# shift, but with scan_en left free this session times them between the shift phases' trees. On
+# run 020's first tree it put 2,496 hold buffers in at SS and 1,108 at FF for them, twelve in a
+# row on the reference read path into broadcast_hub, and func setup then read -448.5 ps at global
+# route; so the D pins are left out here. Sign-off's shift mode times them all the same: on run
+# 020's routed top they missed hold by up to 236.3 ps at SS, where the core groups' trees, delayed
+# to the engines in func, stand after the fabric groups' and the engines' on the same shift clock.
+# Balancing the shift clocks where such paths cross is open (runs/020).
 set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
 set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 puts "Shift hold at the D pins of [llength $scan_flops] scan flops is not timed"

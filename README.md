@@ -9,7 +9,7 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The top after its clock tree (run 019, drawn by flow/scripts/picture.tcl): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime.png)
+![The top's final database (run 020, drawn by make picture-final): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
 
 The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
 **SIGNOFF PASS** (28 checks) on the final database of run 020, built from bc64a40 and judged at
@@ -44,16 +44,16 @@ each run's commit.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, engine sign-off run 019 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency`, run 019 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +2.75 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 020 (built from bc64a40, judged at 94c09f8) |
-| core clock, top | 0.943 ns at SS with OCV | routed top: setup -193.1 ps at SS (347 endpoints), hold -169.8 ps at FF in func, shift hold -198.1 ps at SS (sign-off) | run 019 (routed top of 2bf8322, sign-off at 5226951) |
+| core clock, top | 0.943 ns at SS with OCV | routed top: setup -115.3 ps at SS (240 endpoints), func hold -64.2 ps at SS and -57.7 ps at FF, shift hold -236.3 ps at SS and -175.8 ps at FF (sign-off) | run 020 (routed top of 30ea358) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 019, 016 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 14.3% engine (final database); 10.9% top (run 016's final database) | `make layout-check`, runs 020, 016 |
+| SLVT | at most 32% of cells | 14.3% engine, 12.3% top (final databases) | `make layout-check`, run 020 |
 | engine utilization | 52%, within one point | 52.6% (7,354 um2 of cells in 13,971 um2; die 146.88 x 174.96 um, 25,698 um2, at most 26,000) | `make layout-check`, run 020 |
-| channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 015 |
+| channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 020 |
 | outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2), notch 40.0% | floorplan log, runs 018 and 019 |
-| scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, run 019 |
+| scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, run 020 |
 | static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels. All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 019 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps); top: every port skew item passes on run 016's routed top | runs 020, 017 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps); top misses: 51.4 ps at SS, 30 of 196 port registers over (sign-off) | run 020 |
 | routing and DRC | no violation | engine and top: sign-off's `routing` and `drc` pass; top `lvs`: 3 shorts | run 019 |
 
 ## What is closed and what is open
@@ -61,11 +61,11 @@ each run's commit.
 Closed: the full-size RTL of both levels passes its self-checking bench (16 runs at the top)
 with coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its
 reason in runs 013 and 014); the reference model and its 33 tests; **the engine, signed off**
-(SIGNOFF PASS, run 019) with its layout check, chain check and scan simulation passing; the
-top's gate-level bench at sign-off (run 017); the scan chain check and scan shift simulation
-of both levels; the four-state reset simulation of both netlists; the survivor latency; the
-static IR drop of both routed levels in every mode (estimates); the top's route, which sign-off's
-`routing` check passes (run 019).
+(SIGNOFF PASS, run 020) with its layout check, chain check and scan simulation passing; the
+top's gate-level bench, `rtl`, `lvs` and `macros` at sign-off (run 020); the top's layout check
+(run 020); the scan chain check and scan shift simulation of both levels; the four-state reset
+simulation of both netlists; the survivor latency; the static IR drop of both routed levels in
+every mode (estimates).
 
 **RTL freeze is declared at d59a9dd.** From that commit on, an RTL change needs a reason from
 a report, a review or a failing test, given in its commit message. No RTL has changed since.
@@ -73,25 +73,21 @@ a report, a review or a failing test, given in its commit message. No RTL has ch
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top `lvs` (3 shorts) and `macros`: the engine's router puts wires in the 1.08 um margin east
-  of its core, and the top is laid out against the engine's placed abstract, which leaves that
-  strip free. A routing blockage on the engine's margins would make the two abstracts agree,
-  which means building and signing off the engine again.
-- Top timing (sign-off, run 019): setup -193.1 ps at SS, hold -169.8 ps at FF, shift hold
-  -198.1 ps at SS. The routed repair is off for the top: on the routed top it changed 5,308
-  cells, and its incremental global route had not ended after 70 minutes. The top's
-  clock tree is built without insertion delay and balanced by hand with delay buffers at the
-  group roots (about 1.1 ns of insertion at SS), and the shift hold repair puts long chains of
-  hold buffers on the scan inputs. The tree plan that balances gated and free branches, the
-  engines' latency and the shift clocks, asked for in the review, is not done.
-- Top electrical (run 019): 969 pins over 320 ps at SS, worst the tied SE pins of the tree's
-  clones of the phase gates (1.57 ns), 6 over their capacitance limit.
-- Top layout check (run 019): 4 clock nets without parasitics, each the output of a leaf
-  buffer that the balancing left without a load; the tree stage now removes them, not yet
-  built.
-- Flat timing across both routed levels fails all six sessions (func setup -193.1 ps at SS,
-  hold -169.8 ps at FF; shift hold -139.9 ps at SS), run 019.
-- Top clocks (run 019): clock pin slew 140.6 ps at TT on 37 of 9,511 pins.
+- Top timing (sign-off, run 020): setup -115.3 ps at SS inside the survivor selector (240
+  endpoints); func hold -64.2 ps at SS and -57.7 ps at FF on port paths into the hub; shift
+  hold -236.3 ps at SS and -175.8 ps at FF at D pins on paths between trees that share a shift
+  clock (review row 58). The routed repair is off for the top: on run 019's routed top it
+  changed 5,308 cells, and its incremental global route had not ended after 70 minutes. The
+  shift clocks are not balanced where data crosses between the core groups, the fabric groups
+  and the engines.
+- Top clocks (run 020): clock pin slew 133.6 ps at TT on 24 of 9,511 pins; port skew 51.4 ps at
+  SS against 47.15 ps (30 of 196 port registers), since the hub's port registers spread over
+  about 110 ps below their group root (review row 59).
+- Top electrical (run 020): 173 pins over 320 ps at SS (worst 0.44 ns at a data pin), 1 pin
+  0.01 fF over its capacitance limit.
+- Flat timing across both routed levels fails all six sessions (func setup -232.4 ps at SS into
+  an engine 7 input register, hold -88.6 ps at SS; shift hold -233.3 ps at SS), run 020
+  (review row 60).
 - Cells: the engine is 57% over the first plan of 27,000 at the smallest accepted size; the
   plan is corrected to 42,500 and 32,000 (ceilings 85,000 and 64,000), which both levels meet.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
@@ -113,7 +109,7 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 | `make flat-timing` | flat timing across both levels (routed databases by default) |
 | `make results-table RUN=NNN` | writes the hold and IR table of the documents from the last sign-off, flat timing and IR runs |
 | `make <level>-final` | a level's clock tree, routing, routed repair, fill, final database and GDS |
-| `make pictures` | the layout pictures in `doc/images/` |
+| `make pictures`, `make picture-final` | the layout pictures in `doc/images/`: both levels placed, and the top's final database |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` from the reference model |
 
 A stage is rebuilt when the content of its inputs changes. Set `THREADS` (default 6) to
