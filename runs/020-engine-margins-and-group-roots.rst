@@ -167,7 +167,16 @@ FF.
 Sign-off of the rebuilt top
 ---------------------------
 
-``signoff run signoff/wendover_ime.toml -j 10 --record`` at 30ea358 on the final database:
+``signoff run signoff/wendover_ime.toml -j 10 --record`` at 30ea358 on the final database ended
+in about 68 minutes (``drc`` 4,076 s)::
+
+    SIGNOFF FAIL wendover_ime (not signed off): 25 passed; failed: macros, lvs; open: slack, clocks,
+    electrical; not applicable: frozen, antenna, faults, record
+
+``macros`` and ``lvs`` failed only on their pending rows, which had nothing left to cover and
+are removed; ``drc`` (3 of 3) and ``routing`` (6 of 6) pass as in run 019. Its figures, written
+to ``runs/signoff.csv``: 32,019 cells at synthesis, 9,009.4 um2 of cells, 1.515 m of wire,
+494.4 mW at the workload.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +211,8 @@ Sign-off of the rebuilt top
      - 969 pins over 320 ps at SS (worst 1.57 ns, a tied SE pin); 6 over capacitance
      - 173 pins over at SS (worst 0.44 ns, ``u_decoder.held_data[71]_reg/D``), 6 at TT, 4 at
        FF; 1 over capacitance (23.05 fF against 23.04 fF)
-   * - rtl, gatesim, equiv, bench, ir, sdc, constrained, exceptions, crossings, mutants
+   * - drc, routing, rtl, gatesim, equiv, bench, ir, sdc, constrained, exceptions, crossings,
+       mutants and 13 more
      - pass
      - pass
 
@@ -216,3 +226,36 @@ functional path and func setup at -448.5 ps; what is needed is a balance of the 
 where such paths cross (review row 58). The func hold misses are port paths into the hub: the
 decoder's held-data registers hang three buffers below their clock gate, and group 0's root is
 balanced at the mean of its port registers, which spread over about 110 ps (row 59).
+
+Own scripts on the routed levels
+--------------------------------
+
+- ``make layout-check``: both levels pass. Engine: SLVT 14.3%, utilization 52.6%, clock
+  insertion 265.1 to 340.6 ps (skew 75.5 ps). Top: SLVT 12.3%, channels 12.000 um, every clock
+  net with parasitics (run 019: 4 without); ``clk_core`` insertion 644.2 to 1,296.3 ps (mean
+  1,141.7 ps, the early end the phase counter's registers), ``clk_fabric`` 330.5 to 484.4 ps,
+  the engines' clock pins 862.4 to 896.7 ps.
+- ``make scan-check`` and ``make scan-sim`` pass at both levels (20 chains and 8,073 flops;
+  180 chains and 74,085 flops).
+- ``make ir-shift`` and ``make ir-func``: the same drops as run 019 to the last digit given
+  (shift 0.47% and 0.45% for both levels; func 2.90% and 2.82%, the top alone 2.43% and 2.32%
+  against 2.5%; estimates on typical SRAM power).
+- ``make flat-timing`` fails all six sessions: func setup -232.4 ps at SS from
+  ``broadcast_edge[157]_reg`` into ``u_engine7/u_ctu_buffers.g_buffer[0].u_buffer.write_data[84]_reg``,
+  through a 684 ps stage from the top's ``max_cap4349`` (BUFx24) to the engine's first buffer
+  behind its pin; func hold -88.6 ps at SS and -45.4 ps at FF; shift hold -233.3 ps at SS and
+  -175.8 ps at FF (review row 60).
+
+What comes next
+---------------
+
+- Shift clocks (row 58): in shift the trees of the core groups, the fabric groups and the
+  engines hang from one phase gate, and only the core roots carry the delay that func needs.
+  Delay on the shift inputs of the fabric group muxes and of the engine clock muxes alone, by
+  the difference of their trees from the core groups', would line them up in shift without
+  touching func; the D-pin checks can then be repaired in the flow again.
+- Port registers (row 59): feed the decoder's held-data gate earlier, or give its subtree one
+  level less, so that group 0's port registers fit the 94 ps window.
+- The broadcast into the engines (row 60) and the survivor selector's setup: buffering at the
+  engines' pins, and the selector's pipeline stage that the survivor latency (12.9 of 16
+  cycles) allows.

@@ -271,3 +271,15 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 (routing and drc)
      - 7,258 um2
      - 42,470 at synthesis
+   * - :doc:`020 <020-engine-margins-and-group-roots>`
+     - 30ea358
+     - top
+     - sign-off in full: SIGNOFF FAIL; lvs, macros, drc, routing, rtl pass; slack, clocks,
+       electrical open
+     - -115.3 ps
+     - -6.55 ns
+     - -57.7 ps at FF in func; -236.3 ps at SS in shift
+     - 0 after 9 and 7 extra iterations
+     - 0 violations after detailed routing; drc passes
+     - 9,009 um2
+     - 32,019 at synthesis

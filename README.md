@@ -13,10 +13,13 @@ ASAP7 as an L around the encoder's reference cache.
 
 The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
 **SIGNOFF PASS** (28 checks) on the final database of run 020, built from bc64a40 and judged at
-94c09f8 ([runs/020](runs/020-engine-margins-and-group-roots.rst)). The top is not: run 019's
-routed top ended SIGNOFF FAIL (slack, clocks, electrical, lvs with 3 shorts, macros), and run
-020 rebuilds it against the new engine views with a new balance of its clock groups; its
-sign-off figures are in runs/020 once that run has judged it.
+94c09f8 ([runs/020](runs/020-engine-margins-and-group-roots.rst)). The top is not: run 020's
+routed top (built at 30ea358, judged at that commit) ends **SIGNOFF FAIL**: it passes `lvs`,
+`macros`, `drc`, `routing`, `rtl` and 20 more checks, and misses slack (setup -115.3 ps at SS,
+shift hold -236.3 ps), clocks (slew 133.6 ps at TT, port skew 51.4 ps) and electrical (173
+pins over the slew limit), each on the pending list with its figure and cause. (`macros` and
+`lvs` were reported failed only because their pending rows had nothing left to cover; the rows
+are removed.)
 
 **Run 020 (bc64a40 to 30ea358).**
 
@@ -32,6 +35,10 @@ sign-off figures are in runs/020 once that run has judged it.
   (a move of 210 um had left 0.55 ns of slew); each tie cell stands beside its load (a tie
   660 um away had left 1.57 ns of slew); and the shift-mode hold repair no longer times the
   scan flops' D pins, which had put twelve hold buffers in a row on functional paths.
+- Run 020's top at sign-off: lvs passes (run 019: 3 shorts), macros passes, setup -115.3 ps
+  (run 019: -193.1 ps), electrical 173 pins over at SS (run 019: 969). The shift hold misses are
+  D-pin checks between trees that share a shift clock, which the flow's shift repair leaves out
+  (review row 58).
 - CI from a clean clone with an empty HOME passed at 30ea358 (10 of 10 steps, about 19 minutes).
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
@@ -41,8 +48,8 @@ each run's commit.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, engine sign-off run 019 |
-| survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency`, run 019 |
+| throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off of both levels, run 020 |
+| survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 30ea358, run 020 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +2.75 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 020 (built from bc64a40, judged at 94c09f8) |
 | core clock, top | 0.943 ns at SS with OCV | routed top: setup -115.3 ps at SS (240 endpoints), func hold -64.2 ps at SS and -57.7 ps at FF, shift hold -236.3 ps at SS and -175.8 ps at FF (sign-off) | run 020 (routed top of 30ea358) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 019, 016 |
@@ -52,9 +59,9 @@ each run's commit.
 | channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 020 |
 | outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2), notch 40.0% | floorplan log, runs 018 and 019 |
 | scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, run 020 |
-| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels. All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 019 |
+| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 020 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps); top misses: 51.4 ps at SS, 30 of 196 port registers over (sign-off) | run 020 |
-| routing and DRC | no violation | engine and top: sign-off's `routing` and `drc` pass; top `lvs`: 3 shorts | run 019 |
+| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | run 020 |
 
 ## What is closed and what is open
 
