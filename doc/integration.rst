@@ -337,7 +337,7 @@ are in the Results document.
 Status
 ------
 
-The block is not signed off; its engine is (run 019). Run 019's routed top of
-the current outline passes sign-off's drc, routing and rtl checks, and misses slack, clocks,
-electrical, lvs (3 shorts between top wires and the engines' margins) and the engine abstract's
-match. The hand-off views of run 019 are of that top.
+The block is not signed off; its engine is (run 020). Run 020's routed top passes sign-off's
+lvs, macros, drc, routing and rtl checks, and misses slack (setup -115.3 ps at SS, shift hold
+-236.3 ps at SS), clocks (clock pin slew and port register skew) and electrical. The hand-off
+views of run 020 are of that top and of the signed-off engine.

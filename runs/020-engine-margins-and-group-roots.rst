@@ -246,6 +246,14 @@ Own scripts on the routed levels
   behind its pin; func hold -88.6 ps at SS and -45.4 ps at FF; shift hold -233.3 ps at SS and
   -175.8 ps at FF (review row 60).
 
+- ``make handoff RUN=020`` wrote both levels' views, 42 files with their manifest, from the
+  final databases of this run; ``make chain-file-check`` passes at both levels (20 chains and
+  8,073 flops; 180 chains and 74,085 flops).
+- ``make ir-capture``: 0.60% and 0.58% for both levels with 2 pulses in 64 cycles, as in run 019.
+
+CI from a clean clone with an empty HOME passed at 30ea358 and at 210a6d7 (10 of 10 steps, about
+18 minutes each).
+
 What comes next
 ---------------
 
