@@ -589,9 +589,11 @@ Rows 18 to 54 were found while the design was built.
        up to 236.3 ps of hold miss at SS on run 020's routed top. Repairing them in the flow
        put up to twelve hold buffers on functional paths and func setup at -448.5 ps.
      - high
-     - None yet; the flow's shift hold repair leaves the D pins out (30ea358). The shift clocks
-       need balancing where such paths cross, or the crossings a reason of their own.
-     - sign-off's shift hold on a top built with such a balance
+     - The shift session delays each group and engine clock mux's shift input until its
+       registers meet the latest tree of its phase, and times the D pins again; func clocks are
+       untouched. On run 020's tree database at SS: 107 delay buffers, shift hold -214.6 ps to
+       -22.9 ps before the repair and +10.7 ps after 22 hold buffers (not built through).
+     - sign-off's shift hold on a top built with it
      - open
    * - 59
      - The group root that clocks the hub's port registers is balanced at their mean, but

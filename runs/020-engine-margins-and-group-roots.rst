@@ -259,9 +259,16 @@ What comes next
 
 - Shift clocks (row 58): in shift the trees of the core groups, the fabric groups and the
   engines hang from one phase gate, and only the core roots carry the delay that func needs.
-  Delay on the shift inputs of the fabric group muxes and of the engine clock muxes alone, by
-  the difference of their trees from the core groups', would line them up in shift without
-  touching func; the D-pin checks can then be repaired in the flow again.
+  Delay on the shift clock inputs of the muxes alone lines them up in shift without touching
+  func. The shift session now does this (``balance_shift_clocks`` in
+  ``flow/wendover_ime/cts_shift.tcl``) and times the D pins again. Judged on run 020's tree
+  database in the SS session alone, after this run and not built through: each mux's shift
+  input waits until its registers meet the latest tree of its phase (the fabric groups by 208
+  to 333 ps, engines 3, 4 and 7 by 226 to 345 ps), 107 delay buffers in all; shift hold went
+  from -214.6 ps (TNS -11.7 ns, D pins included) to -22.9 ps before the repair, and the repair
+  then needed 22 hold buffers to reach +10.7 ps, where run 020's build had taken 221 at SS with
+  the D pins left out. A first trial that met the core groups' mean instead of the latest tree
+  read +1.0 ps with 96 buffers before any repair. Shift setup stays at +935.6 ps.
 - Port registers (row 59): feed the decoder's held-data gate earlier, or give its subtree one
   level less, so that group 0's port registers fit the 94 ps window.
 - The broadcast into the engines (row 60) and the survivor selector's setup: buffering at the

@@ -43,17 +43,6 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_nets shifting] -filter "direction == output"]
 
-# A scan flop takes SI while the chains shift, so the hold checks at its D pin guard no data in
-# shift, but with scan_en left free this session times them between the shift phases' trees. On
-# run 020's first tree it put 2,496 hold buffers in at SS and 1,108 at FF for them, twelve in a
-# row on the reference read path into broadcast_hub, and func setup then read -448.5 ps at global
-# route; so the D pins are left out here. Sign-off's shift mode times them all the same: on run
-# 020's routed top they missed hold by up to 236.3 ps at SS, where the core groups' trees, delayed
-# to the engines in func, stand after the fabric groups' and the engines' on the same shift clock.
-# Balancing the shift clocks where such paths cross is open (runs/020).
-set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-puts "Shift hold at the D pins of [llength $scan_flops] scan flops is not timed"
 
 proc shift_hold {label} {
     puts "Shift hold $label"
@@ -63,6 +52,125 @@ proc shift_hold {label} {
         puts "Worst shift hold paths at $corner"
         report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
     }
+}
+shift_hold "before balancing"
+
+# Balance the shift clocks where data crosses between trees on one phase
+# In shift each core group mux, fabric group mux and engine clock mux takes its phase's shift
+# clock, so functional paths between them are paths on one clock, whose hold sign-off times at
+# the scan flops' D pins. Only the core roots carry the delay that func needs (to the engines'
+# registers), so the fabric groups' trees and the engines stood up to 343 ps before the core
+# groups' on the same phase (run 020's routed top: shift hold -236.3 ps at SS). Left to the hold
+# repair, those checks took up to twelve hold buffers on a functional path (func setup -448.5 ps
+# at global route, run 020's first tree). Here each mux's shift clock input waits with delay
+# buffers until its registers' mean arrival meets that of the latest tree on its phase; the
+# functional clock inputs are untouched. On run 020's tree database at SS this took 96 buffers and
+# shift hold from -214.6 ps to +1.0 ps before any hold repair.
+proc shift_arrivals {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set out {}
+    dict for {clock corners} $times {
+        if {[string match shift_clk* $clock] && [dict exists $corners SS]} {
+            dict set out $clock [sta::time_sta_ui [dict get $corners SS]]
+        }
+    }
+    return $out
+}
+proc shift_sinks_below {net} {
+    set pins {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
+            set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            if {$output ne ""} {
+                lappend pins {*}[shift_sinks_below $output]
+            }
+        } elseif {[get_property $load is_register_clock]} {
+            lappend pins $load
+        }
+    }
+    return $pins
+}
+# The phase and mean shift clock arrival of the registers that a mux clocks, or nothing
+proc shift_tree_mean {mux} {
+    if {[string match u_engine_clock* [get_full_name $mux]]} {
+        regexp {u_engine_clock([0-9])} [get_full_name $mux] -> engine
+        set times [shift_arrivals [get_pins u_engine$engine/clk]]
+        if {[dict size $times] != 1} {
+            return ""
+        }
+        dict for {clock time} $times {
+            return [list $clock [expr {$time + $::engine_latency}]]
+        }
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
+    set sum 0.0
+    set count 0
+    foreach pin [shift_sinks_below $net] {
+        set times [shift_arrivals $pin]
+        if {[dict size $times] == 1} {
+            dict for {clock time} $times {
+                set sum [expr {$sum + $time}]
+                incr count
+            }
+        }
+    }
+    if {!$count} {
+        return ""
+    }
+    return [list $clock [expr {$sum / $count}]]
+}
+proc balance_shift_clocks {} {
+    global clock_buffer vt_tag
+    sta::worst_slack_cmd min
+    set muxes [get_cells {*u_core_group*.u_cell *u_fabric_group*.u_cell u_engine_clock*.u_mux.u_cell}]
+    set means {}
+    set latest [dict create]
+    foreach mux $muxes {
+        set mean [shift_tree_mean $mux]
+        if {$mean eq ""} {
+            continue
+        }
+        lassign $mean clock time
+        lappend means [list $mux $clock $time]
+        if {![dict exists $latest $clock] || [dict get $latest $clock] < $time} {
+            dict set latest $clock $time
+        }
+    }
+    set added 0
+    foreach entry $means {
+        lassign $entry mux clock time
+        set short [expr {[dict get $latest $clock] - $time}]
+        set count [expr {int(round($short / 23.0))}]
+        puts [format "%s on %s: registers at %.1f ps, %.1f ps before the latest, %d delay buffers" \
+            [get_full_name $mux] $clock $time $short $count]
+        set input ""
+        foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
+            if {[dict size [shift_arrivals $pin]]} {
+                set input $pin
+            }
+        }
+        if {$input eq ""} {
+            continue
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [[sta::sta_to_db_pin $input] getAvgXY] ok x y
+            insert_buffer -buffer_cell ${clock_buffer}_$vt_tag -load_pins [list $input] \
+                -net [get_nets -of_objects $input] -buffer_name shift_clock_delay_$added \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr added
+        }
+    }
+    puts "Shift clocks balanced with $added delay buffers"
+    estimate_parasitics -placement
+}
+
+# The first session, at SS, balances; the second repairs hold on the balanced tree
+if {$::corners eq "SS"} {
+    set channel [open build/ime_engine/$::env(BLOCK_VIEWS)/ime_engine_SS.latency]
+    set engine_latency [string trim [read $channel]]
+    close $channel
+    balance_shift_clocks
 }
 shift_hold "before repair"
 

@@ -86,8 +86,10 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   hold -236.3 ps at SS and -175.8 ps at FF at D pins on paths between trees that share a shift
   clock (review row 58). The routed repair is off for the top: on run 019's routed top it
   changed 5,308 cells, and its incremental global route had not ended after 70 minutes. The
-  shift clocks are not balanced where data crosses between the core groups, the fabric groups
-  and the engines.
+  shift session now balances the shift clocks where data crosses between the core groups, the
+  fabric groups and the engines (on run 020's tree database: shift hold -214.6 ps to +10.7 ps
+  with 107 delay and 22 hold buffers), which no build has run through yet: the next `make top`
+  rebuilds the top from its tree stage.
 - Top clocks (run 020): clock pin slew 133.6 ps at TT on 24 of 9,511 pins; port skew 51.4 ps at
   SS against 47.15 ps (30 of 196 port registers), since the hub's port registers spread over
   about 110 ps below their group root (review row 59).
