@@ -39,7 +39,7 @@ are removed.)
   (run 019: -193.1 ps), electrical 173 pins over at SS (run 019: 969). The shift hold misses are
   D-pin checks between trees that share a shift clock, which the flow's shift repair leaves out
   (review row 58).
-- CI from a clean clone with an empty HOME passed at 30ea358 and 210a6d7 (10 of 10 steps, about
+- CI from a clean clone with an empty HOME passed at 30ea358, 210a6d7 and f22b78d (10 of 10 steps, about
   18 minutes each).
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
