@@ -20,10 +20,15 @@ wendover_ime_BLOCKS = ime_engine
 # A stage's stamp holds its thread count, since results repeat exactly only at a fixed count.
 # The top's detailed route is the longest stage of the build, so it gets more of the machine.
 ime_engine_THREADS ?= 8
-wendover_ime_THREADS ?= 7
+# The top's stages run on four threads, but for its global route (seven), its detailed route and
+# its routed repair (below), so that two trials of its tree fit on the machine side by side.
+wendover_ime_THREADS ?= 4
+wendover_ime_5_1_grt_THREADS ?= 7
 # A stage may have a count of its own, LEVEL_STAGE_THREADS. The top's detailed route takes the
 # machine's 15 cores but one, since nothing else runs beside it.
 wendover_ime_5_2_route_THREADS ?= 14
+# The routed repair of the top runs alone as well, and its reroute is a detailed route.
+wendover_ime_5_2_eco_THREADS ?= 14
 threads = $(or $($(1)_$(2)_THREADS),$($(1)_THREADS))
 
 CORNERS := SS TT FF

@@ -614,3 +614,37 @@ Rows 18 to 54 were found while the design was built.
      - None yet: the broadcast to the engines needs its own buffering at the engines' pins.
      - ``make flat-timing`` on a top built so
      - open
+   * - 61
+     - The survivor selector's held costs and its survivor registers stand below clock gates
+       whose branches of the top's tree reach them 106 ps and 250 ps after the free-running
+       registers that they feed: func setup -115.3 ps at SS from ``u_selector.cost[195]_reg``
+       into ``u_selector.beats[174]_reg`` (61 endpoints) and -110.1 ps from the survivor
+       registers into ``u_builder.chosen_y`` on run 020's routed top, with the clock gate
+       balancing of row 32 in place.
+     - high
+     - The survivor registers take an enable on the free-running clock instead of a gate. A
+       copy of the costs onto the free-running clock ahead of the compare (a fourth selection
+       cycle, survivor latency 13.9 of 16 cycles) was tried, but the tree builder stopped on a
+       segmentation fault while cloning clock gates on that netlist (twice, in
+       ``cloneClockGaters``), so the costs stay gated and the routed repair takes that path.
+     - sign-off's ``slack`` on a routed top built with it; ``make latency``
+     - open
+   * - 62
+     - The tree builder's leaf clusters reach far along the spine in places: on run 020's tree a
+       leaf buffer drove ``engine_middle[16]_reg`` 113 um away, and that pin read 133.6 ps of
+       slew at TT at sign-off against 60 ps, with 23 more pins over on such nets.
+     - medium
+     - After the balancing, the registers more than 40 um from their leaf buffer hang on a
+       buffer of their own at their centre, grouped within 25 um.
+     - sign-off's ``clocks`` clock slew items on a top built with it
+     - open
+   * - 63
+     - The top had no routed repair (route_eco off since run 019, whose repair changed 5,308
+       cells and whose incremental global route did not end in 70 minutes), so its slew misses
+       (173 pins over 320 ps at SS) and the port hold misses of run 020 stood at sign-off.
+     - high
+     - The routed repair is on for the top. On run 020's routed database it changed 1,263
+       cells (475 resized, 7 cloned, 32 slew and 492 hold buffers) and took its own timing,
+       before the reroute, from -115.3 ps to -30.9 ps setup and -34.7 ps to -0.2 ps func hold.
+     - sign-off's ``slack`` and ``electrical`` on a routed top built with it
+     - open

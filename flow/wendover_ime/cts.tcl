@@ -415,6 +415,74 @@ proc balance_port_registers {clock limit} {
     report_port_offsets $clock $pins "After balancing"
 }
 
+# Take delay buffers off a group root whose port registers stand late of the clock's mean
+# The group roots are delayed to the latest root's mean first; the clock gates fed earlier after
+# that pull the clock's mean forward, so a root that holds only port registers ends late of it:
+# the formatter's root put its 66 port registers 52.9 ps after the mean of clk_core on run 020's
+# tree, and sign-off read port skew 51.4 ps at SS against 47.15 ps there. Each such root gives up
+# the delay buffer nearest its mux, one a round, while its port registers' mean lies more than
+# the limit after the clock's. On run 020's tree database at a limit of 15 ps, three buffers put
+# the formatter's at +16.4 ps and a fourth group 0's at about 0, and every port register of
+# clk_core then stood within -27.8 to +16.6 ps of the mean (before: -15.0 to +57.5 ps).
+proc trim_port_roots {clock limit} {
+    set removed 0
+    for {set round 0} {$round < 6} {incr round} {
+        sta::worst_slack_cmd max
+        set mean [mean_clock_arrival $clock SS]
+        set trimmed 0
+        foreach root [group_roots] {
+            lassign $root net root_clock
+            if {$root_clock ne $clock} {
+                continue
+            }
+            set times {}
+            foreach pin [clock_sinks_below $net] {
+                if {[dict exists $::port_pins [get_full_name $pin]]} {
+                    set time [arrival_at_clock $pin $clock]
+                    if {$time ne ""} {
+                        lappend times $time
+                    }
+                }
+            }
+            if {![llength $times]} {
+                continue
+            }
+            set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+            if {$late <= $limit} {
+                continue
+            }
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] != 1} {
+                continue
+            }
+            set buffer [get_cells -of_objects $loads]
+            set buffer_name [get_full_name $buffer]
+            if {![string match *group_clock_delay* $buffer_name]} {
+                continue
+            }
+            set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+            set output_name [get_full_name $output]
+            set db_net [sta::sta_to_db_net $net]
+            foreach load [get_pins -of_objects $output -filter "direction == input"] {
+                set iterm [sta::sta_to_db_pin $load]
+                $iterm disconnect
+                $iterm connect $db_net
+            }
+            delete_instance $buffer
+            delete_net [get_nets $output_name]
+            puts [format "Round %d: root %s's %d port registers %+.1f ps of the mean of %s, took off %s" \
+                $round [get_full_name $net] [llength $times] $late $clock $buffer_name]
+            incr trimmed
+            incr removed
+        }
+        if {!$trimmed} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    puts "Port roots of $clock: $removed delay buffers taken off"
+}
+
 # Balance the group roots, then the registers on port paths of both clocks, then the engines
 # against the new mean
 set port_pins [dict create]
@@ -430,6 +498,9 @@ puts [format "Group roots balanced, top registers' mean arrival %.1f ps" $top_me
 # 30 ps at SS leaves 17 ps of the 47 ps window for the other corners and the routed wires.
 balance_clock_gates clk_core 20.0
 balance_clock_gates clk_fabric 20.0
+# A root whose port registers average 25 ps late keeps 22 ps of the window for their spread.
+trim_port_roots clk_core 25.0
+trim_port_roots clk_fabric 25.0
 balance_port_registers clk_core 30.0
 balance_port_registers clk_fabric 30.0
 set top_mean [mean_clock_arrival clk_core SS]
@@ -449,6 +520,67 @@ foreach engine {0 1 2 3 4 5 6 7} {
     }
     puts [format "Engine %d: %d delay buffers, registers %+.1f ps from the top's mean" $engine $added [expr {-$lead}]]
 }
+
+# Give the far registers of a leaf net a buffer of their own beside them
+# The tree builder's clusters reach far along the spine in places: on run 020's tree a leaf
+# buffer drove engine_middle[16]_reg 113 um away and seven registers beside itself, and that pin
+# read 133.6 ps of slew at TT at sign-off against 60 ps, with 23 more over the limit on such
+# nets. The far registers of each leaf net, grouped within 25 um of each other, hang on a
+# buffer at their centre, driven from the leaf net; their arrival moves by about a buffer less
+# the long wire's delay.
+set leaf_reach 40.0
+proc split_far_leaves {reach} {
+    global clock_buffer vt_tag
+    set split 0
+    set moved 0
+    foreach net [get_nets -quiet clknet_*] {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x0 y0
+        set far {}
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {![get_property $load is_register_clock]} {
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+            if {[ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]] > $reach} {
+                lappend far [list $load $x $y]
+            }
+        }
+        set index 0
+        while {[llength $far]} {
+            lassign [lindex $far 0] first fx fy
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry load x y
+                if {[ord::dbu_to_microns [expr {abs($x - $fx) + abs($y - $fy)}]] <= 25.0} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                set sx [expr {$sx + [lindex $entry 1]}]
+                set sy [expr {$sy + [lindex $entry 2]}]
+            }
+            set count [llength $group]
+            insert_buffer -buffer_cell ${clock_buffer}_$vt_tag -net $net -load_pins [lmap entry $group {lindex $entry 0}] \
+                -buffer_name far_leaf_[incr split] \
+                -location [list [ord::dbu_to_microns [expr {$sx / $count}]] [ord::dbu_to_microns [expr {$sy / $count}]]]
+            incr moved $count
+            incr index
+        }
+    }
+    puts "Far leaves: $moved registers more than $reach um from their leaf buffer now hang on $split buffers of their own"
+}
+split_far_leaves $leaf_reach
+estimate_parasitics -placement
 
 # Remove the tree's buffers that the balancing left without a load
 # Feeding a clock gate from an earlier node can take the last load off a leaf buffer. Four such

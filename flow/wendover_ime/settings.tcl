@@ -68,6 +68,9 @@ set route_options {-drc_report_iter_step 8}
 # keeps the engine's margins on the global routes' estimates.
 set route_margins [dict create slew 20 setup 30]
 # The routed repair of run 019's routed top changed 5,308 cells and took the wires off 27,879
-# nets, and its incremental global route of them had not ended after 70 minutes, so the top skips
-# the routed repair for now, and its misses after global routing stand.
-set route_eco 0
+# nets, and its incremental global route of them had not ended after 70 minutes. On run 020's
+# routed top, whose repair after global routing keeps margins, it resized 475 cells, cloned 7 and
+# added 32 slew and 492 hold buffers (1,263 cells, 11,278 nets rerouted), and took setup at SS
+# from -115.3 ps to -30.9 ps and func hold from -34.7 ps to -0.2 ps in its own timing, so the top
+# repairs on its routed wires as the engine does.
+set route_eco 1

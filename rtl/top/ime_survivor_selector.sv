@@ -32,7 +32,6 @@ module ime_survivor_selector (
   logic [CANDIDATES-1:0][3:0]            rank;
   logic [CANDIDATES-1:0][3:0]            rank_next;
   logic [7:0]            hold_clk;
-  logic                  survivor_clk;
   logic [6:0]            picked_dx [8];
   logic [6:0]            picked_dy [8];
 
@@ -111,12 +110,9 @@ module ime_survivor_selector (
   end
 
   // Give survivor s the candidate of rank s
-  ime_clock_gate u_survivor_gate (
-    .clk(clk),
-    .enable(rank_step),
-    .test_enable(test_enable),
-    .gated_clk(survivor_clk)
-  );
+  // The survivor registers take an enable on the free-running clock rather than a clock gate:
+  // below a gate their branch of the tree reached them about 250 ps after the free-running
+  // request builder that reads them, which missed setup at SS by up to 110 ps (run 020).
 
   always_comb begin
     for (int survivor = 0; survivor < 8; survivor++) begin
@@ -129,10 +125,12 @@ module ime_survivor_selector (
     end
   end
 
-  always_ff @(posedge survivor_clk) begin
-    for (int survivor = 0; survivor < 8; survivor++) begin
-      survivor_x[survivor] <= {picked_dx[survivor][6], picked_dx[survivor], 2'b00};
-      survivor_y[survivor] <= {picked_dy[survivor][6], picked_dy[survivor], 2'b00};
+  always_ff @(posedge clk) begin
+    if (rank_step) begin
+      for (int survivor = 0; survivor < 8; survivor++) begin
+        survivor_x[survivor] <= {picked_dx[survivor][6], picked_dx[survivor], 2'b00};
+        survivor_y[survivor] <= {picked_dy[survivor][6], picked_dy[survivor], 2'b00};
+      end
     end
   end
 
