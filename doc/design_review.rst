@@ -592,8 +592,10 @@ Rows 18 to 54 were found while the design was built.
      - The shift session delays each group and engine clock mux's shift input until its
        registers meet the latest tree of its phase, and times the D pins again; func clocks are
        untouched. On run 020's tree database at SS: 107 delay buffers, shift hold -214.6 ps to
-       -22.9 ps before the repair and +10.7 ps after 22 hold buffers (not built through).
-     - sign-off's shift hold on a top built with it
+       -22.9 ps before the repair and +10.7 ps after 22 hold buffers.
+     - sign-off's shift hold on run 021's routed top: -3.0 ps at SS (1 endpoint) and -24.8 ps
+       at FF (45 endpoints), against -236.3 and -175.8 ps on run 020's; the routed repair
+       repairs func hold only, and the routed wires took back part of the tree stage's +10.0 ps
      - open
    * - 59
      - The group root that clocks the hub's port registers is balanced at their mean, but
@@ -602,9 +604,14 @@ Rows 18 to 54 were found while the design was built.
        51.4 ps at SS against 47.15 ps on run 020's routed top, and port hold misses at
        ``ctu_data`` and ``res_ready``.
      - medium
-     - None yet: a shallower tree under the decoder's gate, or the gate fed earlier.
-     - sign-off's ``clocks`` port skew items
-     - open
+     - The formatter's root held its port registers alone and stood 52.9 ps late once the
+       clock gates, fed earlier, had pulled the mean forward. A group root whose port registers
+       average more than 25 ps after the clock's mean now gives up delay buffers (47101a3).
+     - sign-off's ``clocks`` on run 021's routed top: every port skew item passes (run 021's
+       tree: ``clk_core``'s port registers within -12.9 to +11.3 ps of the mean); the
+       ``ctu_data`` and ``res_ready`` hold misses are gone (func hold -16.7 ps at FF, at a
+       scan input)
+     - closed
    * - 60
      - Flat timing across both levels reads setup -232.4 ps at SS from ``broadcast_edge[157]_reg``
        into an engine 7 input register, through a 684 ps stage from a BUFx24 of the top to the
@@ -612,7 +619,8 @@ Rows 18 to 54 were found while the design was built.
        its worst path at -115.3 ps.
      - high
      - None yet: the broadcast to the engines needs its own buffering at the engines' pins.
-     - ``make flat-timing`` on a top built so
+     - ``make flat-timing``: on run 021's routed levels, setup -180.8 ps at SS, again from
+       ``broadcast_edge`` into engine 7's CTU buffer
      - open
    * - 61
      - The survivor selector's held costs and its survivor registers stand below clock gates
@@ -627,7 +635,10 @@ Rows 18 to 54 were found while the design was built.
        cycle, survivor latency 13.9 of 16 cycles) was tried, but the tree builder stopped on a
        segmentation fault while cloning clock gates on that netlist (twice, in
        ``cloneClockGaters``), so the costs stay gated and the routed repair takes that path.
-     - sign-off's ``slack`` on a routed top built with it; ``make latency``
+     - sign-off's ``slack`` on run 021's routed top: the compare paths no longer lead; setup
+       -87.2 ps at SS, still from a survivor register into ``u_builder.chosen_y``, now through
+       seven hold buffers that serve the spine's pipeline register on the same net;
+       ``make latency``: 12.9 of 16 cycles
      - open
    * - 62
      - The tree builder's leaf clusters reach far along the spine in places: on run 020's tree a
@@ -636,7 +647,9 @@ Rows 18 to 54 were found while the design was built.
      - medium
      - After the balancing, the registers more than 40 um from their leaf buffer hang on a
        buffer of their own at their centre, grouped within 25 um.
-     - sign-off's ``clocks`` clock slew items on a top built with it
+     - sign-off's ``clocks`` on run 021's routed top: 40 registers on 28 buffers; 15 pins over
+       60 ps at TT, against 24, worst ``scan_phase[0]_reg/CLK`` at 130.1 ps, on a net that is not
+       one of the tree builder's leaves
      - open
    * - 63
      - The top had no routed repair (route_eco off since run 019, whose repair changed 5,308
@@ -646,5 +659,7 @@ Rows 18 to 54 were found while the design was built.
      - The routed repair is on for the top. On run 020's routed database it changed 1,263
        cells (475 resized, 7 cloned, 32 slew and 492 hold buffers) and took its own timing,
        before the reroute, from -115.3 ps to -30.9 ps setup and -34.7 ps to -0.2 ps func hold.
-     - sign-off's ``slack`` and ``electrical`` on a routed top built with it
+     - sign-off on run 021's routed top: ``electrical`` 107 pins over 320 ps at SS (run 020:
+       173) and no capacitance miss; func hold -16.7 ps at FF on 2 endpoints (run 020: -64.2 ps
+       at SS, 415 endpoints); setup -87.2 ps, 154 endpoints (run 020: -115.3 ps, 240)
      - open

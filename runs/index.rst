@@ -283,3 +283,15 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 violations after detailed routing; drc passes
      - 9,009 um2
      - 32,019 at synthesis
+   * - :doc:`021 <021-survivor-enable-and-routed-repair>`
+     - 47101a3
+     - top
+     - sign-off in full: SIGNOFF FAIL; drc, routing, lvs, rtl, ir pass; levels failed on the
+       engine report's fingerprint; slack, clocks, electrical open
+     - -87.2 ps
+     - -2.90 ns
+     - -16.7 ps at FF in func; -24.8 ps at FF in shift
+     - 0 after extra iterations
+     - 0 violations after detailed routing and the routed repair; drc passes
+     - 9,170 um2
+     - 32,405 at synthesis

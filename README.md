@@ -9,38 +9,35 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The top's final database (run 020, drawn by make picture-final): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
+![The top's final database (run 021, drawn by make picture-final): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
 
 The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
 **SIGNOFF PASS** (28 checks) on the final database of run 020, built from bc64a40 and judged at
-94c09f8 ([runs/020](runs/020-engine-margins-and-group-roots.rst)). The top is not: run 020's
-routed top (built at 30ea358, judged at that commit) ends **SIGNOFF FAIL**: it passes `lvs`,
-`macros`, `drc`, `routing`, `rtl` and 20 more checks, and misses slack (setup -115.3 ps at SS,
-shift hold -236.3 ps), clocks (slew 133.6 ps at TT, port skew 51.4 ps) and electrical (173
-pins over the slew limit), each on the pending list with its figure and cause. (`macros` and
-`lvs` were reported failed only because their pending rows had nothing left to cover; the rows
-are removed.)
+94c09f8 ([runs/020](runs/020-engine-margins-and-group-roots.rst)). The top is not: run 021's
+routed top (built and judged at 47101a3, [runs/021](runs/021-survivor-enable-and-routed-repair.rst))
+ends **SIGNOFF FAIL** (26 passed; `levels` failed on the engine report's age): it passes `lvs`, `macros`, `drc`, `routing`, `rtl`, `ir` and the
+rest, and misses slack (setup -87.2 ps at SS on 154 endpoints, func hold -16.7 ps at FF on 2,
+shift hold -3.0 ps at SS and -24.8 ps at FF), clocks (slew 130.1 ps at TT on 15 pins; every
+port skew item now passes) and electrical (107 pins over the slew limit at SS), each on the
+pending list with its figure and cause.
 
-**Run 020 (bc64a40 to 30ea358).**
+**Run 021 (47101a3).**
 
-- The engine's router is kept out of the core's east and west margins by routing blockages on
-  M1 to M6, so the engine's placed and final abstracts now have the same obstructions (run 019:
-  145.8 against 146.723 um, the cause of the top's 3 lvs shorts and the macros miss). The
-  engine was rebuilt from its power grid and signed off again: setup +2.75 ps at SS, hold
-  +9.26 ps at FF, static drop 0.306% VDD and 0.254% VSS against 0.4% (an estimate), clock
-  slew 29.9 ps.
-- The top's clock groups were each balanced against no other (root means from 944 to 1,279 ps
-  on run 019's routed top, and setup -193.1 ps between groups 2 and 1). Each group root now
-  waits with delay buffers for a common target; clock gates move only to nodes within 80 um
-  (a move of 210 um had left 0.55 ns of slew); each tie cell stands beside its load (a tie
-  660 um away had left 1.57 ns of slew); and the shift-mode hold repair no longer times the
-  scan flops' D pins, which had put twelve hold buffers in a row on functional paths.
-- Run 020's top at sign-off: lvs passes (run 019: 3 shorts), macros passes, setup -115.3 ps
-  (run 019: -193.1 ps), electrical 173 pins over at SS (run 019: 969). The shift hold misses are
-  D-pin checks between trees that share a shift clock, which the flow's shift repair leaves out
-  (review row 58).
-- CI from a clean clone with an empty HOME passed at 30ea358, 210a6d7 and f22b78d (10 of 10 steps, about
-  18 minutes each).
+- The survivor registers take an enable on the free-running clock instead of a clock gate,
+  whose branch reached them about 250 ps after the request builder that reads them. A copy of
+  the costs ahead of the compare was tried too, but the tree builder stopped on a segmentation
+  fault on that netlist, and it was dropped.
+- After the tree's balancing, registers more than 40 um from their leaf buffer get a buffer of
+  their own (run 020: 133.6 ps of clock slew at a register 113 um from its leaf buffer), and
+  group roots whose port registers stand more than 25 ps late of the clock's mean give up delay
+  buffers (run 020: port skew 51.4 ps against 47.15 ps; now every port skew item passes).
+- The shift session balances the shift clocks at the group and engine clock muxes (c3644f3):
+  shift hold at sign-off -3.0 ps at SS and -24.8 ps at FF, against -236.3 and -175.8 ps.
+- The routed repair is on for the top: 3,024 cells changed, 19,556 nets rerouted to 0
+  violations; setup -87.2 ps against -115.3, func hold -16.7 ps against -64.2, 107 slew misses
+  against 173.
+- CI from a clean clone with an empty HOME passed at 47101a3 (10 of 10 steps, about 18
+  minutes).
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -50,19 +47,19 @@ each run's commit.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off of both levels, run 020 |
-| survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 30ea358, run 020 |
+| survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 47101a3, run 021 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +2.75 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 020 (built from bc64a40, judged at 94c09f8) |
-| core clock, top | 0.943 ns at SS with OCV | routed top: setup -115.3 ps at SS (240 endpoints), func hold -64.2 ps at SS and -57.7 ps at FF, shift hold -236.3 ps at SS and -175.8 ps at FF (sign-off) | run 020 (routed top of 30ea358) |
-| cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,027 the top (synthesis) | runs 019, 016 |
+| core clock, top | 0.943 ns at SS with OCV | routed top: setup -87.2 ps at SS (154 endpoints), func hold -16.7 ps at FF (2 endpoints), shift hold -3.0 ps at SS and -24.8 ps at FF (sign-off) | run 021 (routed top of 47101a3) |
+| cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,405 the top (synthesis) | runs 019, 021 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 14.3% engine, 12.3% top (final databases) | `make layout-check`, run 020 |
+| SLVT | at most 32% of cells | 14.3% engine (run 020), 11.7% top (run 021) (final databases) | `make layout-check` |
 | engine utilization | 52%, within one point | 52.6% (7,354 um2 of cells in 13,971 um2; die 146.88 x 174.96 um, 25,698 um2, at most 26,000) | `make layout-check`, run 020 |
-| channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 020 |
+| channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 021 |
 | outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2), notch 40.0% | floorplan log, runs 018 and 019 |
-| scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, run 020 |
-| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 020 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps); top misses: 51.4 ps at SS, 30 of 196 port registers over (sign-off) | run 020 |
-| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | run 020 |
+| scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, runs 020 (engine) and 021 (top) |
+| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%, run 020). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 021 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps, run 020); top passes every port skew item (sign-off, run 021) | runs 020, 021 |
+| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 020, 021 |
 
 ## What is closed and what is open
 
@@ -70,34 +67,37 @@ Closed: the full-size RTL of both levels passes its self-checking bench (16 runs
 with coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its
 reason in runs 013 and 014); the reference model and its 33 tests; **the engine, signed off**
 (SIGNOFF PASS, run 020) with its layout check, chain check and scan simulation passing; the
-top's gate-level bench, `rtl`, `lvs` and `macros` at sign-off (run 020); the top's layout check
-(run 020); the scan chain check and scan shift simulation of both levels; the four-state reset
+top's gate-level bench, `rtl`, `lvs`, `drc`, `macros` and port skew at sign-off (run 021); the top's
+layout check (run 021); the scan chain check and scan shift simulation of both levels; the four-state reset
 simulation of both netlists; the survivor latency; the static IR drop of both routed levels in
 every mode (estimates).
 
 **RTL freeze is declared at d59a9dd.** From that commit on, an RTL change needs a reason from
-a report, a review or a failing test, given in its commit message. No RTL has changed since.
+a report, a review or a failing test, given in its commit message. Since then the survivor
+registers took an enable in place of a clock gate (47101a3), for run 020's sign-off setup miss.
 
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top timing (sign-off, run 020): setup -115.3 ps at SS inside the survivor selector (240
-  endpoints); func hold -64.2 ps at SS and -57.7 ps at FF on port paths into the hub; shift
-  hold -236.3 ps at SS and -175.8 ps at FF at D pins on paths between trees that share a shift
-  clock (review row 58). The routed repair is off for the top: on run 019's routed top it
-  changed 5,308 cells, and its incremental global route had not ended after 70 minutes. The
-  shift session now balances the shift clocks where data crosses between the core groups, the
-  fabric groups and the engines (on run 020's tree database: shift hold -214.6 ps to +10.7 ps
-  with 107 delay and 22 hold buffers), which no build has run through yet: the next `make top`
-  rebuilds the top from its tree stage.
-- Top clocks (run 020): clock pin slew 133.6 ps at TT on 24 of 9,511 pins; port skew 51.4 ps at
-  SS against 47.15 ps (30 of 196 port registers), since the hub's port registers spread over
-  about 110 ps below their group root (review row 59).
-- Top electrical (run 020): 173 pins over 320 ps at SS (worst 0.44 ns at a data pin), 1 pin
-  0.01 fF over its capacitance limit.
-- Flat timing across both routed levels fails all six sessions (func setup -232.4 ps at SS into
-  an engine 7 input register, hold -88.6 ps at SS; shift hold -233.3 ps at SS), run 020
-  (review row 60).
+- Top timing (sign-off, run 021): setup -87.2 ps at SS on 154 endpoints, led by a survivor
+  register late on its root's tree into the request builder early on group 0's, through seven
+  hold buffers that serve another load of the same net; the registers of one root spread over
+  more than 200 ps, so balancing the roots' means does not balance such a pair. Func hold
+  -16.7 ps at FF (2 endpoints); shift hold -3.0 ps at SS and -24.8 ps at FF (45 endpoints) and
+  the `scan_phase[1]` output hold -35.8 ps at FF, since the routed repair repairs func hold
+  only (review rows 58, 61 and 63).
+- Top clocks (run 021): clock pin slew 130.1 ps at TT on 15 of 9,511 pins (worst
+  `scan_phase[0]_reg/CLK`), on nets that the far-leaf pass does not look at (review row 62).
+- Top electrical (run 021): 107 pins over 320 ps at SS, 3 at TT and FF at a group mux's clock
+  input; no capacitance miss.
+- Top `levels` (run 021): the engine's sign-off report was older than a file it fingerprints,
+  which changed at 47101a3 (the top's survivor selector); the engine's sign-off is run again at
+  that commit (runs/021).
+- Flat timing across both routed levels fails all six sessions (func setup -180.8 ps at SS into
+  engine 7's CTU buffer, hold -64.4 ps at FF; shift hold -67.7 ps at FF), run 021 (review
+  row 60).
+- The tree builder stops on a segmentation fault on a netlist that copies the selector's costs
+  onto the free-running clock (runs/021), so that fix of the compare paths is not in the design.
 - Cells: the engine is 57% over the first plan of 27,000 at the smallest accepted size; the
   plan is corrected to 42,500 and 32,000 (ceilings 85,000 and 64,000), which both levels meet.
 - Icarus 13 does not compile the engine RTL, so the four-state reset simulation runs on the
