@@ -337,7 +337,8 @@ are in the Results document.
 Status
 ------
 
-The block is not signed off; its engine is (run 020). Run 020's routed top passes sign-off's
-lvs, macros, drc, routing and rtl checks, and misses slack (setup -115.3 ps at SS, shift hold
--236.3 ps at SS), clocks (clock pin slew and port register skew) and electrical. The hand-off
-views of run 020 are of that top and of the signed-off engine.
+The block is not signed off; its engine is (run 020). Run 021's routed top passes sign-off's
+lvs, macros, drc, routing, rtl and ir checks and every port skew item, and misses slack (setup
+-87.2 ps at SS, func hold -16.7 ps at FF, shift hold -24.8 ps at FF), clock pin slew (130.1 ps at
+TT on 15 pins) and electrical (107 slew misses at SS). The hand-off views of run 021 are of that
+top and of the signed-off engine of run 020.

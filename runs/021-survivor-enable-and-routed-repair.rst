@@ -134,7 +134,13 @@ to ``runs/signoff.csv``: 32,405 cells at synthesis, 9,170.4 um2 of cells, 1.545 
      - pass
      - pass
 
-ENGINE_RESIGN
+``signoff run signoff/ime_engine.toml -j 10 --record`` was run again on run 020's engine database
+(unchanged, its files as at bc64a40) with 47101a3's tree, and gave the figures of run 020::
+
+    SIGNOFF PASS ime_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +2.753 ps at SS and hold +9.259 ps. After it, ``signoff run signoff/wendover_ime.toml
+--only levels`` on the top passes (1 of 1); the top's full sign-off was not run again.
 
 Own scripts
 -----------
@@ -162,7 +168,9 @@ The project's own scripts on the routed levels of this run:
        and -67.7 ps at FF (``scan_phase[1]_reg`` to the ``scan_phase[1]`` output); run 020:
        -232.4 ps setup, -233.3 ps shift hold at SS
    * - ``make handoff RUN=021``, ``make chain-file-check``
-     - HANDOFF_RESULT
+     - ``make handoff RUN=021`` wrote 42 files with their manifest; ``make chain-file-check`` passes
+       at both levels (``ime_engine``: 20 chains, 8,073 flops; ``wendover_ime``: 180 chains,
+       74,085 flops, every flop in its shifted place)
 
 What the remaining misses come from
 -----------------------------------
@@ -173,7 +181,39 @@ What the remaining misses come from
   register. Those buffers serve a second load of the same net, the spine's pipeline register
   towards the engines, whose clock comes later; the hold repair put them ahead of the fork. The
   registers of one root still spread over more than 200 ps, so balancing the roots' means does
-  not balance such a pair.
+  not balance such a pair. Clock arrival at SS of each core root's registers on the routed
+  top with its extracted wires (an analysis script outside the flow, func mode):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - root
+       - registers
+       - min, mean, max (ps)
+     * - ``u_core_group0``
+       - 661
+       - 958, 1,007, 1,115
+     * - ``clone_1_u_core_group0`` (the formatter)
+       - 512
+       - 1,072, 1,083, 1,101
+     * - ``u_core_group1``
+       - 1,263
+       - 1,071, 1,103, 1,171
+     * - ``u_core_group2``
+       - 1,358
+       - 1,105, 1,153, 1,273
+     * - ``u_core_group3``
+       - 32
+       - 1,085, 1,086, 1,088
+     * - ``clone_1_u_core_group3``
+       - 1,491
+       - 1,028, 1,106, 1,342
+
+  The roots' means, within 14 ps of each other after their balancing at the tree stage (placement
+  estimate, before the clock gates moved and the repairs), lie 146 ps apart once routed,
+  and ``clone_1_u_core_group3``'s registers spread over 314 ps. The next step is a tree whose
+  gated branches and far subtrees are balanced inside each root, judged at the tree stage and
+  again at global routing.
 * **Clock slew** (15 pins over 60 ps at TT, worst ``scan_phase[0]_reg/CLK`` at 130.1 ps): the far
   leaf pass only looks at the tree builder's leaf nets (``clknet_*``); these registers hang on
   other nets.

@@ -91,8 +91,9 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 - Top electrical (run 021): 107 pins over 320 ps at SS, 3 at TT and FF at a group mux's clock
   input; no capacitance miss.
 - Top `levels` (run 021): the engine's sign-off report was older than a file it fingerprints,
-  which changed at 47101a3 (the top's survivor selector); the engine's sign-off is run again at
-  that commit (runs/021).
+  which changed at 47101a3 (the top's survivor selector). The engine's sign-off was run again
+  at that commit (SIGNOFF PASS, the same figures), after which sign-off's `levels` alone passes
+  on the top; the top's full sign-off was not run again (runs/021).
 - Flat timing across both routed levels fails all six sessions (func setup -180.8 ps at SS into
   engine 7's CTU buffer, hold -64.4 ps at FF; shift hold -67.7 ps at FF), run 021 (review
   row 60).
