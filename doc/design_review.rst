@@ -646,7 +646,11 @@ Rows 18 to 54 were found while the design was built.
        slew at TT at sign-off against 60 ps, with 23 more pins over on such nets.
      - medium
      - After the balancing, the registers more than 40 um from their leaf buffer hang on a
-       buffer of their own at their centre, grouped within 25 um.
+       buffer of their own at their centre, grouped within 25 um (47101a3). The pass now looks
+       at every net that clocks a register and runs again after ``repair_clock_nets``, whose
+       trunk buffers left the phase counter's registers 144.5 and 69.1 um from their driver on
+       run 021's tree (on that database: 2 registers on 2 buffers, a second pass finds none;
+       not built through).
      - sign-off's ``clocks`` on run 021's routed top: 40 registers on 28 buffers; 15 pins over
        60 ps at TT, against 24, worst ``scan_phase[0]_reg/CLK`` at 130.1 ps, on a net that is not
        one of the tree builder's leaves

@@ -215,8 +215,12 @@ What the remaining misses come from
   gated branches and far subtrees are balanced inside each root, judged at the tree stage and
   again at global routing.
 * **Clock slew** (15 pins over 60 ps at TT, worst ``scan_phase[0]_reg/CLK`` at 130.1 ps): the far
-  leaf pass only looks at the tree builder's leaf nets (``clknet_*``); these registers hang on
-  other nets.
+  leaf pass only looked at the tree builder's leaf nets (``clknet_*``), and ran before
+  ``repair_clock_nets`` buffered the clock's trunk, which left the phase counter's two
+  registers 144.5 and 69.1 um from the trunk buffers that drive them. The pass now takes every
+  net that clocks a register and runs again after that repair (landed after this run; on this
+  run's tree database, in a scratch session, it moved those 2 registers onto 2 buffers and a
+  second pass found nothing). The other 13 pins over were not traced.
 * **Electrical** (107 pins over 320 ps at SS): the routed repair found 176 and fixed most; the
   rest, and 3 at TT and FF at ``clone_1_u_core_group0.u_cell/A2``, a group mux's clock input fed
   through ``wire4526``, remain.

@@ -525,15 +525,23 @@ foreach engine {0 1 2 3 4 5 6 7} {
 # The tree builder's clusters reach far along the spine in places: on run 020's tree a leaf
 # buffer drove engine_middle[16]_reg 113 um away and seven registers beside itself, and that pin
 # read 133.6 ps of slew at TT at sign-off against 60 ps, with 23 more over the limit on such
-# nets. The far registers of each leaf net, grouped within 25 um of each other, hang on a
-# buffer at their centre, driven from the leaf net; their arrival moves by about a buffer less
-# the long wire's delay.
+# nets. The far registers of each net that clocks a register, grouped within 25 um of each
+# other, hang on a buffer at their centre, driven from that net; their arrival moves by about a
+# buffer less the long wire's delay.
 set leaf_reach 40.0
 proc split_far_leaves {reach} {
     global clock_buffer vt_tag
     set split 0
     set moved 0
-    foreach net [get_nets -quiet clknet_*] {
+    set names [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set names [get_full_name $net] 1
+        }
+    }
+    foreach name [dict keys $names] {
+        set net [get_nets $name]
         set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
         if {$driver eq ""} {
             continue
@@ -571,7 +579,7 @@ proc split_far_leaves {reach} {
             }
             set count [llength $group]
             insert_buffer -buffer_cell ${clock_buffer}_$vt_tag -net $net -load_pins [lmap entry $group {lindex $entry 0}] \
-                -buffer_name far_leaf_[incr split] \
+                -buffer_name far_leaf_${::far_leaf_round}_[incr split] \
                 -location [list [ord::dbu_to_microns [expr {$sx / $count}]] [ord::dbu_to_microns [expr {$sy / $count}]]]
             incr moved $count
             incr index
@@ -579,6 +587,7 @@ proc split_far_leaves {reach} {
     }
     puts "Far leaves: $moved registers more than $reach um from their leaf buffer now hang on $split buffers of their own"
 }
+set far_leaf_round 0
 split_far_leaves $leaf_reach
 estimate_parasitics -placement
 
@@ -613,6 +622,15 @@ puts "Removed $removed clock buffers without a load"
 # Buffer the clock wires that the balancing made long
 estimate_parasitics -placement
 repair_clock_nets
+
+# The far registers again, on every net that clocks a register
+# On run 021's tree the pass above looked at the tree builder's leaf nets only, and the buffers
+# that repair_clock_nets then put on the clock's trunk left the phase counter's two registers
+# 144.5 and 69.1 um from the buffer that drives them: scan_phase[0]_reg/CLK read 130.1 ps of
+# slew at TT at sign-off against 60 ps.
+set far_leaf_round 1
+split_far_leaves $leaf_reach
+estimate_parasitics -placement
 
 # Repair the nets that switch only in the test modes
 # Case analysis holds test_mode and scan_en at 0 in the flow, so the enables of the shift-clock
