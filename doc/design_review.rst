@@ -649,8 +649,10 @@ Rows 18 to 54 were found while the design was built.
        buffer of their own at their centre, grouped within 25 um (47101a3). The pass now looks
        at every net that clocks a register and runs again after ``repair_clock_nets``, whose
        trunk buffers left the phase counter's registers 144.5 and 69.1 um from their driver on
-       run 021's tree (on that database: 2 registers on 2 buffers, a second pass finds none;
-       not built through).
+       run 021's tree (on that database: 2 registers on 2 buffers, a second pass finds none).
+       The tree stage at 96911cf, rebuilt from synthesis in a scratch folder, ran through: 42
+       registers on 30 buffers in the first pass, none in the second; not routed or signed
+       off.
      - sign-off's ``clocks`` on run 021's routed top: 40 registers on 28 buffers; 15 pins over
        60 ps at TT, against 24, worst ``scan_phase[0]_reg/CLK`` at 130.1 ps, on a net that is not
        one of the tree builder's leaves

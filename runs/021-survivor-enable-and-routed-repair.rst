@@ -30,7 +30,9 @@ is the tree builder's, on a legal placed database; no smaller case was made.
 That build of the survivor enable alone (synthesis to the tree, at four threads) is the one that
 continued: the top's stages now run on four threads (global route on seven, detailed route and
 routed repair on 14), and its checkpoints through the tree were taken into the build folder with
-their stamps rewritten for the landed files, whose content is the same.
+their stamps rewritten for the landed files, whose content is the same. A later rebuild from
+synthesis at four threads in a scratch build folder, from the landed files, gave the same
+synthesized netlist and the same detailed placement database, byte for byte (same MD5).
 
 Flow figures
 ------------
@@ -220,7 +222,10 @@ What the remaining misses come from
   registers 144.5 and 69.1 um from the trunk buffers that drive them. The pass now takes every
   net that clocks a register and runs again after that repair (landed after this run; on this
   run's tree database, in a scratch session, it moved those 2 registers onto 2 buffers and a
-  second pass found nothing). The other 13 pins over were not traced.
+  second pass found nothing). The tree stage at 96911cf, rebuilt from synthesis in a scratch
+  build folder, ran through in 1,372 s: 42 registers on 30 buffers in the first pass, none in
+  the second, shift hold +11.1 ps at SS and +10.0 ps at FF after its repair as in this run; it
+  was not routed or signed off. The other 13 pins over were not traced.
 * **Electrical** (107 pins over 320 ps at SS): the routed repair found 176 and fixed most; the
   rest, and 3 at TT and FF at ``clone_1_u_core_group0.u_cell/A2``, a group mux's clock input fed
   through ``wire4526``, remain.

@@ -36,7 +36,7 @@ pending list with its figure and cause.
 - The routed repair is on for the top: 3,024 cells changed, 19,556 nets rerouted to 0
   violations; setup -87.2 ps against -115.3, func hold -16.7 ps against -64.2, 107 slew misses
   against 173.
-- CI from a clean clone with an empty HOME passed at 47101a3 (10 of 10 steps, about 18
+- CI from a clean clone with an empty HOME passed at 47101a3 and 6aa4eb8 (10 of 10 steps, about 18
   minutes).
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
