@@ -61,7 +61,8 @@ endef
 openroad = openroad -no_init -no_splash -exit flow/scripts/$(1).tcl
 
 # Repair after the tree sees the slow and the fast corner at once
-# A level with a cts_shift.tcl repairs hold in shift mode after the tree, in a session of its own.
+# A level with a cts_shift.tcl repairs hold in shift mode after the tree, in a session of its own,
+# and one with an eco_late.tcl repairs again after the routed repair, on its extracted wires.
 REPAIR_CORNERS := SS FF
 
 # Stream a routed level to GDS with KLayout, the platform's layer map and the cells' own layout
@@ -119,8 +120,9 @@ $(call stage,$(1),4_cts.odb,3_5_place_dp.odb,Clock tree,flow/scripts/cts.tcl $(w
     SDC=$($(1)_CONSTRAINTS)/shift.sdc CORNERS="$(REPAIR_CORNERS)" openroad -no_init -no_splash -exit $($(1)_FLOW)/cts_shift.tcl))
 $(call stage,$(1),5_1_grt.odb,4_cts.odb,Routing,flow/scripts/global_route.tcl flow/scripts/block_type.tcl,CORNERS="$(REPAIR_CORNERS)" $(call openroad,global_route))
 $(call stage,$(1),5_2_route.odb,5_1_grt.odb,Routing,flow/scripts/detail_route.tcl,$(call openroad,detail_route))
-$(call stage,$(1),5_2_eco.odb,5_2_route.odb,Routing,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/block_type.tcl,\
-    $(call openroad,extract) && CORNERS="$(REPAIR_CORNERS)" $(call openroad,eco))
+$(call stage,$(1),5_2_eco.odb,5_2_route.odb,Routing,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/block_type.tcl \
+    $(wildcard $($(1)_FLOW)/eco_late.tcl),$(call openroad,extract) && CORNERS="$(REPAIR_CORNERS)" $(call openroad,eco)$(if \
+    $(wildcard $($(1)_FLOW)/eco_late.tcl), && CORNERS="$(REPAIR_CORNERS)" openroad -no_init -no_splash -exit $($(1)_FLOW)/eco_late.tcl))
 $(call stage,$(1),5_3_fill.odb,5_2_eco.odb,Routing,flow/scripts/fill.tcl,$(call openroad,fill))
 $(call stage,$(1),6_final.odb,5_3_fill.odb,Final,flow/scripts/final.tcl flow/scripts/stream.py,\
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,final) && $(call stream,$(1)))
