@@ -15,7 +15,7 @@
 #   slew      func at SS: each driver of a pin over the slew limit takes the next drive strength
 #             of its family, up to six steps; a net whose driver has none larger takes a
 #             buffer halfway along it
-#   func      func at SS and FF, scan_en free: hold repair, with setup at SS in view
+#   func      func at SS and FF: setup repair, then hold repair with scan_en free
 #   shift     shift at FF, then at SS, in a session each, since the shift clocks are generated
 #             clocks whose latency mixes corners when two are loaded (see cts_shift.tcl); an
 #             output port still short of hold takes delay buffers in front of it
@@ -210,8 +210,18 @@ if {$late_phase eq "slew"} {
     exit
 }
 
-# Repair hold in func, scan_en free, as the routed repair does
+# Repair setup in func, then hold with scan_en free, as the routed repair does
+# On run 021's repaired wires (after the slew step) the setup repair took setup at SS from
+# -87.2 ps to -53.2 ps and its TNS from -3.07 ns to -0.38 ns, with 163 cells resized (110 of
+# them to a faster threshold voltage) and 2 cloned, in 29 s.
 if {$late_phase eq "func"} {
+    puts "Func setup before"
+    report_worst_slack -max
+    report_tns -max
+    repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_timing_options
+    puts "Func setup after"
+    report_worst_slack -max
+    report_tns -max
     unset_case_analysis [get_ports scan_en]
     puts "Func hold before"
     report_worst_slack -min
