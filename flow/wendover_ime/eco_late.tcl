@@ -197,7 +197,11 @@ if {$late_phase eq "slew"} {
         }
         set x [expr {($x0 + $sum_x / [llength $loads]) / 2}]
         set y [expr {($y0 + $sum_y / [llength $loads]) / 2}]
+        # A hardened engine's output takes an RVT buffer.
         set vt [regsub {.*_ASAP7_75t_} [get_property [get_cells -of_objects $driver] ref_name] {}]
+        if {$vt ni {L R SL}} {
+            set vt R
+        }
         set net_option [expr {[llength $loads] > 1 ? [list -net $net] : {}}]
         insert_buffer -buffer_cell BUFx8_ASAP7_75t_$vt -load_pins $loads {*}$net_option \
             -buffer_name late_slew_buffer_$buffers \
