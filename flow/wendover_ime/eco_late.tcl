@@ -340,24 +340,62 @@ dict for {name pins} [net_pins] {
     }
 }
 
-# Take their wires off, and reconnect a pin of each so that the incremental global router
-# routes them again: the repairs were made in other sessions, where it was not listening.
-foreach name [dict keys $reroute] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Take their wires off, and let the incremental global router take them up
+# The repairs were made in other sessions, where it was not listening. A net that was there
+# before has a pin reconnected; a net that a repair session made is made again here, as the
+# repairs do in the router's own session: on run 022's top, 34 of 264 such nets only
+# reconnected got no global route, and detailed routing left them without a wire.
+proc take_up {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {![dict exists $::nets_before $name] && ![llength [$net getBTerms]]} {
+            set iterms [$net getITerms]
+            set type [$net getSigType]
+            odb::dbNet_destroy $net
+            set net [odb::dbNet_create $block $name]
+            $net setSigType $type
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
+        } else {
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm ne ""} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+}
+proc without_guides {names} {
+    set block [ord::get_db_block]
+    set out {}
+    foreach name $names {
+        if {![llength [[$block findNet $name] getGuides]]} {
+            lappend out $name
+        }
     }
+    return $out
 }
 set changed [dict size $reroute]
 puts "Second routed repair: rerouting $changed nets"
+take_up [dict keys $reroute]
 set_block_type CORE
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_late.rpt
+# Any net still without a global route is taken up again, twice at most
+set missing [without_guides [dict keys $reroute]]
+for {set round 1} {[llength $missing] && $round <= 2} {incr round} {
+    puts "[llength $missing] nets without a global route, taken up again: [lrange $missing 0 9]"
+    global_route -start_incremental
+    take_up $missing
+    global_route -end_incremental -allow_congestion
+    set missing [without_guides $missing]
+}
 set_block_type BLOCK
+puts "[llength $missing] of $changed nets without a global route before detailed routing"
 # Should the router find a pin without access (DRT-1231), every signal wire is taken off and
 # the level is routed again along its global routes, as in the first repair.
 if {$changed && [catch {detailed_route -output_drc $build/reports/5_2_late_drc.rpt -verbose 1 {*}$route_options} message]} {
@@ -368,6 +406,17 @@ if {$changed && [catch {detailed_route -output_drc $build/reports/5_2_late_drc.r
         }
     }
     detailed_route -output_drc $build/reports/5_2_late_drc.rpt -verbose 1 {*}$route_options
+}
+# Every net of two pins or more has a wire now, or the step fails
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets without a wire after routing: [lrange $unrouted 0 9]"
 }
 estimate_parasitics -global_routing
 set ::env(STAGE) 5_2_late
