@@ -595,7 +595,9 @@ Rows 18 to 54 were found while the design was built.
        -22.9 ps before the repair and +10.7 ps after 22 hold buffers.
      - sign-off's shift hold on run 021's routed top: -3.0 ps at SS (1 endpoint) and -24.8 ps
        at FF (45 endpoints), against -236.3 and -175.8 ps on run 020's; the routed repair
-       repairs func hold only, and the routed wires took back part of the tree stage's +10.0 ps
+       repairs func hold only, and the routed wires took back part of the tree stage's +10.0 ps.
+       On run 022's, with the second routed repair (row 64): none at SS or TT, -9.4 ps at FF on
+       1 endpoint (``scan_in[176]``, a port path)
      - open
    * - 59
      - The group root that clocks the hub's port registers is balanced at their mean, but
@@ -655,8 +657,9 @@ Rows 18 to 54 were found while the design was built.
        off.
      - sign-off's ``clocks`` on run 021's routed top: 40 registers on 28 buffers; 15 pins over
        60 ps at TT, against 24, worst ``scan_phase[0]_reg/CLK`` at 130.1 ps, on a net that is not
-       one of the tree builder's leaves
-     - open
+       one of the tree builder's leaves. On run 022's routed top (96911cf's pass, 42 registers on
+       30 buffers): every clock item passes
+     - closed
    * - 63
      - The top had no routed repair (route_eco off since run 019, whose repair changed 5,308
        cells and whose incremental global route did not end in 70 minutes), so its slew misses
@@ -667,5 +670,26 @@ Rows 18 to 54 were found while the design was built.
        before the reroute, from -115.3 ps to -30.9 ps setup and -34.7 ps to -0.2 ps func hold.
      - sign-off on run 021's routed top: ``electrical`` 107 pins over 320 ps at SS (run 020:
        173) and no capacitance miss; func hold -16.7 ps at FF on 2 endpoints (run 020: -64.2 ps
-       at SS, 415 endpoints); setup -87.2 ps, 154 endpoints (run 020: -115.3 ps, 240)
+       at SS, 415 endpoints); setup -87.2 ps, 154 endpoints (run 020: -115.3 ps, 240). Run 022's
+       figures, with the second routed repair, are in row 64
+     - open
+   * - 64
+     - The routed repair repairs on the wires from before its own changes and reroutes every net
+       near a changed cell (19,556 nets on run 021's top), so its figures do not hold after the
+       reroute: func hold -16.7 ps at FF, shift hold -24.8 ps at FF on 45 endpoints and
+       -35.8 ps at the ``scan_phase[1]`` output (shift is not repaired there at all), and 107
+       pins over the slew limit, nearly all inverters after the scan flops' QN driving a
+       broadcast wire into the engines, which its own sizing left.
+     - high
+     - A second routed repair (``flow/wendover_ime/eco_late.tcl``) extracts the first one's
+       database and repairs on those wires, one mode a session: slew by the next drive strength
+       or a halfway buffer, func setup and hold, shift hold at FF and at SS with delay buffers in
+       front of an output port; then one legalization and a reroute of what it changed. Its
+       first routing session left 34 of the nets that the repair sessions had made without a
+       route (sign-off's ``lvs`` and ``parasitics`` failed); those nets are now made again in
+       the router's session, and the step fails on any net without a wire (15642da).
+     - sign-off on run 022's routed top: slew 6 pins at SS (run 021: 107), 1 at TT and FF; setup
+       -91.8 ps on 20 endpoints, TNS -0.51 ns (run 021: -87.2 ps, 154, -2.90 ns); func hold
+       -8.6 ps at FF on 29 endpoints from ``res_ready``; shift hold -9.4 ps at FF on 1; ``lvs``,
+       ``parasitics`` and ``routing`` pass
      - open

@@ -295,3 +295,15 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 violations after detailed routing and the routed repair; drc passes
      - 9,170 um2
      - 32,405 at synthesis
+   * - :doc:`022 <022-far-leaves-and-second-routed-repair>`
+     - 15642da
+     - top
+     - sign-off in full: SIGNOFF FAIL; drc, routing, lvs, rtl, ir, parasitics, levels pass;
+       clocks failed only on its stale pending row; slack, electrical open
+     - -91.8 ps
+     - -0.51 ns
+     - -8.6 ps at FF in func; -9.4 ps at FF in shift
+     - 0 after extra iterations
+     - 0 violations after detailed routing and both routed repairs; drc passes
+     - 9,153 um2
+     - 32,405 at synthesis

@@ -60,8 +60,10 @@ ir-picture:
 	python3 tests/ir/picture.py $(IR_OUT) doc/images/ir_hot_spots.png --run "$(RUN)"
 
 # Hold and IR drop results from the last sign-off, flat timing and IR runs: make results-table RUN=...
+# SIGNOFF_RUN names the sign-off reports' runs where they are not RUN's (one level not rebuilt).
 results-table:
-	python3 tests/ir/results_table.py --run "$(RUN)" --signoff-dir $(BUILD)/signoff --flat-dir $(FLAT_OUT) \
+	python3 tests/ir/results_table.py --run "$(RUN)" $(if $(SIGNOFF_RUN),--signoff-run "$(SIGNOFF_RUN)") \
+	    --signoff-dir $(BUILD)/signoff --flat-dir $(FLAT_OUT) \
 	    --ir-dir $(IR_OUT) --picture images/ir_hot_spots.png --out doc/results.rst
 
 # Flat timing of both levels in every mode and corner, from the routed netlists and SPEF unless told otherwise

@@ -9,35 +9,33 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The top's final database (run 021, drawn by make picture-final): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
+![The top's final database (run 022, drawn by make picture-final): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
 
 The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
 **SIGNOFF PASS** (28 checks) on the final database of run 020, built from bc64a40 and judged at
-94c09f8 ([runs/020](runs/020-engine-margins-and-group-roots.rst)). The top is not: run 021's
-routed top (built and judged at 47101a3, [runs/021](runs/021-survivor-enable-and-routed-repair.rst))
-ends **SIGNOFF FAIL** (26 passed; `levels` failed on the engine report's age): it passes `lvs`, `macros`, `drc`, `routing`, `rtl`, `ir` and the
-rest, and misses slack (setup -87.2 ps at SS on 154 endpoints, func hold -16.7 ps at FF on 2,
-shift hold -3.0 ps at SS and -24.8 ps at FF), clocks (slew 130.1 ps at TT on 15 pins; every
-port skew item now passes) and electrical (107 pins over the slew limit at SS), each on the
-pending list with its figure and cause.
+94c09f8 ([runs/020](runs/020-engine-margins-and-group-roots.rst)), and again at 47101a3 with the
+same figures. The top is not: run 022's routed top (built through 15642da, judged at 15642da,
+[runs/022](runs/022-far-leaves-and-second-routed-repair.rst)) ends **SIGNOFF FAIL** (27 passed): it passes `drc`, `lvs`, `routing`, `rtl`, `ir`,
+`parasitics`, `levels` and the rest; `clocks` fails only because its pending row from run 021
+matched nothing (every clock item passes; the row is now taken out). It misses slack (setup -91.8 ps at SS on 20 endpoints, TNS -0.51 ns; func hold -8.6 ps at FF on 29
+endpoints from the `res_ready` input; shift hold -9.4 ps at FF on 1 endpoint from `scan_in[176]`)
+and electrical (6 pins over the slew limit at SS, 1 at TT and FF), each on the pending list
+with its figure and cause.
 
-**Run 021 (47101a3).**
+**Run 022 (15642da).**
 
-- The survivor registers take an enable on the free-running clock instead of a clock gate,
-  whose branch reached them about 250 ps after the request builder that reads them. A copy of
-  the costs ahead of the compare was tried too, but the tree builder stopped on a segmentation
-  fault on that netlist, and it was dropped.
-- After the tree's balancing, registers more than 40 um from their leaf buffer get a buffer of
-  their own (run 020: 133.6 ps of clock slew at a register 113 um from its leaf buffer), and
-  group roots whose port registers stand more than 25 ps late of the clock's mean give up delay
-  buffers (run 020: port skew 51.4 ps against 47.15 ps; now every port skew item passes).
-- The shift session balances the shift clocks at the group and engine clock muxes (c3644f3):
-  shift hold at sign-off -3.0 ps at SS and -24.8 ps at FF, against -236.3 and -175.8 ps.
-- The routed repair is on for the top: 3,024 cells changed, 19,556 nets rerouted to 0
-  violations; setup -87.2 ps against -115.3, func hold -16.7 ps against -64.2, 107 slew misses
-  against 173.
-- CI from a clean clone with an empty HOME passed at 47101a3 and 6aa4eb8 (10 of 10 steps, about 18
-  minutes).
+- The tree stage's far-leaf pass takes every net that clocks a register, and runs again after
+  the trunk's buffering (42 registers on 30 buffers).
+- A second routed repair runs after the first, on its extracted wires, one mode a session:
+  slew at SS, func setup and hold, shift hold at FF and at SS (with delay buffers in front of
+  the `scan_phase[1]` output), then one legalization and a reroute of the 693 nets it changed,
+  to 0 violations. Against run 021 at sign-off: slew misses at SS 107 to 6; setup endpoints
+  154 to 20 (TNS -2.90 to -0.51 ns, worst -87.2 to -91.8 ps); shift hold at FF -24.8 ps on 45
+  endpoints to -9.4 ps on 1; the `scan_phase[1]` output meets hold.
+- The second repair's first routing session left 34 of the nets that the repair sessions had
+  made without a global route or a wire (sign-off: `lvs` and `parasitics` failed); the step
+  now makes such nets again in the router's session and fails on any net without a wire.
+- CI from a clean clone with an empty HOME at 15642da: running when this was written (see runs/022).
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -49,17 +47,17 @@ each run's commit.
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off of both levels, run 020 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 47101a3, run 021 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +2.75 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 020 (built from bc64a40, judged at 94c09f8) |
-| core clock, top | 0.943 ns at SS with OCV | routed top: setup -87.2 ps at SS (154 endpoints), func hold -16.7 ps at FF (2 endpoints), shift hold -3.0 ps at SS and -24.8 ps at FF (sign-off) | run 021 (routed top of 47101a3) |
+| core clock, top | 0.943 ns at SS with OCV | routed top: setup -91.8 ps at SS (20 endpoints, TNS -0.51 ns), func hold -8.6 ps at FF (29 endpoints), shift hold -9.4 ps at FF (1 endpoint), none at SS (sign-off) | run 022 (routed top of 15642da) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,405 the top (synthesis) | runs 019, 021 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 14.3% engine (run 020), 11.7% top (run 021) (final databases) | `make layout-check` |
+| SLVT | at most 32% of cells | 14.3% engine (run 020), 11.8% top (run 022) (final databases) | `make layout-check` |
 | engine utilization | 52%, within one point | 52.6% (7,354 um2 of cells in 13,971 um2; die 146.88 x 174.96 um, 25,698 um2, at most 26,000) | `make layout-check`, run 020 |
-| channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 021 |
+| channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 022 |
 | outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2), notch 40.0% | floorplan log, runs 018 and 019 |
-| scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, runs 020 (engine) and 021 (top) |
-| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%, run 020). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 021 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps, run 020); top passes every port skew item (sign-off, run 021) | runs 020, 021 |
-| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 020, 021 |
+| scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, runs 020 (engine) and 022 (top) |
+| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%, run 020). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 022 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps, run 020); top passes every port skew and clock item (sign-off, run 022) | runs 020, 022 |
+| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 020, 022 |
 
 ## What is closed and what is open
 
@@ -67,8 +65,8 @@ Closed: the full-size RTL of both levels passes its self-checking bench (16 runs
 with coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its
 reason in runs 013 and 014); the reference model and its 33 tests; **the engine, signed off**
 (SIGNOFF PASS, run 020) with its layout check, chain check and scan simulation passing; the
-top's gate-level bench, `rtl`, `lvs`, `drc`, `macros` and port skew at sign-off (run 021); the top's
-layout check (run 021); the scan chain check and scan shift simulation of both levels; the four-state reset
+top's gate-level bench, `rtl`, `lvs`, `drc`, `routing`, `parasitics`, `macros`, port skew and clock
+slew at sign-off (run 022); the top's layout check (run 022); the scan chain check and scan shift simulation of both levels; the four-state reset
 simulation of both netlists; the survivor latency; the static IR drop of both routed levels in
 every mode (estimates).
 
@@ -79,24 +77,17 @@ registers took an enable in place of a clock gate (47101a3), for run 020's sign-
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top timing (sign-off, run 021): setup -87.2 ps at SS on 154 endpoints, led by a survivor
-  register late on its root's tree into the request builder early on group 0's, through seven
-  hold buffers that serve another load of the same net; the registers of one root spread over
-  more than 200 ps, so balancing the roots' means does not balance such a pair. Func hold
-  -16.7 ps at FF (2 endpoints); shift hold -3.0 ps at SS and -24.8 ps at FF (45 endpoints) and
-  the `scan_phase[1]` output hold -35.8 ps at FF, since the routed repair repairs func hold
-  only (review rows 58, 61 and 63).
-- Top clocks (run 021): clock pin slew 130.1 ps at TT on 15 of 9,511 pins (worst
-  `scan_phase[0]_reg/CLK`), on nets that the far-leaf pass does not look at (review row 62).
-- Top electrical (run 021): 107 pins over 320 ps at SS, 3 at TT and FF at a group mux's clock
-  input; no capacitance miss.
-- Top `levels` (run 021): the engine's sign-off report was older than a file it fingerprints,
-  which changed at 47101a3 (the top's survivor selector). The engine's sign-off was run again
-  at that commit (SIGNOFF PASS, the same figures), after which sign-off's `levels` alone passes
-  on the top; the top's full sign-off was not run again (runs/021).
-- Flat timing across both routed levels fails all six sessions (func setup -180.8 ps at SS into
-  engine 7's CTU buffer, hold -64.4 ps at FF; shift hold -67.7 ps at FF), run 021 (review
-  row 60).
+- Top timing (sign-off, run 022): setup -91.8 ps at SS on 20 endpoints (TNS -0.51 ns), all in
+  the survivor selector's compare: a cost register behind a hold gate, whose own subtree
+  reaches it at 1,341 ps, into a `beats` register on the free-running branch of the same root
+  at 995 ps. Func hold -8.6 ps at FF on 29 endpoints from the `res_ready` input, and shift hold
+  -9.4 ps at FF on 1 endpoint from `scan_in[176]`: input port paths, which sign-off times
+  against a register clock pin and the flow against the mean arrival (review rows 61 and 64).
+- Top electrical (run 022): 6 pins over 320 ps at SS (worst `return_edge6[41]_reg/D`, 0.436 ns,
+  on an engine output's net), 1 at TT and FF; no capacitance miss.
+- Flat timing across both routed levels fails all six sessions (func setup -175.7 ps at SS into
+  engine 7's CTU buffer, hold -63.8 ps at FF from `res_ready`; shift hold -15.8 ps at SS and
+  -30.2 ps at FF), run 022 (review row 60).
 - The tree builder stops on a segmentation fault on a netlist that copies the selector's costs
   onto the free-running clock (runs/021), so that fix of the compare paths is not in the design.
 - Cells: the engine is 57% over the first plan of 27,000 at the smallest accepted size; the
@@ -119,13 +110,14 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 | `make ir-func`, `make ir-shift`, `make ir-capture` | static IR drop at 1.25 times each mode's peak, at each level and both added (routed databases by default) |
 | `make flat-timing` | flat timing across both levels (routed databases by default) |
 | `make results-table RUN=NNN` | writes the hold and IR table of the documents from the last sign-off, flat timing and IR runs |
-| `make <level>-final` | a level's clock tree, routing, routed repair, fill, final database and GDS |
+| `make <level>-final` | a level's clock tree, routing, routed repairs (a second one at the top), fill, final database and GDS |
 | `make pictures`, `make picture-final` | the layout pictures in `doc/images/`: both levels placed, and the top's final database |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` from the reference model |
 
 A stage is rebuilt when the content of its inputs changes. Set `THREADS` (default 6) to
-pin the thread count; the engine's stages use 8 (`ime_engine_THREADS`), the top's 7
-(`wendover_ime_THREADS`) and its detailed route 14 (`wendover_ime_5_2_route_THREADS`). A stage's thread count is part of its stamp. `build/` may be a link to a folder elsewhere.
+pin the thread count; the engine's stages use 8 (`ime_engine_THREADS`), the top's 4
+(`wendover_ime_THREADS`), its global route 7, and its detailed route and routed repairs 14
+(`wendover_ime_5_2_route_THREADS`, `wendover_ime_5_2_eco_THREADS`). A stage's thread count is part of its stamp. `build/` may be a link to a folder elsewhere.
 
 The tools that the project needs: the `signoff` command installed on the machine (the
 project's sign-off: only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD,
