@@ -337,8 +337,9 @@ are in the Results document.
 Status
 ------
 
-The block is not signed off; its engine is (run 020). Run 021's routed top passes sign-off's
-lvs, macros, drc, routing, rtl and ir checks and every port skew item, and misses slack (setup
--87.2 ps at SS, func hold -16.7 ps at FF, shift hold -24.8 ps at FF), clock pin slew (130.1 ps at
-TT on 15 pins) and electrical (107 slew misses at SS). The hand-off views of run 021 are of that
-top and of the signed-off engine of run 020.
+The block is not signed off; its engine is (run 020). Run 022's routed top passes sign-off's
+lvs, macros, drc, routing, parasitics, rtl and ir checks, every port skew item and every clock
+item, and misses slack (setup -91.8 ps at SS on 20 endpoints, func hold -8.6 ps at FF on the
+``res_ready`` input's paths, shift hold -9.4 ps at FF on one ``scan_in`` path) and electrical
+(6 slew misses at SS). The hand-off views of run 022 are of that top and of the signed-off
+engine of run 020.

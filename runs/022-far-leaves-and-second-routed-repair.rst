@@ -35,6 +35,10 @@ only reconnected. 15642da makes such nets again inside the router's session and 
 on any net left without a wire; its routing session was run again by hand on the same repaired
 database (the earlier sessions' outputs were unchanged), then fill and the final stage by make.
 
+The step's new check, its lines taken out of ``eco_late.tcl`` into a session of their own
+(scratch), fails on the database of that first routing session ("34 nets without a wire after
+routing: net22628 net22630 ...") and passes on the one of the second.
+
 Flow figures
 ------------
 
@@ -171,7 +175,10 @@ Own scripts
      - pass: func, top 2.43% and 2.32%, both levels 2.90% and 2.82% against 3%; capture, both
        levels 0.60% and 0.58% (estimates: typical SRAM power, the engine's abstract at the top)
    * - ``make handoff RUN=022``, ``make chain-file-check``
-     - running when this record was written
+     - ``make handoff RUN=022`` wrote 42 files with their manifest (at 310e491, with two
+       documents changed and not yet committed, as the manifest says); ``make chain-file-check``
+       passes at both levels (``ime_engine``: 20 chains, 8,073 flops; ``wendover_ime``: 180
+       chains, 74,085 flops)
 
 What the remaining misses come from
 -----------------------------------
