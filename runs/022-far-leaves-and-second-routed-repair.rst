@@ -114,6 +114,12 @@ slew) matched no miss, and sign-off asks for such a row to go. The row is taken 
 record. Figures written to ``runs/signoff.csv``: 9,153.5 um2 of cells, 1.544 m of wire, 495.1 mW
 at the workload.
 
+After the row was taken out, ``signoff run signoff/wendover_ime.toml --only clocks -j 4`` (its
+own output folder) passed 33 of 33 items. The top's full sign-off was not run again.
+
+CI from a clean clone with an empty HOME at 15642da passed (10 of 10 steps, 1,222 s, run beside
+the hand-off and the clocks run).
+
 A first sign-off run on the database before 15642da's routing session (stopped after about 25
 minutes, once its results were read) had failed ``lvs`` (34 nets open, each a hold buffer's
 output) and ``parasitics`` (the same 34 nets without values); this run passes both.

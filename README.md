@@ -35,7 +35,9 @@ with its figure and cause.
 - The second repair's first routing session left 34 of the nets that the repair sessions had
   made without a global route or a wire (sign-off: `lvs` and `parasitics` failed); the step
   now makes such nets again in the router's session and fails on any net without a wire.
-- CI from a clean clone with an empty HOME at 15642da: running when this was written (see runs/022).
+- CI from a clean clone with an empty HOME passed at 15642da (10 of 10 steps, 1,222 s, beside
+  the hand-off and a sign-off run).
+- `signoff run --only clocks` without the stale pending row: 33 of 33 items pass.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -45,7 +47,7 @@ each run's commit.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off of both levels, run 020 |
-| survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 47101a3, run 021 |
+| survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 15642da, run 022 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +2.75 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 020 (built from bc64a40, judged at 94c09f8) |
 | core clock, top | 0.943 ns at SS with OCV | routed top: setup -91.8 ps at SS (20 endpoints, TNS -0.51 ns), func hold -8.6 ps at FF (29 endpoints), shift hold -9.4 ps at FF (1 endpoint), none at SS (sign-off) | run 022 (routed top of 15642da) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,405 the top (synthesis) | runs 019, 021 |
