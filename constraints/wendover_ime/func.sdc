@@ -30,8 +30,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # Resets
-# The reset pins are asynchronous and reach only the clear pins of their synchronizers here, so each
-# is bounded to one period of its own domain and has no removal check.
+# The reset pins are asynchronous. Each reaches the clear pins of its two synchronizers, and through
+# its own domain's synchronizer that domain's logic and its ready and valid ports, which the reset
+# gates. The other domain's copy registers the assertion, so the pin reaches nothing there beyond
+# the synchronizer. Each pin is bounded to one period of its own domain and has no removal check.
 set_max_delay 943 -from [get_ports rst_core_n]
 set_max_delay 1250 -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

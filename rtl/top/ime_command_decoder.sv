@@ -85,19 +85,23 @@ module ime_command_decoder (
   logic           strip_open;
   logic           word_open;
   logic           word_gate;
+  logic           ready_reg;
   logic [3:0][2:0] slice_done_count;
   logic [3:0][3:0] window_done_count;
 
   // Take a word every other cycle at most, so that ready comes from a register
-  assign accept = ctu_valid && ctu_ready;
+  // The port's ready is also gated by the reset, which is asserted with the pin, so that no word
+  // moves at the edge at which this logic is cleared. The logic itself uses the register alone.
+  assign ctu_ready = ready_reg && reset_n;
+  assign accept = ctu_valid && ready_reg;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held <= 1'b0;
-      ctu_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
       held <= accept || (held && !pop);
-      ctu_ready <= !(accept || (held && !pop));
+      ready_reg <= !(accept || (held && !pop));
     end
   end
 
@@ -127,7 +131,7 @@ module ime_command_decoder (
   assign new_cx = held_data[7:0];
   assign new_cy = held_data[15:8];
   assign new_reference = held_data[16];
-  assign new_whole = whole_next || new_reference != last_reference || new_cy != last_cy || new_cx != last_cx + 8'd1;
+  assign new_whole = whole_next || new_reference != last_reference || new_cy != last_cy || {1'b0, new_cx} != {1'b0, last_cx} + 9'd1;
 
   // Load a strip only once the engines have released it and the decimated CTU is free
   assign strip_open = strip_free[{word_buffer, word_index[7:6]}] && (word_index != 8'd0 || !ctu_pending);

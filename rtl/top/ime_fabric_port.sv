@@ -40,6 +40,8 @@ module ime_fabric_port (
   logic                 discard;
   logic                 discard_next;
   logic [5:0]           ref_space_used;
+  logic                 ready_reg;
+  logic                 valid_reg;
 
   // Reset both FIFOs when either domain is in reset
   assign pointer_reset_n = reset_n & core_reset_n;
@@ -70,8 +72,8 @@ module ime_fabric_port (
   );
 
   // Count the words owed for requests already sent
-  assign refill_accept = refill_valid & refill_ready;
-  assign ref_accept = ref_valid & ref_ready;
+  assign refill_accept = valid_reg & refill_ready;
+  assign ref_accept = ref_valid & ready_reg;
 
   always_comb begin
     owed_next = owed;
@@ -92,7 +94,7 @@ module ime_fabric_port (
   end
 
   // Discard the owed words after a core reset, then release new requests
-  assign discard_next = !core_reset_n || (discard && (owed_next != '0 || (refill_valid && !refill_accept)));
+  assign discard_next = !core_reset_n || (discard && (owed_next != '0 || (valid_reg && !refill_accept)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -112,24 +114,29 @@ module ime_fabric_port (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ref_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
-      ref_ready <= (owed_next != '0) && (discard_next || ref_space_used < 6'd16);
+      ready_reg <= (owed_next != '0) && (discard_next || ref_space_used < 6'd16);
     end
   end
 
   // Present the next request when nothing is being discarded
-  assign refill_load = (!refill_valid || refill_ready) && !refill_empty && !discard && core_reset_n;
+  assign refill_load = (!valid_reg || refill_ready) && !refill_empty && !discard && core_reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      refill_valid <= 1'b0;
+      valid_reg <= 1'b0;
     end else if (refill_load) begin
-      refill_valid <= 1'b1;
+      valid_reg <= 1'b1;
     end else if (refill_accept) begin
-      refill_valid <= 1'b0;
+      valid_reg <= 1'b0;
     end
   end
+
+  // Gate the port's ready and valid by the reset, which is asserted with the pin, so that no
+  // word moves at the edge at which this logic is cleared
+  assign ref_ready = ready_reg && reset_n;
+  assign refill_valid = valid_reg && reset_n;
 
   always_ff @(posedge clk) begin
     if (refill_load) begin

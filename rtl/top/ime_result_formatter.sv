@@ -66,6 +66,7 @@ module ime_result_formatter (
   logic [127:0] push_data;
   logic         push_last;
   logic         skid_valid;
+  logic         valid_reg;
   logic [127:0] skid_data;
   logic         skid_last;
   logic [127:0] next_data;
@@ -203,16 +204,18 @@ module ime_result_formatter (
   // Drive the port from its own register, with one skid entry behind it
   // res_ready reaches only these registers, and only as the select between holding and loading.
   // A word pushed while the port is stalled waits in the skid entry, which also closes
-  // output_free until the port has taken it.
-  assign output_open = !res_valid || res_ready;
+  // output_free until the port has taken it. Valid is also gated by the reset, which is asserted
+  // with the pin, so that no word moves at the edge at which this logic is cleared.
+  assign res_valid = valid_reg && reset_n;
+  assign output_open = !valid_reg || res_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      res_valid <= 1'b0;
+      valid_reg <= 1'b0;
       res_last <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_open) begin
-      res_valid <= skid_valid || push;
+      valid_reg <= skid_valid || push;
       res_last <= skid_valid ? skid_last : push_last;
       skid_valid <= 1'b0;
     end else if (push) begin
@@ -240,7 +243,7 @@ module ime_result_formatter (
     if (!reset_n) begin
       result_done <= 1'b0;
     end else begin
-      result_done <= res_valid && res_ready && res_last;
+      result_done <= valid_reg && res_ready && res_last;
     end
   end
 

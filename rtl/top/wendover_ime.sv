@@ -225,6 +225,9 @@ module wendover_ime (
   logic       coarse_complete;
   logic       survivor_watch;
   logic [4:0] survivor_wait;
+  logic [3:0] refill_pointer_seen;
+  logic       refill_watch;
+  logic [2:0] refill_wait;
   logic       discarding;
 
   // Shift clocks
@@ -410,14 +413,18 @@ module wendover_ime (
     .reset_out_n(fabric_reset_n)
   );
 
-  ime_reset_sync u_core_reset_in_fabric (
+  ime_reset_sync #(
+    .REGISTER_ASSERTION(1'b1)
+  ) u_core_reset_in_fabric (
     .clk(fabric_clk[0]),
     .reset_in_n(rst_core_n),
     .test_mode(test_mode),
     .reset_out_n(core_reset_in_fabric_n)
   );
 
-  ime_reset_sync u_fabric_reset_in_core (
+  ime_reset_sync #(
+    .REGISTER_ASSERTION(1'b1)
+  ) u_fabric_reset_in_core (
     .clk(core_clk[0]),
     .reset_in_n(rst_fabric_n),
     .test_mode(test_mode),
@@ -1591,9 +1598,15 @@ module wendover_ime (
   // Top chains are stitched after placement
   assign scan_out[ime_pkg::SCAN_CHAINS-1:ime_pkg::ENGINES*ime_pkg::ENGINE_CHAINS] = '0;
 
-  // Check the survivor latency. Count core cycles from the last coarse result at an engine
-  // boundary to the first window request at the refill port, whenever the refill FIFO starts
-  // empty and the fabric keeps refill_ready high, and fail a run that needs more than 16.
+  // Check the survivor latency in two parts, each in its own clock
+  // Core cycles run from the last coarse result at an engine boundary to the first window
+  // request written into an empty refill FIFO. Fabric cycles run from the first fabric edge that
+  // samples a write into an empty refill FIFO to the request on the port, while refill_ready
+  // stays high. Together they give the interface's 16 core cycles wherever three fabric periods
+  // fit in seven core periods.
+  localparam int SURVIVOR_CORE_CYCLES = 8;
+  localparam int SURVIVOR_FABRIC_CYCLES = 3;
+
   assign coarse_complete = &(coarse_seen | engine_coarse_valid) && |engine_coarse_valid;
 
   always_ff @(posedge core_clk[0]) begin
@@ -1605,11 +1618,11 @@ module wendover_ime (
   end
 
   always_ff @(posedge core_clk[0]) begin
-    if (!core_reset_n || !fabric_reset_in_core_n || !refill_ready || discarding
-        || (refill_valid && refill_data[63:62] == ime_pkg::REQUEST_WINDOW)) begin
+    if (!core_reset_n || !fabric_reset_in_core_n
+        || (refill_write && refill_request[63:62] == ime_pkg::REQUEST_WINDOW)) begin
       survivor_watch <= 1'b0;
       survivor_wait <= 5'd0;
-    end else if (coarse_complete && refill_used == 4'd0 && !refill_valid && !record_error[coarse_seq[1:0]]) begin
+    end else if (coarse_complete && refill_used == 4'd0 && !record_error[coarse_seq[1:0]]) begin
       survivor_watch <= 1'b1;
       survivor_wait <= 5'd1;
     end else if (survivor_watch) begin
@@ -1618,6 +1631,27 @@ module wendover_ime (
   end
 
   survivor_latency : assert property (@(posedge core_clk[0]) disable iff (!core_reset_n || test_mode)
-    !survivor_watch || survivor_wait <= 5'd16);
+    !survivor_watch || survivor_wait <= 5'(SURVIVOR_CORE_CYCLES));
+
+  // Sample the core's write pointer on the fabric clock, as the synchronizer's first stage does
+  always_ff @(posedge fabric_clk[0]) begin
+    refill_pointer_seen <= refill_write_pointer_gray;
+  end
+
+  always_ff @(posedge fabric_clk[0]) begin
+    if (!fabric_reset_n || !core_reset_in_fabric_n || !refill_ready || discarding || refill_valid) begin
+      refill_watch <= 1'b0;
+      refill_wait <= 3'd0;
+    end else if (refill_write_pointer_gray != refill_pointer_seen
+                 && refill_read_pointer_gray == refill_pointer_seen) begin
+      refill_watch <= 1'b1;
+      refill_wait <= 3'd1;
+    end else if (refill_watch) begin
+      refill_wait <= refill_wait + 3'd1;
+    end
+  end
+
+  refill_latency : assert property (@(posedge fabric_clk[0]) disable iff (!fabric_reset_n || test_mode)
+    !refill_watch || refill_wait <= 3'(SURVIVOR_FABRIC_CYCLES));
 
 endmodule
