@@ -166,17 +166,45 @@ Clocks
      - 1.25 ns, at speed
      - 2.5 ns (400 MHz) from the tester
 
-The two clocks are asynchronous in ``func`` and ``capture``, and no phase or frequency
-relation between them is needed. Every clock is timed with 30 ps of setup and 8 ps of hold
+The two clocks are asynchronous in ``func`` and ``capture``. The block is timed at the
+periods above and accepts any longer ones, with no phase relation between the two. The
+survivor latency of 16 ``clk_core`` cycles (Interface, section Refill requests) holds where
+three ``clk_fabric`` periods fit in seven ``clk_core`` periods, as at 0.943 ns and 1.25 ns.
+Every clock is timed with 30 ps of setup and 8 ps of hold
 uncertainty, so your jitter must fit in those, and with 5% derates, early and late, at SS
 (0.63 V, 100 C), with hold also at FF. Both clock pins are timed as driven by a
 ``BUFx4_ASAP7_75t_R``, like every input.
 
-The fabric clock sets the reference port's capacity. The eight windows of a pass, 1,608
-words at four candidate rows, are requested from about cycle 1,330 of a 4,096-cycle slot and
-must all arrive within it. So at 800 MHz the cache has about 590 ns to start answering
-(Specification, section Refills), and with no cache latency at all the fabric clock can fall
-to about 620 MHz (both estimates).
+The fabric clock and the cache's latency set the pass period. The eight windows of a pass,
+1,608 words at four candidate rows, arrive at one word a fabric cycle and must all be
+written before the next slot starts. On a row of passes, with the source always ready, the
+sink never stalling and a cache that answers each request after a fixed latency, the pass
+period at 800 MHz is 3,703 core cycles up to a latency of about 88 core cycles, and each
+further cycle of latency lengthens it by one:
+
+.. list-table:: Pass period against cache latency at 800 MHz (run 023)
+   :header-rows: 1
+
+   * - cache latency
+     - 2.5 ns
+     - 125 ns
+     - 250 ns
+     - 375 ns
+     - 452.5 ns
+     - 453.75 ns
+     - 500 ns
+   * - core cycles a pass
+     - 3,703
+     - 3,748
+     - 3,881
+     - 4,013
+     - 4,095
+     - 4,096.3
+     - 4,145
+
+So 4,096 cycles a pass hold with a cache that starts answering within 452 ns. With a cache
+that answers one fabric cycle after each request, they hold for a fabric clock down to
+1.58 ns, 633 MHz (4,087 cycles a pass, and 4,101 at 1.59 ns, run 023).
 
 Resets
 ------
@@ -297,6 +325,8 @@ The block keeps no tags and never knows the picture size, so the cache has these
   Search). The block never decimates reference pixels itself.
 - Send window words at one word per fabric cycle, and start answering a window request
   within the time given under Clocks.
+- Hold up to eight requests. The block has at most eight between the refill FIFO and the
+  last of their words, so at most 1,608 words are owed at four candidate rows.
 - Reset with ``rst_fabric_n``. The block takes nothing to be owed after a fabric reset and
   never accepts a word that is not owed.
 
@@ -313,6 +343,12 @@ of the fine search of the pass two positions back. A pass's fine search and resu
 for the next pass, so send a flush at the end of a row of passes or of a picture when the
 result of the last pass is needed at once. A CTU that extends past the right or bottom edge
 of the picture must be padded by the source.
+
+The rate of 4,096 cycles a pass holds for runs of passes along a row in one reference. A
+change of reference refills the slice whole, which costs about 1,280 cycles (Specification,
+section Refills), so references that alternate pass by pass need about 5,160 cycles a pass
+with a cache that answers after 250 ns (estimate), more than the 4,332 of 4K60 with two references.
+Send the passes of one reference along a row, or a row of each reference in turn.
 
 The sink takes one packet of 106 words per pass, in pass order. A packet with the error flag
 comes from a pass that lost reference words to a fabric reset, and its shape words are

@@ -154,7 +154,7 @@ The engine keeps, for each shape, the first position under the order (cost, ox, 
 **Predictor.** The top keeps, for each reference index, the merged 64x64 results (shape 84)
 of the two newest passes that ended without error, with their positions. A pass at
 ``(cx, cy)`` with reference ``r`` takes as its predictor the kept vector of reference ``r``
-at ``(cx - 2, cy)``, or ``(0, 0)`` if there is none. A core reset clears the history. A
+at ``(cx - 2, cy)`` (the newer, if both are), or ``(0, 0)`` if there is none. A core reset clears the history. A
 fabric reset leaves it as it is, but a pass that ends with the error flag is never kept. A
 slot starts only after the bests of the slot before it have been merged and the history
 updated, so a coarse search sees every earlier pass but the one whose fine search runs in its
@@ -253,8 +253,8 @@ A slice request is answered with one word per column, ``X`` first. Word ``k`` ho
 request is answered row by row from ``y``, three words a row, word ``w`` of a row holding
 ``P(x + 32w + p, row)`` in bits ``[8p+7:8p]``.
 
-For each pass the top sends four slice requests, one for each pair of engines ``2q`` and
-``2q + 1`` (``q`` from 0 to 3), with ``Y = 16cy - 4C + 2qC``, and eight window requests, one
+For each pass the top sends four slice requests in order of ``q``, one for each pair of
+engines ``2q`` and ``2q + 1`` (``q`` from 0 to 3), with ``Y = 16cy - 4C + 2qC``, and eight window requests, one
 for each survivor ``s`` in order, with ``x = 16 * floor((64cx + mx - 3) / 16)`` and
 ``y = 64cy + my - T``. A pass refills its slice whole (80 columns from ``X = 16cx - 32``)
 when it is the first pass after either reset or after a flush, or when its reference, its
@@ -265,8 +265,9 @@ The slice requests of a pass leave after the coarse search of the pass before it
 past the columns that they replace, and never between the start of that coarse search's last
 offset and its first window request. The window requests of a pass leave once its
 selection is made: the first ``refill_valid`` comes at most 16 ``clk_core`` cycles after the
-last coarse result leaves its engine, when ``refill_ready`` is high and the refill FIFO is
-empty. Which of the slice requests of one pass and the window requests of the one before
+last coarse result leaves its engine, when ``refill_ready`` is high, the refill FIFO is
+empty and three ``clk_fabric`` periods fit in seven ``clk_core`` periods (the 1.25 ns and
+0.943 ns of the targets do). Which of the slice requests of one pass and the window requests of the one before
 it leave first is otherwise free.
 
 ``ref_ready`` is high only while words are owed for requests already sent. A word that
@@ -281,8 +282,11 @@ leaves reset two or three cycles after the pin rises. The engines take the core 
 through two more registers, one beside each engine in the top and one inside it, and leave
 reset two cycles after the top's core logic, before any traffic can reach them. Until then its ports accept nothing:
 ``ctu_ready`` and ``res_valid`` are low in a core reset, ``ref_ready`` and ``refill_valid``
-are low in a fabric reset. A valid that is high in the first cycle after the reset ends is
-taken as soon as the block is ready.
+are low in a fabric reset, from the first edge of its clock after the pin falls. The other
+domain sees a reset from the second edge of its own clock after the pin falls until three or
+four cycles after the pin rises. ``ctu_ready`` rises at the third ``clk_core`` edge after
+``rst_core_n`` rises, one cycle after the core logic leaves reset, so a valid held high from
+then on is taken at the fourth.
 
 **Core reset alone.** Every pass in flight is dropped without a result, the predictor
 history and lambda are cleared, and every engine refills its slice whole for its next pass.
@@ -295,8 +299,10 @@ sends no new request until nothing is owed.
 **Fabric reset alone.** The cache is taken to be reset with it, so nothing is owed
 afterwards. Both FIFOs are emptied. Every pass in flight that was still owed a reference word,
 or still had a request to send, ends with the error flag in its result; it sends no further
-request, and its searches run on whatever the memories hold. Passes that already had all their
-words end normally. The first pass decoded after the reset refills its slice whole.
+request, and its searches run on whatever the memories hold. Passes whose window words had
+all left the reference FIFO end normally. A pass decoded while the core side sees the reset,
+from the second ``clk_core`` edge after the pin falls to the third after it rises, also ends
+with the error flag. The first pass decoded after that point refills its slice whole.
 
 Test ports
 ----------

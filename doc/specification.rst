@@ -187,9 +187,11 @@ words (8 windows x 67 rows x 3 words) take 2,131 core cycles at one word per fab
 and all of them must be written before the slot that runs the fine search of pass ``k``
 starts, because the top never writes a window pair that a pending fine search reads. The
 first request leaves at about cycle 1,330 of the slot, so the windows are complete at about
-cycle 3,460 plus the cache's latency. A 4,096-cycle slot therefore leaves the cache about
-630 core cycles (590 ns) to start answering (estimate). This, not the searches, is the
-binding margin of the slot.
+cycle 3,460 plus the cache's latency. The pass period of 3,703 cycles includes the load of
+the next CTU, and the windows must be written before the next slot starts, so the first 88
+cycles of the cache's latency cost nothing and each further cycle lengthens the pass by one.
+At 800 MHz 4,096 cycles a pass hold up to a latency of about 452 ns (run 023, Integration,
+section Clocks). This, not the searches, is the binding margin of the slot.
 
 **Whole slice.** A new row or reference, the first pass after a flush and the first pass
 after either reset refill the whole slice, 80 columns in each of the four requests. These
@@ -393,8 +395,13 @@ The two functional clocks are asynchronous in every mode. ``scan_en`` must be lo
 ``test_mode`` is low.
 
 Registers use synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
-Each reset pin goes through its own synchronizer, the only flops besides the phase counter
-that use the asynchronous pin. In test mode a synchronizer's output follows its reset pin.
+Each reset pin goes through a synchronizer in each domain, the only flops besides the phase
+counter that use the asynchronous pin. In its own domain a reset is asserted with the pin, so
+the logic is cleared at the first clock edge after the pin falls, and the ready and valid
+ports that the reset gates are low from that edge. The copy in the other domain registers the
+assertion, so that domain's logic sees it at the second edge of its own clock after the pin
+falls, all at one edge, and its release one cycle after the own domain's. In test mode a
+synchronizer's output follows its reset pin.
 The engines take the core reset on ``rst_n``. Their clock gates are forced on while the
 core reset is asserted, so that the engines' synchronous resets see clock edges.
 
@@ -404,7 +411,7 @@ core reset is asserted, so that the engines' synchronous resets see clock edges.
    * - item
      - core reset
      - fabric reset
-   * - ports held
+   * - ports held, from the first edge after the pin falls
      - ``ctu_ready`` and ``res_valid`` low
      - ``ref_ready`` and ``refill_valid`` low
    * - passes in flight
@@ -415,7 +422,7 @@ core reset is asserted, so that the engines' synchronous resets see clock edges.
      - kept
    * - predictor history
      - cleared
-     - cleared
+     - kept (a pass with the error flag is never kept)
    * - slice
      - refilled whole for the next pass
      - refilled whole for the first pass decoded afterwards
@@ -433,8 +440,9 @@ header arrives. The first ``ctu_`` word accepted after the reset is decoded as a
 the source restarts at a packet boundary. The fabric side learns of the reset through its
 own synchronizer and keeps running. A request that is already on ``refill_`` (valid high,
 not yet accepted) stays there until the cache accepts it, because valid may not drop, and
-its words are counted as owed with the others. Requests still inside the refill FIFO are
-never sent. The fabric side accepts and discards every owed word, and the block sends no
+its words are counted as owed with the others. From the second ``clk_fabric`` edge after
+``rst_core_n`` falls, no request leaves the refill FIFO, and those still inside it are never
+sent. The fabric side accepts and discards every owed word, and the block sends no
 new request until nothing is owed.
 
 **Fabric reset alone.** The cache shares the fabric domain and is taken to be reset with it,

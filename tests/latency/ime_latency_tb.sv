@@ -20,6 +20,7 @@ module ime_latency_tb;
   bit     verbose = 1'b0;
   int     cache_latency = 40;
   longint cycle_limit = 200000;
+  real    fabric_period_ns = FABRIC_PERIOD;
 
   // Clocks
   logic    clk_core = 1'b0;
@@ -30,7 +31,7 @@ module ime_latency_tb;
   longint  core_cycle = 0;
 
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
-  always #(FABRIC_PERIOD / 2) clk_fabric = ~clk_fabric;
+  always #(fabric_period_ns / 2.0) clk_fabric = ~clk_fabric;
 
   always @(posedge clk_core) begin
     if (core_cycle > 0)
@@ -239,6 +240,7 @@ module ime_latency_tb;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("cache_latency=%d", cache_latency));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
 
     path = {"tests/cases/", case_name, "/commands.hex"};
     file = $fopen(path, "r");
@@ -303,6 +305,12 @@ module ime_latency_tb;
     if (cache_errors > 0)
       failures++;
     $display("latency: maximum %0.1f core cycles over %0d passes, limit %0d", worst, judged, LIMIT);
+
+    // Report the pass period after the first two passes, which start from an empty pipeline
+    if (coarse_ends > 3)
+      $display("latency: pass period %0.1f core cycles over passes 2 to %0d, clk_fabric %0.3f ns, cache latency %0d fabric cycles",
+               real'(coarse_cycle[coarse_ends - 1] - coarse_cycle[2]) / real'(coarse_ends - 3), coarse_ends - 1,
+               fabric_period_ns, cache_latency);
     if (failures == 0)
       $display("LATENCY PASS");
     else
