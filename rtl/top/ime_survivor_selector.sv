@@ -3,7 +3,6 @@
 module ime_survivor_selector (
   input  logic            clk,
   input  logic            reset_n,
-  input  logic            test_enable,
 
   // Best two of each engine, as they reach the hub
   input  logic [7:0]      coarse_valid,
@@ -31,24 +30,21 @@ module ime_survivor_selector (
   logic [CANDIDATES-1:0][CANDIDATES-1:0] beats;
   logic [CANDIDATES-1:0][3:0]            rank;
   logic [CANDIDATES-1:0][3:0]            rank_next;
-  logic [7:0]            hold_clk;
   logic [6:0]            picked_dx [8];
   logic [6:0]            picked_dy [8];
 
   // Hold each engine's candidates; candidate 2e is its best and 2e + 1 its second
+  // The candidate registers take an enable on the free-running clock rather than a clock gate:
+  // below a gate their branch of the tree reached them about 240 ps after the compare's
+  // registers, which missed setup at SS by up to 92 ps (run 022).
   for (genvar engine = 0; engine < 8; engine++) begin : g_hold
-    ime_clock_gate u_gate (
-      .clk(clk),
-      .enable(coarse_valid[engine]),
-      .test_enable(test_enable),
-      .gated_clk(hold_clk[engine])
-    );
-
     logic [63:0] held;
 
-    always_ff @(posedge hold_clk[engine]) begin
-      held <= {coarse_cost0[engine], coarse_dx0[engine], coarse_dy0[engine],
-               coarse_cost1[engine], coarse_dx1[engine], coarse_dy1[engine]};
+    always_ff @(posedge clk) begin
+      if (coarse_valid[engine]) begin
+        held <= {coarse_cost0[engine], coarse_dx0[engine], coarse_dy0[engine],
+                 coarse_cost1[engine], coarse_dx1[engine], coarse_dy1[engine]};
+      end
     end
 
     assign {cost[2 * engine], dx[2 * engine], dy[2 * engine],

@@ -563,7 +563,6 @@ module wendover_ime (
   ime_survivor_selector u_selector (
     .clk(core_clk[3]),
     .reset_n(core_reset_n),
-    .test_enable(scan_en),
     .coarse_valid(coarse_valid),
     .coarse_cost0(coarse_cost0),
     .coarse_dx0(coarse_dx0),
