@@ -15,10 +15,12 @@
 #   slew      func at SS: each driver of a pin over the slew limit takes the next drive strength
 #             of its family, up to six steps; a net whose driver has none larger takes a
 #             buffer halfway along it
-#   func      func at SS and FF: setup repair, then hold repair with scan_en free
+#   func      func at SS and FF: setup repair, then hold repair with scan_en free and 15 ps
+#             more margin at the input ports
 #   shift     shift at FF, then at SS, in a session each, since the shift clocks are generated
-#             clocks whose latency mixes corners when two are loaded (see cts_shift.tcl); an
-#             output port still short of hold takes delay buffers in front of it
+#             clocks whose latency mixes corners when two are loaded (see cts_shift.tcl), with
+#             15 ps more margin at the scan inputs; an output port still short of hold takes
+#             delay buffers in front of it
 #   route     legalizes the new and resized cells only and routes the nets that they changed
 # Between the repair sessions the database goes on as reports/5_2_late.odb. Nets that a
 # session adds have no extracted wire in the next one, which times them with pin loads alone:
@@ -227,6 +229,16 @@ if {$late_phase eq "func"} {
     report_worst_slack -max
     report_tns -max
     unset_case_analysis [get_ports scan_en]
+
+    # Give the input ports' hold paths more margin
+    # Sign-off refers each port budget to the clock pin that its own session finds nearest the
+    # mean arrival, this session to the one found here: on run 022 the res_ready paths read
+    # +4.1 ps here and -8.6 ps at sign-off at FF, so the inputs' minimum delays drop by 15 ps.
+    set port_hold_allowance 15
+    set_input_delay {*}[at_mean_arrival clk_core] -min -$port_hold_allowance \
+        [get_ports {ctu_valid ctu_data[*] res_ready scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival clk_fabric] -min -$port_hold_allowance \
+        [get_ports {ref_valid ref_data[*] refill_ready}]
     puts "Func hold before"
     report_worst_slack -min
     report_tns -min
@@ -245,6 +257,19 @@ if {$late_phase eq "func"} {
 if {$late_phase eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_pins -of_objects [get_nets shifting] -filter "direction == output"]
+
+    # Give the scan inputs' hold paths more margin, as in func
+    set port_hold_allowance 15
+    foreach phase {0 1 2 3} {
+        set chains {}
+        for {set chain 0} {$chain < 180} {incr chain} {
+            set owner [expr {$chain < 160 ? ($chain / 20) % 4 : ($chain - 160) % 4}]
+            if {$owner == $phase} {
+                lappend chains "scan_in\[$chain\]"
+            }
+        }
+        set_input_delay {*}[at_mean_arrival shift_clk$phase] -min -$port_hold_allowance [get_ports $chains]
+    }
     puts "Shift hold before at $corners"
     report_worst_slack -min
     report_tns -min
