@@ -22,7 +22,7 @@ step() {
         echo "--- $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
         tail -n 40 "build/ci/$name.log"
     fi
-    grep -E "^SIGNOFF|^(FIGURE|BENCH)" "build/ci/$name.log" | tail -n 5 || true
+    grep -E "^SIGNOFF|^(FIGURE|BENCH|RESET DOMAINS)|[0-9]+ targets missed" "build/ci/$name.log" | tail -n 5 || true
 }
 
 # Reference model
@@ -40,8 +40,16 @@ step early-engine signoff run signoff/ime_engine.toml --early build/ime_engine/3
 step synth-top make wendover_ime-synth
 step early-top signoff run signoff/wendover_ime.toml --early build/wendover_ime/1_synth.v --out build/ci/early-top
 
+# Reset assertion across the clock domains
+step reset-domains make reset-domains
+
+# Top floorplan through global placement, against the engine's placed views
+step place-top make build/wendover_ime/3_3_place_gp.odb
+
 # Floorplan and scan targets
-step targets env LEVEL=ime_engine ODB=build/ime_engine/3_3_place_gp.odb openroad -no_init -exit tests/check_targets.tcl
+step targets-engine make targets LEVEL=ime_engine TARGETS_ODB=build/ime_engine/3_3_place_gp.odb
+step targets-top make targets LEVEL=wendover_ime TARGETS_ODB=build/wendover_ime/3_3_place_gp.odb
+step targets-cases make targets-cases
 step scan-check make scan-check LEVEL=ime_engine
 
 # Survivor latency

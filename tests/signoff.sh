@@ -23,7 +23,7 @@ step() {
         echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
         tail -n 20 "$out/$name.log"
     fi
-    grep -E "^SIGNOFF|^(FIGURE|IR SHIFT|FLAT|SCAN SIM|RESET SIM|LATENCY)|^FAIL" "$out/$name.log" | tail -n 8 || true
+    grep -E "^SIGNOFF|^(FIGURE|IR SHIFT|FLAT|SCAN SIM|RESET SIM|RESET DOMAINS|LATENCY)|^FAIL" "$out/$name.log" | tail -n 8 || true
 }
 
 # Build every level to GDS, with the engine's views
@@ -36,15 +36,15 @@ step signoff-top signoff run signoff/wendover_ime.toml --out "$out/wendover_ime"
 
 # Check floorplan, scan and layout targets on the final databases
 for level in ime_engine wendover_ime; do
-    step "targets-$level" env LEVEL=$level ODB=build/$level/6_final.odb openroad -no_init -no_splash -exit \
-        tests/check_targets.tcl
+    step "targets-$level" make targets LEVEL=$level TARGETS_ODB=build/$level/6_final.odb
     step "chains-$level" make scan-check LEVEL=$level
     step "layout-$level" make layout-check LEVEL=$level
     step "scan-sim-$level" make scan-sim LEVEL=$level
 done
 
-# Simulate reset and measure the survivor latency
+# Simulate reset, check its assertion across the clock domains and measure the survivor latency
 step reset-sim make reset-sim
+step reset-domains make reset-domains
 step latency make latency
 
 # Time both levels flat and find the shift-mode IR drop
