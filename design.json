@@ -50,17 +50,17 @@
     "seconds": 14,
     "plusargs": [
       "+test=workload",
-      "+test=config",
-      "+test=rows",
+      "+test=config,rows",
       "+test=stalls",
       "+test=stalls +seed=2",
-      "+test=core_reset",
+      "+test=core_reset,blocks_reset",
       "+test=fabric_reset",
-      "+test=latency",
-      "+test=late_packet",
-      "+test=idle_reset",
-      "+test=scan_phase",
-      "+test=blocks_reset"
+      "+test=latency,late_packet",
+      "+test=idle_reset,scan_phase",
+      "+test=reset_ports",
+      "+test=row_wrap",
+      "+test=clock_ratio +period_ns=2.74 +fabric_period_ns=1.25",
+      "+test=clock_ratio +period_ns=0.943 +fabric_period_ns=4.3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,7 +70,7 @@ class Stream:
     def flush(self):
         self.words.append(ime_model.flush_header())
 
-    def add_pass(self, cx, cy, reference, motion, override=None, mismatched=(), moved=()):
+    def add_pass(self, cx, cy, reference, motion, override=None, mismatched=(), moved=(), exact=False):
         # Scale the vertical motion with the candidate rows, since the coarse range spans 8 x CAND_ROWS decimated rows
         motion = (motion[0], motion[1] * self.cand_rows // 8)
         tx, ty = motion
@@ -86,7 +86,8 @@ class Stream:
             block = clean[16 * by:16 * by + 16, 16 * bx:16 * bx + 16]
             block[:] = np.where(block < 128, block + MISMATCH, block - MISMATCH)
 
-        ctu = np.clip(clean + noise(self.seed, len(self.passes)), 0, 255)
+        # Add noise unless the CTU is to be an exact copy
+        ctu = clean if exact else np.clip(clean + noise(self.seed, len(self.passes)), 0, 255)
         self.words.append(ime_model.pass_header(cx, cy, reference, override))
         self.words.extend(ime_model.ctu_words(ctu))
         self.passes.append((cx, cy, reference, motion, override))
@@ -171,6 +172,29 @@ def reset_b(stream):
             "reference 0, flush. The first pass refills the slice whole.")
 
 
+def reset_c(stream):
+    for cx in range(8, 11):
+        stream.add_pass(cx, 3, 1, random_motion(stream.seed, cx, 90))
+    stream.flush()
+    return ("Stream that opens with a pass header, for resets with a word waiting on a port:",
+            "three passes along CTU row 3 with reference 1, flush. It has no configuration",
+            "packet, so every pass runs at lambda 0, as after a core reset, and no result",
+            "depends on the predictor history.")
+
+
+def row_wrap(stream):
+    stream.config(0)
+    for cx in (254, 255, 0, 1):
+        stream.add_pass(cx, 1, 0, (0, 0), exact=True)
+    stream.flush()
+    return ("Column wrap in one row: configuration lambda 0, passes (254,1) (255,1) (0,1)",
+            "(1,1) with reference 0, flush. Each CTU is an exact copy of the reference at its",
+            "own position, with no noise. The pass at column 0 follows the one at column 255,",
+            "and cx - 1 is then -1, not 255, so it refills its slice whole, 80 columns from",
+            "X = -32. The passes at columns 254 and 255 lie right of the picture, where the",
+            "clamped reference repeats its last column.")
+
+
 def fabric(stream):
     stream.config(0)
     for cx in range(2, 10):
@@ -225,6 +249,8 @@ CASES = {
     "fabric": (fabric, 106),
     "blocks": (blocks, 107),
     "survivors": (survivors, 108),
+    "reset_c": (reset_c, 109),
+    "row_wrap": (row_wrap, 110),
 }
 
 

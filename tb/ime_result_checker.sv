@@ -56,7 +56,7 @@ module ime_result_checker (
       $display("error: result checker: %0d words in %s is not a whole number of packets", count, path);
       mismatch_count = mismatch_count + 1;
     end else begin
-      $display("result checker: %0d packets expected from %s", packets_expected, path);
+      $display("result checker: %0d packets to compare from %s", packets_expected, directory);
     end
   endtask
 

@@ -359,7 +359,9 @@ module wendover_ime_tb;
   int windows_taken = 0;
 
   always @(posedge clk_fabric)
-    if (!test_mode && refill_valid && refill_ready && refill_data[63:62] == REQUEST_WINDOW)
+    if (!rst_fabric_n)
+      windows_taken <= 0;
+    else if (!test_mode && refill_valid && refill_ready && refill_data[63:62] == REQUEST_WINDOW)
       windows_taken <= windows_taken + 1;
 
   task automatic bench_error(input string message);
@@ -390,6 +392,38 @@ module wendover_ime_tb;
     if (started && !test_mode && !fabric_settling && $isunknown(ref_ready))
       bench_error($sformatf("fabric cycle %0d: ref_ready is unknown", fabric_cycle));
   end
+
+  // Check that no port moves a word while the reset pin of its side is low
+  // Each pin is also sampled at the falling clock edge, so that the first rising edge after the
+  // pin falls counts even before the synchronizer has passed the reset on. The check starts once
+  // the first reset of a side has been released, because a register may start at any value.
+  logic core_pin_sampled = 1'b0;
+  logic fabric_pin_sampled = 1'b0;
+
+  always @(negedge clk_core)
+    core_pin_sampled = dut_rst_core_n;
+
+  always @(negedge clk_fabric)
+    fabric_pin_sampled = dut_rst_fabric_n;
+
+  always @(posedge clk_core)
+    if (core_reset_seen && !test_mode && (core_pin_sampled !== 1'b1 || dut_rst_core_n !== 1'b1)) begin
+      if (dut_ctu_valid === 1'b1 && ctu_ready === 1'b1)
+        bench_error($sformatf("core cycle %0d: a ctu_ word (%h) moved while rst_core_n was low",
+                              core_cycle, dut_ctu_data));
+      if (dut_res_valid === 1'b1 && dut_res_ready === 1'b1)
+        bench_error($sformatf("core cycle %0d: a res_ word (%h) moved while rst_core_n was low",
+                              core_cycle, res_data));
+    end
+
+  always @(posedge clk_fabric)
+    if (fabric_reset_seen && !test_mode && (fabric_pin_sampled !== 1'b1 || dut_rst_fabric_n !== 1'b1)) begin
+      if (dut_ref_valid === 1'b1 && ref_ready === 1'b1)
+        bench_error($sformatf("fabric cycle %0d: a ref_ word moved while rst_fabric_n was low", fabric_cycle));
+      if (dut_refill_valid === 1'b1 && dut_refill_ready === 1'b1)
+        bench_error($sformatf("fabric cycle %0d: a refill_ request (%h) moved while rst_fabric_n was low",
+                              fabric_cycle, refill_data));
+    end
 
   // Stop at the first error and on a hang
   int idle_cycles = 0;
@@ -682,6 +716,185 @@ module wendover_ime_tb;
     finish_case();
   endtask
 
+  // Tell whether a word moves on a port at the next edge of its clock
+  function automatic logic word_waiting(input string port);
+    case (port)
+      "ctu_": return dut_ctu_valid === 1'b1 && ctu_ready === 1'b1;
+      "res_": return dut_res_valid === 1'b1 && dut_res_ready === 1'b1;
+      "ref_": return dut_ref_valid === 1'b1 && ref_ready === 1'b1;
+      default: return dut_refill_valid === 1'b1 && dut_refill_ready === 1'b1;
+    endcase
+  endfunction
+
+  // Wait until a word will move on a port at the next edge, and return between the edges
+  task automatic wait_word(input string port, input int limit);
+    for (int cycles = 0; cycles <= limit; cycles++) begin
+      if (port == "ctu_" || port == "res_")
+        @(posedge clk_core);
+      else
+        @(posedge clk_fabric);
+      #(2 * DRIVE_DELAY);
+      if (word_waiting(port))
+        return;
+    end
+    fail($sformatf("no %s word was about to move within %0d cycles", port, limit));
+  endtask
+
+  // Drop the fabric reset and the cache reset between two fabric edges, and release them as usual
+  task automatic fabric_reset_between(input string port);
+    rst_fabric_n = 1'b0;
+    cache_rst_n = 1'b0;
+    $display("bench: fabric reset between edges at fabric cycle %0d, with a %s word due to move",
+             fabric_cycle, port);
+    repeat (RESET_CYCLES) @(posedge clk_fabric);
+    cache_rst_n <= 1'b1;
+    @(posedge clk_fabric);
+    rst_fabric_n <= 1'b1;
+  endtask
+
+  // Check that a request stays on refill_ until the cache takes it
+  task automatic follow_held_request(input logic [63:0] request);
+    forever begin
+      @(posedge clk_fabric);
+      if (dut_refill_valid !== 1'b1 || refill_data !== request)
+        fail($sformatf("request %h did not stay on refill_ until taken: refill_valid %b, refill_data %h",
+                       request, dut_refill_valid, refill_data));
+      if (dut_refill_ready === 1'b1)
+        break;
+    end
+    $display("bench: held request %h taken at fabric cycle %0d", request, fabric_cycle);
+  endtask
+
+  // Release both resets, holding the first pass header until both sides have left reset
+  // A pass decoded while the fabric reset is still on its way through the core's synchronizer
+  // ends with the error flag and sends no request, so the header waits four more core cycles.
+  task automatic power_up_settled(input string name);
+    pause_at = 0;
+    power_up(name);
+    while (core_settling || fabric_settling)
+      @(posedge clk_core);
+    repeat (4) @(posedge clk_core);
+    #(2 * DRIVE_DELAY);
+    pause_at = 1 << 30;
+  endtask
+
+  task automatic run_reset_ports();
+    int first_windows;
+    logic [63:0] held_request;
+
+    power_up_settled("reset_c");
+
+    // Reset the fabric side as a slice request and then a reference word are about to move
+    wait_word("refill_", 2000);
+    fabric_reset_between("refill_");
+    wait_word("ref_", 8000);
+    fabric_reset_between("ref_");
+    wait_results();
+    finish_case();
+    if (errors_flagged == 0)
+      fail("no result packet carried the error flag after the fabric resets");
+
+    // Offer a pass header to the idle block and reset the core before the edge that would take it
+    // Load the case between edges, so that the source sees the pause at its next edge.
+    $display("bench: holding the first pass header of reset_c on ctu_ across a core reset");
+    #(2 * DRIVE_DELAY);
+    pause_at = 0;
+    load_case("reset_c");
+    repeat (20) @(posedge clk_core);
+    #(2 * DRIVE_DELAY);
+    if (ctu_valid || !ctu_ready)
+      fail($sformatf("ctu_valid %b, ctu_ready %b in the idle block before the header is offered", ctu_valid, ctu_ready));
+    pause_at = 1 << 30;
+    wait_word("ctu_", 4);
+    rst_core_n = 1'b0;
+    $display("bench: core reset between edges at core cycle %0d, with the header due to move", core_cycle);
+    repeat (RESET_CYCLES) @(posedge clk_core);
+    if (passes_sent != 0 || !ctu_valid)
+      fail("the pass header left ctu_ during the core reset");
+    rst_core_n <= 1'b1;
+    wait_results();
+    finish_case();
+
+    // Hold a window request of the second pass on refill_
+    $display("bench: waiting for the second burst of window requests of reset_c");
+    #(2 * DRIVE_DELAY);
+    load_case("reset_c");
+    first_windows = windows_taken;
+    @(posedge clk_fabric);
+    while (!(windows_taken >= first_windows + ENGINES && refill_valid && refill_data[63:62] == REQUEST_WINDOW))
+      @(posedge clk_fabric);
+    refill_hold <= 1'b1;
+    while (!(refill_valid && !refill_ready))
+      @(posedge clk_fabric);
+    held_request = refill_data;
+
+    // Reset the core alone as a result word is about to move
+    wait_word("res_", 10000);
+    rst_core_n = 1'b0;
+    source_enable = 1'b0;
+    $display("bench: core reset between edges at core cycle %0d, with a res_ word due to move and %h held on refill_",
+             core_cycle, held_request);
+    fork
+      follow_held_request(held_request);
+      begin
+        repeat (RESET_CYCLES - 1) @(posedge clk_core);
+        load_case("reset_c");
+        source_enable <= 1'b1;
+        @(posedge clk_core);
+        rst_core_n <= 1'b1;
+        repeat (20) @(posedge clk_fabric);
+        refill_hold <= 1'b0;
+      end
+    join
+
+    // Let the owed words drain and run reset_c from the fresh state
+    while (!drained)
+      @(posedge clk_fabric);
+    $display("bench: owed words taken by fabric cycle %0d", fabric_cycle);
+    wait_results();
+    finish_case();
+  endtask
+
+  task automatic run_row_wrap();
+    power_up("row_wrap");
+    wait_results();
+    finish_case();
+    if (requests_checked != 4 * (4 + ENGINES))
+      fail($sformatf("%0d refill requests checked, not %0d", requests_checked, 4 * (4 + ENGINES)));
+  endtask
+
+  task automatic run_clock_ratio();
+    latency = 1;
+    power_up_settled("reset_a");
+    wait_results();
+    finish_case();
+    if (errors_flagged != 0)
+      fail($sformatf("%0d result packets carried the error flag with no fabric reset", errors_flagged));
+    $display("bench: %0d core cycles a pass at clk_core %0.3f ns and clk_fabric %0.3f ns",
+             steady_cycles(), core_period_ns, fabric_period_ns);
+  endtask
+
+  // Reset both domains and the cache between the tests of one run, and restore the bench controls
+  task automatic restart();
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    rst_fabric_n <= 1'b0;
+    cache_rst_n <= 1'b0;
+    source_enable <= 1'b0;
+    pause_at = 1 << 30;
+    late_headers = 1'b0;
+    late_flushes = 1'b0;
+    ctu_gap = 0;
+    ref_gap = 0;
+    refill_stall = 0;
+    res_stall = 0;
+    res_hold = 1'b0;
+    refill_hold = 1'b0;
+    latency = 40;
+    predict_valid = 1'b0;
+    $display("bench: both domains reset at core cycle %0d for the next test", core_cycle);
+  endtask
+
   // Park both clocks low between whole cycles
   task automatic park_clocks();
     @(negedge clk_core);
@@ -780,64 +993,100 @@ module wendover_ime_tb;
     end
   end
 
+  // Run one test, with a watchdog from its start
+  task automatic run_test(input string name);
+    $display("bench: test %s from core cycle %0d", name, core_cycle);
+    case (name)
+      "workload": begin
+        cycle_limit = core_cycle + 80000;
+        run_workload();
+      end
+      "config": begin
+        cycle_limit = core_cycle + 45000;
+        run_plain("config");
+      end
+      "rows": begin
+        cycle_limit = core_cycle + 80000;
+        run_plain("rows");
+      end
+      "stalls": begin
+        cycle_limit = core_cycle + 120000;
+        run_stalls();
+      end
+      "latency": begin
+        cycle_limit = core_cycle + 100000;
+        run_latency();
+      end
+      "late_packet": begin
+        cycle_limit = core_cycle + 120000;
+        run_late_packet();
+      end
+      "core_reset": begin
+        cycle_limit = core_cycle + 80000;
+        run_core_reset();
+      end
+      "fabric_reset": begin
+        cycle_limit = core_cycle + 80000;
+        run_fabric_reset();
+      end
+      "blocks_reset": begin
+        cycle_limit = core_cycle + 60000;
+        run_blocks_reset();
+      end
+      "idle_reset": begin
+        cycle_limit = core_cycle + 60000;
+        run_idle_reset();
+      end
+      "scan_phase": begin
+        cycle_limit = core_cycle + 60000;
+        run_scan_phase();
+      end
+      "reset_ports": begin
+        cycle_limit = core_cycle + 90000;
+        run_reset_ports();
+      end
+      "row_wrap": begin
+        cycle_limit = core_cycle + 40000;
+        run_row_wrap();
+      end
+      "clock_ratio": begin
+        cycle_limit = core_cycle + 100000;
+        run_clock_ratio();
+      end
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    $display("bench: test %s passed at core cycle %0d", name, core_cycle);
+  endtask
+
   initial begin
+    string tests [$];
+    int start;
+
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
     $display("bench: test %s, seed %0d, clk_core %0.3f ns, clk_fabric %0.3f ns",
              test, seed, core_period_ns, fabric_period_ns);
     core_high_ns = real'(int'(core_period_ns * 500.0)) / 1000.0;
     core_low_ns = core_period_ns - core_high_ns;
-    fabric_high_ns = fabric_period_ns / 2.0;
+    fabric_high_ns = real'(int'(fabric_period_ns * 500.0)) / 1000.0;
     fabric_low_ns = fabric_period_ns - fabric_high_ns;
 
-    case (test)
-      "workload": begin
-        cycle_limit = 80000;
-        run_workload();
+    // Split a list of tests, which run in turn
+    // The bench check allows twelve runs, so a run may hold several tests.
+    start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(start, i - 1));
+        start = i + 1;
       end
-      "config": begin
-        cycle_limit = 45000;
-        run_plain("config");
-      end
-      "rows": begin
-        cycle_limit = 80000;
-        run_plain("rows");
-      end
-      "stalls": begin
-        cycle_limit = 120000;
-        run_stalls();
-      end
-      "latency": begin
-        cycle_limit = 100000;
-        run_latency();
-      end
-      "late_packet": begin
-        cycle_limit = 120000;
-        run_late_packet();
-      end
-      "core_reset": begin
-        cycle_limit = 80000;
-        run_core_reset();
-      end
-      "fabric_reset": begin
-        cycle_limit = 80000;
-        run_fabric_reset();
-      end
-      "blocks_reset": begin
-        cycle_limit = 60000;
-        run_blocks_reset();
-      end
-      "idle_reset": begin
-        cycle_limit = 60000;
-        run_idle_reset();
-      end
-      "scan_phase": begin
-        cycle_limit = 60000;
-        run_scan_phase();
-      end
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+
+    foreach (tests[k]) begin
+      if (k > 0)
+        restart();
+      run_test(tests[k]);
+    end
 
     $display("BENCH PASS");
     $finish;
