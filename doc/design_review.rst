@@ -693,3 +693,69 @@ Rows 18 to 54 were found while the design was built.
        -8.6 ps at FF on 29 endpoints from ``res_ready``; shift hold -9.4 ps at FF on 1; ``lvs``,
        ``parasitics`` and ``routing`` pass
      - open
+   * - 65
+     - A core reset whose pin falls between two edges with a header on ``ctu_``: at the next
+       edge ``ctu_ready`` was still high, so the header moved while the decoder was cleared,
+       and the pixel words that followed were decoded as packets. ``res_valid``, ``ref_ready``
+       and ``refill_valid`` moved words at the first edge of their resets in the same way.
+     - high
+     - Each of the four ports is gated by the reset of its own logic, which is asserted with
+       the pin (c94e818).
+     - bench ``reset_ports`` (case ``reset_c``) and the reset-pin transfer check of every bench
+       run; before the fix a ``refill_`` request, a ``ref_`` word, the ``ctu_`` header and a
+       ``res_`` word moved while the pin was low
+     - closed
+   * - 66
+     - Each reset's copy in the other domain fell with the pin, through the synchronizer's
+       asynchronous clear, into enables of registers that the reset does not clear
+       (``refill_valid``, ``refill_data``, ``request_words``; the reference FIFO's read side),
+       so those registers could see the assertion at different edges.
+     - high
+     - The other domain's copy registers the assertion, so its logic sees it at one edge of its
+       own clock; the specification gives the edges (c94e818).
+     - ``make reset-domains`` on the synthesized top: before the fix ``rst_core_n`` reached 136
+       ``clk_fabric`` pins and ``rst_fabric_n`` 341 ``clk_core`` pins; after it, none
+     - closed
+   * - 67
+     - A pass at ``cx`` 0 after one at ``cx`` 255 asked for a step slice, since ``cx - 1`` was
+       compared in eight bits.
+     - high
+     - The comparison is made in nine bits (c94e818); no other position arithmetic of eight
+       bits was found in the top.
+     - bench ``row_wrap``
+     - closed
+   * - 68
+     - The survivor-latency assertion sampled ``refill_valid`` on ``clk_core``, so at 2.74 ns
+       and 1.25 ns it missed requests that had come and gone, and at 0.943 ns and 4.3 ns it
+       failed where the 16 cycles cannot be met although every result was right.
+     - medium
+     - The assertion counts core cycles to the write into the refill FIFO (8 at most) and fabric
+       cycles from there to the port (3 at most); the documents give the clock condition of
+       the 16 cycles (c94e818).
+     - bench ``clock_ratio`` at both ratios; latency bench, 12.9 core cycles; bounds of 7 and 2
+       fail there
+     - closed
+   * - 69
+     - The floorplan and scan target check could run on the engine only, so ``make signoff``
+       could not pass and the top's pin sides, keep-outs and scan swap were held by no script.
+     - medium
+     - ``tests/check_targets.tcl`` covers the top's targets and runs in CI on both placed
+       levels (3de93e2).
+     - CI ``targets-top`` and ``targets-cases`` (a moved port and an unflipped E7 fail)
+     - closed
+   * - 70
+     - The survivor selector's candidate registers sat below per-engine clock gates whose
+       subtrees reached them about 240 ps after the compare's registers: run 022's setup miss
+       (-91.8 ps, 20 endpoints).
+     - high
+     - The candidate registers take an enable on the free-running clock (e645043).
+     - sign-off of run 023
+     - open
+   * - 71
+     - Sign-off refers each port budget to a register clock pin of its own choosing, so input
+       paths that the second routed repair left at +4.1 ps missed hold at sign-off (run 022).
+     - medium
+     - The second routed repair lowers the inputs' minimum delays by 15 ps in func and shift
+       (05a2881).
+     - sign-off of run 023
+     - open
