@@ -101,11 +101,14 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, sign-off of function (design, bench, coverage, mutants) at both levels, the engine through global placement, early sign-off of both levels, the floorplan and scan target check, the chain check and the survivor latency |
+| `make ci` | the test command: model tests, sign-off of function (design, bench, coverage, mutants) at both levels, the engine through global placement, early sign-off of both levels, the reset-domain check of the synthesized top, the top through global placement, the floorplan and scan target check of both levels (and its two bad inputs), the chain check and the survivor latency |
 | `make engine`, `make top` | each level to GDS, the engine with its views; checkpoints in `build/<level>/` |
 | `make signoff` | every level from a clean build to GDS, `signoff run` on each, and the project's own scripts (several hours) |
 | `make scan-check LEVEL=...`, `make scan-sim LEVEL=...` | the scan chain check and the scan shift simulation |
 | `make reset-sim`, `make latency` | the four-state reset simulation and the survivor latency |
+| `make reset-domains` | fails where a reset pin reaches another domain's registers or ports through an asynchronous clear in the synthesized top |
+| `make targets LEVEL=... TARGETS_ODB=...`, `make targets-cases` | the floorplan and scan target check of one level's database, and the check on two copies of the placed top with one fault each, which it must fail |
+| `tests/latency/sweep.sh` | the pass period of a row of passes against the cache latency and the fabric clock |
 | `make layout-check LEVEL=...` | the SLVT share, utilization, channels and clock latency and skew of a routed level |
 | `make handoff RUN=NNN` | the hand-off of both levels from their final databases, with a manifest and the scan chain file, in `build/handoff/` (builds no stage) |
 | `make chain-file-check` | the chain file against the scan simulation |
