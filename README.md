@@ -11,38 +11,42 @@ ASAP7 as an L around the encoder's reference cache.
 
 ![The top's final database (run 022, drawn by make picture-final): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
 
-The block is **not signed off**. The engine is: `signoff run signoff/ime_engine.toml` gives
-**SIGNOFF PASS** (28 checks) on the final database of run 020, built from bc64a40 and judged at
-94c09f8 ([runs/020](runs/020-engine-margins-and-group-roots.rst)), and again at 47101a3 with the
-same figures. The top is not: run 022's routed top (built through 15642da, judged at 15642da,
-[runs/022](runs/022-far-leaves-and-second-routed-repair.rst)) ends **SIGNOFF FAIL** (27 passed): it passes `drc`, `lvs`, `routing`, `rtl`, `ir`,
-`parasitics`, `levels` and the rest; `clocks` fails only because its pending row from run 021
-matched nothing (every clock item passes; the row is now taken out). It misses slack (setup -91.8 ps at SS on 20 endpoints, TNS -0.51 ns; func hold -8.6 ps at FF on 29
-endpoints from the `res_ready` input; shift hold -9.4 ps at FF on 1 endpoint from `scan_in[176]`)
-and electrical (6 pins over the slew limit at SS, 1 at TT and FF), each on the pending list
-with its figure and cause.
+The block is **not signed off**, and at this commit neither level is. Run 020's engine
+database gave **SIGNOFF PASS** (28 checks, built from bc64a40, judged at 94c09f8 and again at
+47101a3, [runs/020](runs/020-engine-margins-and-group-roots.rst)), and run 022's routed top
+(15642da, [runs/022](runs/022-far-leaves-and-second-routed-repair.rst)) ended **SIGNOFF FAIL**
+(27 passed; slack and electrical missed). Both databases were lost with a change of machine,
+and the RTL has changed since (below), so those verdicts are history, not the state of this
+commit.
 
-**Run 022 (15642da).**
+**Run 023 ([runs/023](runs/023-reset-ports-and-engine-rebuild.rst)).**
 
-- The tree stage's far-leaf pass takes every net that clocks a register, and runs again after
-  the trunk's buffering (42 registers on 30 buffers).
-- A second routed repair runs after the first, on its extracted wires, one mode a session:
-  slew at SS, func setup and hold, shift hold at FF and at SS (with delay buffers in front of
-  the `scan_phase[1]` output), then one legalization and a reroute of the 693 nets it changed,
-  to 0 violations. Against run 021 at sign-off: slew misses at SS 107 to 6; setup endpoints
-  154 to 20 (TNS -2.90 to -0.51 ns, worst -87.2 to -91.8 ps); shift hold at FF -24.8 ps on 45
-  endpoints to -9.4 ps on 1; the `scan_phase[1]` output meets hold.
-- The second repair's first routing session left 34 of the nets that the repair sessions had
-  made without a global route or a wire (sign-off: `lvs` and `parasitics` failed); the step
-  now makes such nets again in the router's session and fails on any net without a wire.
-- CI from a clean clone with an empty HOME passed at 15642da (10 of 10 steps, 1,222 s, beside
-  the hand-off and a sign-off run).
-- `signoff run --only clocks` without the stale pending row: 33 of 33 items pass.
+- The ready and valid ports are gated by their own domain's reset, so no word moves at the
+  first edge of a reset; each reset's copy in the other domain registers its assertion; the
+  whole-slice rule compares `cx` in nine bits; the survivor-latency assertion counts core
+  cycles to the refill FIFO and fabric cycles to the port (c94e818). Each has a bench test or
+  a netlist check (`make reset-domains`) that failed before the change.
+- The floorplan and scan target check covers the top and runs in CI on both placed levels
+  (3de93e2).
+- For run 022's sign-off misses: the survivor selector's candidate registers take an enable
+  instead of clock gates (e645043), and the second routed repair gives the input ports 15 ps
+  more hold margin (05a2881). Neither has reached a routed, signed-off database.
+- A rebuild of the engine from run 020's unchanged files ended its routed repair at 894
+  routing violations (the router stopped on a pin without an access point, DRT-1231, and the
+  full reroute it falls back to did not converge), so the engine is not signed off and the
+  top was not routed against it for sign-off.
+- The latency bench measures the pass period: 4,096 cycles a pass hold up to 452 ns of cache
+  latency at 800 MHz and down to a 1.58 ns fabric clock; the documents give these figures.
+- CI from a clean clone with an empty HOME passed at 3d3dae0 (14 of 14 steps, 2,552 s on a
+  loaded machine).
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
 
 ## Targets
+
+The layout figures below are from runs 020 to 022, on the RTL before run 023's changes;
+run 023 has no signed-off layout yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -63,21 +67,29 @@ each run's commit.
 
 ## What is closed and what is open
 
-Closed: the full-size RTL of both levels passes its self-checking bench (16 runs at the top)
+Closed: the full-size RTL of both levels passes its self-checking bench
 with coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its
-reason in runs 013 and 014); the reference model and its 33 tests; **the engine, signed off**
-(SIGNOFF PASS, run 020) with its layout check, chain check and scan simulation passing; the
-top's gate-level bench, `rtl`, `lvs`, `drc`, `routing`, `parasitics`, `macros`, port skew and clock
+reason in runs 013 and 014; at run 023 the top's bench has 12 runs holding 16 tests, with 5
+survivors); the reference model and its 33 tests; the engine's sign-off on run 020's database
+(SIGNOFF PASS, on the RTL before run 023), with its layout check, chain check and scan
+simulation passing; the reset-domain check and the target check of both placed levels (run
+023); the top's gate-level bench, `rtl`, `lvs`, `drc`, `routing`, `parasitics`, `macros`, port skew and clock
 slew at sign-off (run 022); the top's layout check (run 022); the scan chain check and scan shift simulation of both levels; the four-state reset
 simulation of both netlists; the survivor latency; the static IR drop of both routed levels in
 every mode (estimates).
 
 **RTL freeze is declared at d59a9dd.** From that commit on, an RTL change needs a reason from
 a report, a review or a failing test, given in its commit message. Since then the survivor
-registers took an enable in place of a clock gate (47101a3), for run 020's sign-off setup miss.
+registers took an enable in place of a clock gate (47101a3), for run 020's sign-off setup miss;
+the reset, slice-rule and assertion faults were mended with their failing tests (c94e818); and
+the selector's candidate registers took an enable (e645043), for run 022's setup miss.
 
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
+
+- Layout of this commit (run 023): the engine's routed repair ends at 894 routing violations
+  on a rebuild from run 020's files, so neither level is laid out and signed off with run
+  023's changes. The figures of the next items are run 022's, on the RTL before them.
 
 - Top timing (sign-off, run 022): setup -91.8 ps at SS on 20 endpoints (TNS -0.51 ns), all in
   the survivor selector's compare: a cost register behind a hold gate, whose own subtree
