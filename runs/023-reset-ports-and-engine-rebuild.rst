@@ -96,8 +96,14 @@ spacings, 6 cut shorts), mostly on M2 and M3 within 20 um of the west edge of th
 the stage went on to the final database and the views. Run 020's routed repair, from the same
 files, had left 0 violations; its database and logs did not survive the change of machine, so
 the point where the two builds part was not found. The pin access pass of the repair's router
-reported no pin without an access point (``#stdCellPinNoAp = 0``). A trial that kept one free site on each side of every new
-or resized cell stopped on the same pin, and was dropped.
+reported no pin without an access point (``#stdCellPinNoAp = 0``). A trial that kept one free
+site on each side of every new or resized cell stopped on the same pin, and was dropped. A
+detailed route of the detailed-route stage's own database, read in a fresh session with
+nothing changed (a scratch script, 6 threads), stops on the same pin at the same point
+("Completing 30% with 9 violations", then DRT-1231). So the fault lies in reading the routed
+database back into the router, not in what the repair changes: any routing session after the
+detailed route stops there. Finding which wire of the routed database takes the pin's access
+points is the next step.
 
 The engine is therefore not signed off at this commit, and the top cannot be: its routed
 database would hold this engine's GDS.
