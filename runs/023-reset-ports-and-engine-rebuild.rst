@@ -107,3 +107,39 @@ points is the next step.
 
 The engine is therefore not signed off at this commit, and the top cannot be: its routed
 database would hold this engine's GDS.
+
+Top trial against that engine's views
+-------------------------------------
+
+To judge e645043 and the port budgets at placement and global route, the top was built from
+synthesis against the views of that engine (whose abstract and timing models the violations
+inside it hardly touch), with ``make top`` at 05a2881 (the top's stages at 4 threads, global
+route at 7). These figures are the flow's own, not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis, placement
+     - synthesis 128 s, global placement 190 s; the target check passes (18 of 18)
+   * - tree
+     - port registers of ``clk_core`` within -26.1 to +20.9 ps of the mean and of
+       ``clk_fabric`` within -28.1 to +21.5 ps after balancing; 50 far registers on 35 buffers;
+       setup -281.5 ps after its repair (``res_ready`` into ``res_data``), 7,789 hold buffers
+   * - global route
+     - 0 overflow after extra iterations (2,427 s); setup -158.1 ps at the stage's report, all
+       worst paths from ``res_ready`` into ``res_data``; 2,825 hold buffers
+   * - survivor selector at global route
+     - worst into the compare's ``beats`` registers -7.9 ps at SS (a scratch STA session on
+       the stage's database, global-route parasitics), against run 022's -91.8 ps at sign-off
+       and -63.3 ps as the whole top's worst at this stage
+
+The candidate registers' enable removes the selector's large miss. The ``res_ready`` paths
+are now the worst: the input delay of 470 ps is referred to a register clock pin at 1,128 ps
+(``chain_cost[167]_reg``, the one nearest the mean arrival), while the ``res_data`` registers
+that it reaches are clocked at about 1,018 ps, and the path runs from the pin at the west
+edge (x 0, y 443 um) to the formatter's ``output_open`` gate at x 130 um and back to the
+``res_data`` registers at x 35 um, over about 340 ps of wire buffers. Moving that gate beside
+the port registers, or taking ``res_ready`` straight to their enables, is the next change
+there.
