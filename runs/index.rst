@@ -307,3 +307,16 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 violations after detailed routing and both routed repairs; drc passes
      - 9,153 um2
      - 32,405 at synthesis
+   * - :doc:`023 <023-reset-ports-and-engine-rebuild>`
+     - c94e818 to 05a2881
+     - both
+     - RTL and check mends with their tests; the engine rebuilt to its routed repair, which
+       ended at 894 routing violations (DRT-1231); a top trial against that engine through
+       global route; not signed off
+     - -158.1 ps (top, global route, flow)
+     - -
+     - -
+     - 0 (top)
+     - engine: 894 violations after its routed repair
+     - -
+     - -
