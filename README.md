@@ -33,8 +33,12 @@ commit.
   more hold margin (05a2881). Neither has reached a routed, signed-off database.
 - A rebuild of the engine from run 020's unchanged files ended its routed repair at 894
   routing violations (the router stopped on a pin without an access point, DRT-1231, and the
-  full reroute it falls back to did not converge), so the engine is not signed off and the
-  top was not routed against it for sign-off.
+  full reroute it falls back to did not converge); a detailed route of its unchanged routed
+  database stops on the same pin. The engine is not signed off.
+- A top trial against that engine's views reached global route with no overflow: the
+  selector's compare is at -7.9 ps (run 022: -91.8 ps at sign-off), and the worst paths are
+  now `res_ready` into the `res_data` registers (-158.1 ps, the flow's figure), over a
+  round trip to the formatter's `output_open` gate 130 um from the port.
 - The latency bench measures the pass period: 4,096 cycles a pass hold up to 452 ns of cache
   latency at 800 MHz and down to a 1.58 ns fabric clock; the documents give these figures.
 - CI from a clean clone with an empty HOME passed at 3d3dae0 (14 of 14 steps, 2,552 s on a
