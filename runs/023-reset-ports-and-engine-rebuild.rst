@@ -135,6 +135,11 @@ route at 7). These figures are the flow's own, not sign-off's:
        the stage's database, global-route parasitics), against run 022's -91.8 ps at sign-off
        and -63.3 ps as the whole top's worst at this stage
 
+The top's detailed route then ended with 0 violations (17,423 after the first pass, then 17,
+2, 0; 4,919 s at 14 threads, beside other work), and its stage report reads setup +17.4 ps at
+SS on global-route parasitics. The routed repairs were started and stopped with the session,
+so the trial has no routed-repair, extraction or sign-off figure.
+
 The candidate registers' enable removes the selector's large miss. The ``res_ready`` paths
 are now the worst: the input delay of 470 ps is referred to a register clock pin at 1,128 ps
 (``chain_cost[167]_reg``, the one nearest the mean arrival), while the ``res_data`` registers
