@@ -341,6 +341,36 @@ proc formatter_cells {} {
     return $cells
 }
 set result_cells [result_port_cells]
+
+# Add every cell that res_ready reaches through logic, and the output valid register
+# These cells are on the port's 470 ps paths. Ordered among the formatter's cells by their global
+# placement, the res_ready gate went to the strip's east end, 130 um from the pin, with its loads
+# near the pin: -158.1 ps setup at global routing in a trial of the top's build.
+set nets [list [[$block findBTerm res_ready] getNet]]
+set valid [$block findInst u_formatter.valid_reg_reg]
+if {$valid ne "NULL" && [lsearch -exact $result_cells $valid] < 0} {
+    lappend result_cells $valid
+}
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]
+            || [lsearch -exact $result_cells $inst] >= 0} {
+            continue
+        }
+        lappend result_cells $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+set port_cells [llength $result_cells]
+puts "place: $port_cells cells of the result port, with the res_ready logic and the valid register"
 set formatter_cells 0
 foreach inst [formatter_cells] {
     if {[lsearch -exact $result_cells $inst] < 0} {
@@ -357,11 +387,15 @@ proc placed_at {inst axis} {
     set box [$inst getBBox]
     return [expr {$axis eq "x" ? [$box xMin] : [$box yMin]}]
 }
-set by_x [lsort -command {apply {{a b} {expr {[placed_at $a x] - [placed_at $b x]}}}} $result_cells]
+# The port's cells take the columns nearest the res_ pins at the strip's west end, the rest of the
+# formatter the columns east of them.
 set ordered {}
-for {set first 0} {$first < [llength $by_x]} {incr first $rows} {
-    lappend ordered {*}[lsort -command {apply {{a b} {expr {[placed_at $a y] - [placed_at $b y]}}}} \
-        [lrange $by_x $first [expr {$first + $rows - 1}]]]
+foreach group [list [lrange $result_cells 0 [expr {$port_cells - 1}]] [lrange $result_cells $port_cells end]] {
+    set by_x [lsort -command {apply {{a b} {expr {[placed_at $a x] - [placed_at $b x]}}}} $group]
+    for {set first 0} {$first < [llength $by_x]} {incr first $rows} {
+        lappend ordered {*}[lsort -command {apply {{a b} {expr {[placed_at $a y] - [placed_at $b y]}}}} \
+            [lrange $by_x $first [expr {$first + $rows - 1}]]]
+    }
 }
 set registers 0
 set index 0
