@@ -154,19 +154,22 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 set_block_type BLOCK
 
 # Route the changed nets again
-# Should the router still find a pin without access (DRT-1231), every signal wire is taken off and
-# the whole level is routed again along its global routes.
+# Should the router stop (a pin without access, DRT-1231), the level is routed again whole in a
+# session of its own (eco_reroute.tcl): a second detailed route in the stopped session starts from
+# the stopped router's state, and a detailed route of a routed database can stop on the same pin.
 if {![info exists route_options]} {
     set route_options {}
 }
+file delete -force $build/5_2_eco_unrouted.odb
 if {$changed && [catch {detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1 {*}$route_options} message]} {
-    puts "Detailed routing stopped ($message), so every signal net is routed again"
+    puts "Detailed routing stopped ($message), so every signal net is routed again in a new session"
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1 {*}$route_options
+    write_db $build/5_2_eco_unrouted.odb
+    exit
 }
 
 # Report and save
