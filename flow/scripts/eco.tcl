@@ -155,8 +155,9 @@ set_block_type BLOCK
 
 # Route the changed nets again
 # Should the router stop (a pin without access, DRT-1231), the level is routed again whole in a
-# session of its own (eco_reroute.tcl): a second detailed route in the stopped session starts from
-# the stopped router's state, and a detailed route of a routed database can stop on the same pin.
+# session of its own (eco_reroute.tcl), along the global routes kept here: a second detailed
+# route in the stopped session starts from the stopped router's state, and a detailed route of
+# a routed database can stop on the same pin.
 if {![info exists route_options]} {
     set route_options {}
 }
