@@ -320,3 +320,15 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - engine: 894 violations after its routed repair
      - -
      - -
+   * - :doc:`024 <024-engine-reroute-and-result-port>`
+     - 948189f
+     - both
+     - engine: routed repair rerouted whole, SIGNOFF PASS; top: tree stage, stopped for the
+       ``res_valid`` placement fault and built again from placement
+     - +2.78 ps (engine, sign-off); -156.9 ps (top, tree, flow)
+     - 0 (engine)
+     - +9.26 ps at FF (engine)
+     - -
+     - 0 (engine)
+     - 7,258 um2 (engine)
+     - 49,049 placed (engine)

@@ -7,11 +7,11 @@ ime_engine,excepted_endpoints,0
 ime_engine,exceptions,4
 ime_engine,hold_slack_ns,0.009259
 ime_engine,period_ns,0.943
-ime_engine,power_mw,58.7284
-ime_engine,setup_slack_ns,0.002753
+ime_engine,power_mw,58.7282
+ime_engine,setup_slack_ns,0.002779
 ime_engine,synth_cells,42470
 ime_engine,timed_endpoints,51702
-ime_engine,wire_length_um,370976
+ime_engine,wire_length_um,370979
 wendover_ime,bench_ctu_cycles,3703
 wendover_ime,cell_area_um2,9153.47
 wendover_ime,core_area_um2,513644

@@ -11,13 +11,15 @@ ASAP7 as an L around the encoder's reference cache.
 
 ![The top's final database (run 022, drawn by make picture-final): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
 
-The block is **not signed off**, and at this commit neither level is. Run 020's engine
-database gave **SIGNOFF PASS** (28 checks, built from bc64a40, judged at 94c09f8 and again at
-47101a3, [runs/020](runs/020-engine-margins-and-group-roots.rst)), and run 022's routed top
-(15642da, [runs/022](runs/022-far-leaves-and-second-routed-repair.rst)) ended **SIGNOFF FAIL**
-(27 passed; slack and electrical missed). Both databases were lost with a change of machine,
-and the RTL has changed since (below), so those verdicts are history, not the state of this
-commit.
+The block is **not signed off**: the engine is, the top is not. Run 024's engine database
+gave **SIGNOFF PASS** (28 checks, built and judged at 948189f, with every RTL change of run
+023; [runs/024](runs/024-engine-reroute-and-result-port.rst)), and the engine's own target,
+chain, layout and scan simulation checks pass on it. The top has no routed database with these
+changes: its build of run 024 was stopped after its clock tree stage, for a placement fault of
+the `res_valid` path (below), and is built again from placement. Run 022's routed top
+(15642da, [runs/022](runs/022-far-leaves-and-second-routed-repair.rst)), which ended
+**SIGNOFF FAIL** (27 passed; slack and electrical missed), was lost with a change of machine
+and predates run 023's RTL, so its verdict is history.
 
 **Run 023 ([runs/023](runs/023-reset-ports-and-engine-rebuild.rst)).**
 
@@ -30,52 +32,63 @@ commit.
   (3de93e2).
 - For run 022's sign-off misses: the survivor selector's candidate registers take an enable
   instead of clock gates (e645043), and the second routed repair gives the input ports 15 ps
-  more hold margin (05a2881). Neither has reached a routed, signed-off database.
-- A rebuild of the engine from run 020's unchanged files ended its routed repair at 894
-  routing violations (the router stopped on a pin without an access point, DRT-1231, and the
-  full reroute it falls back to did not converge); a detailed route of its unchanged routed
-  database stops on the same pin. The engine is not signed off.
-- A top trial against that engine's views reached global route with no overflow: the
-  selector's compare is at -7.9 ps (run 022: -91.8 ps at sign-off), and the worst paths are
-  now `res_ready` into the `res_data` registers (-158.1 ps, the flow's figure), over a
-  round trip to the formatter's `output_open` gate 130 um from the port.
+  more hold margin (05a2881).
 - The latency bench measures the pass period: 4,096 cycles a pass hold up to 452 ns of cache
   latency at 800 MHz and down to a 1.58 ns fabric clock; the documents give these figures.
-- CI from a clean clone with an empty HOME passed at 3d3dae0 (14 of 14 steps, 2,552 s on a
-  loaded machine).
+
+**Run 024 ([runs/024](runs/024-engine-reroute-and-result-port.rst)).**
+
+- The engine's routed repair stops in its incremental detailed route on a pin without an
+  access point (DRT-1231), as in run 023. It now writes the repaired level without signal
+  wires and routes it whole in a new session along the repair's global routes
+  (`flow/scripts/eco_reroute.tcl`): 0 violations after seven passes, and sign-off figures
+  within 0.03 ps of run 020's (setup +2.78 ps at SS, hold +9.26 ps at FF).
+- The top's placement puts the result port's cells, with every cell that `res_ready`
+  reaches, in the strip's west columns nearest the `res_` pins (349a136): the `res_ready`
+  path has +36.1 ps at placement with ideal clocks (a scratch STA session), where the flat
+  timing of run 023's placements read -38 ps, and -133.2 ps after the tree (flow's figure,
+  behind five hold buffers of the tree stage's repair).
+- The top's tree stage then read setup -156.9 ps at SS on `res_valid` (flow's figure): since
+  run 023 the port is `valid_reg && reset_n`, and that gate and the port's output buffer were
+  not among the port's cells, so the path ran from the strip to the gate at its east end
+  (x 137.6 um) and to the buffer 200 um south of the pin. The output valid register now counts
+  among the port's registers, so the gate and the buffer go with them; the top is built again
+  from placement with that change.
+- CI from a clean clone with an empty HOME passed at 948189f (14 of 14 steps, 3,034 s beside
+  the engine's reroute).
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
 
 ## Targets
 
-The layout figures below are from runs 020 to 022, on the RTL before run 023's changes;
-run 023 has no signed-off layout yet.
+The engine's layout figures below are run 024's, with run 023's changes; the top's are runs
+021 and 022's, on the RTL before them.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off of both levels, run 020 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 15642da, run 022 |
-| core clock, engine | 0.943 ns at SS with OCV | setup +2.75 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 020 (built from bc64a40, judged at 94c09f8) |
+| core clock, engine | 0.943 ns at SS with OCV | setup +2.78 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 024 (948189f) |
 | core clock, top | 0.943 ns at SS with OCV | routed top: setup -91.8 ps at SS (20 endpoints, TNS -0.51 ns), func hold -8.6 ps at FF (29 endpoints), shift hold -9.4 ps at FF (1 endpoint), none at SS (sign-off) | run 022 (routed top of 15642da) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,405 the top (synthesis) | runs 019, 021 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
-| SLVT | at most 32% of cells | 14.3% engine (run 020), 11.8% top (run 022) (final databases) | `make layout-check` |
-| engine utilization | 52%, within one point | 52.6% (7,354 um2 of cells in 13,971 um2; die 146.88 x 174.96 um, 25,698 um2, at most 26,000) | `make layout-check`, run 020 |
+| SLVT | at most 32% of cells | 14.3% engine (run 024), 11.8% top (run 022) (final databases) | `make layout-check` |
+| engine utilization | 52%, within one point | 52.6% (7,354 um2 of cells in 13,971 um2; die 146.88 x 174.96 um, 25,698 um2, at most 26,000) | `make layout-check`, run 024 |
 | channels between engines | at most 12 um | 12.000 um, every channel (final database) | `make layout-check`, run 022 |
 | outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2), notch 40.0% | floorplan log, runs 018 and 019 |
-| scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, runs 020 (engine) and 022 (top) |
-| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%, run 020). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 022 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.5 ps against 47.15 ps, run 020); top passes every port skew and clock item (sign-off, run 022) | runs 020, 022 |
-| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 020, 022 |
+| scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, runs 024 (engine) and 022 (top) |
+| static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%, run 024). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 022 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.4 ps against 47.15 ps, clock slew 29.9 ps, run 024); top passes every port skew and clock item (sign-off, run 022) | runs 024, 022 |
+| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 024 (engine), 022 (top) |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of both levels passes its self-checking bench
 with coverage and mutants (5 survivors of 50 at the top and 4 at the engine, each with its
 reason in runs 013 and 014; at run 023 the top's bench has 12 runs holding 16 tests, with 5
-survivors); the reference model and its 33 tests; the engine's sign-off on run 020's database
-(SIGNOFF PASS, on the RTL before run 023), with its layout check, chain check and scan
+survivors); the reference model and its 33 tests; the engine's sign-off on run 024's database
+(SIGNOFF PASS, with run 023's RTL), with its target check, layout check, chain check and scan
 simulation passing; the reset-domain check and the target check of both placed levels (run
 023); the top's gate-level bench, `rtl`, `lvs`, `drc`, `routing`, `parasitics`, `macros`, port skew and clock
 slew at sign-off (run 022); the top's layout check (run 022); the scan chain check and scan shift simulation of both levels; the four-state reset
@@ -91,9 +104,11 @@ the selector's candidate registers took an enable (e645043), for run 022's setup
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Layout of this commit (run 023): the engine's routed repair ends at 894 routing violations
-  on a rebuild from run 020's files, so neither level is laid out and signed off with run
-  023's changes. The figures of the next items are run 022's, on the RTL before them.
+- Top layout of this commit: the top is not yet laid out and signed off with run 023's
+  changes. Its run 024 build stopped after the tree (`res_valid` -156.9 ps and `res_ready`
+  -133.2 ps at SS, flow's figures), and is rebuilt from placement with the output valid
+  register among the port's cells. The figures of the next items are run 022's, on the RTL
+  before run 023.
 
 - Top timing (sign-off, run 022): setup -91.8 ps at SS on 20 endpoints (TNS -0.51 ns), all in
   the survivor selector's compare: a cost register behind a hold gate, whose own subtree
