@@ -147,15 +147,15 @@ puts [format "place: %d pipeline registers centred, %.0f um from global placemen
 # about 500 um of wire. Left in the hub, the res_ready path took 217 ps in its input buffer's wire
 # alone and missed setup by 168 ps after the tree (run 014), against the port's 470 ps budget.
 # In the strip above E7, the long wire is on the formatter's internal paths, which have the whole
-# cycle. The port's registers are the output registers, the skid entry and result_done; the
-# logic moved with them is every cell on a path that starts and ends at them or at the port and
-# that feeds nothing else, so no path crosses the long wire more than once.
+# cycle. The port's registers are the output registers, the output valid register, the skid entry
+# and result_done; the logic moved with them is every cell on a path that starts and ends at them
+# or at the port and that feeds nothing else, so no path crosses the long wire more than once.
 proc result_port_cells {} {
     set block [ord::get_db_block]
     set registers {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
-            && [regexp {^(res_|result_done_reg|u_formatter\.(res_|skid_))} [$inst getName]]} {
+            && [regexp {^(res_|result_done_reg|u_formatter\.(res_|skid_|valid_reg))} [$inst getName]]} {
             lappend registers $inst
         }
     }
@@ -342,15 +342,11 @@ proc formatter_cells {} {
 }
 set result_cells [result_port_cells]
 
-# Add every cell that res_ready reaches through logic, and the output valid register
-# These cells are on the port's 470 ps paths. Ordered among the formatter's cells by their global
-# placement, the res_ready gate went to the strip's east end, 130 um from the pin, with its loads
-# near the pin: -158.1 ps setup at global routing in a trial of the top's build.
+# Add every cell that res_ready reaches through logic
+# These cells are on the port's 470 ps input path. Ordered among the formatter's cells by their
+# global placement, the res_ready gate went to the strip's east end, 130 um from the pin, with its
+# loads near the pin: -158.1 ps setup at global routing in a trial of the top's build.
 set nets [list [[$block findBTerm res_ready] getNet]]
-set valid [$block findInst u_formatter.valid_reg_reg]
-if {$valid ne "NULL" && [lsearch -exact $result_cells $valid] < 0} {
-    lappend result_cells $valid
-}
 while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
@@ -370,7 +366,7 @@ while {[llength $nets]} {
     }
 }
 set port_cells [llength $result_cells]
-puts "place: $port_cells cells of the result port, with the res_ready logic and the valid register"
+puts "place: $port_cells cells of the result port, with the res_ready logic"
 set formatter_cells 0
 foreach inst [formatter_cells] {
     if {[lsearch -exact $result_cells $inst] < 0} {
