@@ -132,3 +132,38 @@ gate and the output buffer, which feed nothing but the port, go with the port's 
 
 The global route stage was stopped in its first pass, and the top is built again from global
 placement with that change.
+
+Rebuilt from placement at 1ad4bdb, the port's cells are 657 (were 654), the gate ``_53580_``
+and the buffer ``output650`` stand beside ``u_formatter.valid_reg_reg`` (x 74.7 to 77.8 um,
+y 446 um), and a scratch STA session at SS on the placed database (ideal clocks, placement
+parasitics) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - before (948189f)
+     - after (1ad4bdb)
+   * - ``valid_reg`` to ``res_valid``
+     - -288.2 ps
+     - +40.5 ps
+   * - ``res_ready`` into ``res_data``
+     - +36.1 ps
+     - +40.4 ps
+
+The worst at that point are paths that the stages after placement repair (``ctu_ready``
+-154.1 ps, from the core reset's tree, and two engine clock gates' enable registers), as in
+the earlier builds. The floorplan and scan target check passes on the new placement (18 of
+18).
+
+The tree stage at 1ad4bdb (3,427 s) reads setup -10.6 ps at SS, TNS -0.13 ns (the flow's
+figures), against -156.9 ps and -10.3 ns at 948189f: the worst are now ``ctu_valid`` into
+the decoder's held-word clock gate (-10.6 ps) and the request builder's ``chosen_x`` into the
+refill entries (-8.4 ps and less); no ``res_`` path is among them. The port registers stand
+within -27.5 to +28.6 ps of the mean arrival of ``clk_core`` and -28.1 to +21.5 ps of
+``clk_fabric`` after balancing. The functional hold repair of this stage ended after 101
+buffers at -141.0 ps (TNS -1.6 ns, worst ``u_refill_slice2.g_entry[0].u_gate.u_cell/ENA``),
+where the stage at 948189f had added 7,376 and ended at -3.2 ps from the same start
+(-195.2 ps on 6,330 endpoints); the repairs after global routing and routing repair hold
+again. Why the tree stage's repair stopped early this time was not found in its log (no
+repair warning).

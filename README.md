@@ -52,8 +52,9 @@ and predates run 023's RTL, so its verdict is history.
   run 023 the port is `valid_reg && reset_n`, and that gate and the port's output buffer were
   not among the port's cells, so the path ran from the strip to the gate at its east end
   (x 137.6 um) and to the buffer 200 um south of the pin. The output valid register now counts
-  among the port's registers, so the gate and the buffer go with them; the top is built again
-  from placement with that change.
+  among the port's registers, so the gate and the buffer go with them (1ad4bdb). Built again
+  from placement, the top's tree stage reads setup -10.6 ps at SS (flow's figure), with no
+  `res_` path among the worst; its routing stages have not run at this commit.
 - CI from a clean clone with an empty HOME passed at 948189f (14 of 14 steps, 3,034 s beside
   the engine's reroute).
 
@@ -105,10 +106,9 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 [doc/design_review.rst](doc/design_review.rst):
 
 - Top layout of this commit: the top is not yet laid out and signed off with run 023's
-  changes. Its run 024 build stopped after the tree (`res_valid` -156.9 ps and `res_ready`
-  -133.2 ps at SS, flow's figures), and is rebuilt from placement with the output valid
-  register among the port's cells. The figures of the next items are run 022's, on the RTL
-  before run 023.
+  changes. Its run 024 build at 1ad4bdb has reached the tree stage (setup -10.6 ps at SS,
+  flow's figure); global routing, detailed routing, the routed repairs and sign-off remain.
+  The figures of the next items are run 022's, on the RTL before run 023.
 
 - Top timing (sign-off, run 022): setup -91.8 ps at SS on 20 endpoints (TNS -0.51 ns), all in
   the survivor selector's compare: a cost register behind a hold gate, whose own subtree
