@@ -321,11 +321,12 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - -
      - -
    * - :doc:`024 <024-engine-reroute-and-result-port>`
-     - 948189f
+     - 948189f, 1ad4bdb
      - both
-     - engine: routed repair rerouted whole, SIGNOFF PASS; top: tree stage, stopped for the
-       ``res_valid`` placement fault and built again from placement
-     - +2.78 ps (engine, sign-off); -156.9 ps (top, tree, flow)
+     - engine: routed repair rerouted whole, SIGNOFF PASS (948189f); top: tree stage at
+       948189f (``res_valid`` placement fault), built again from placement at 1ad4bdb to its
+       tree stage; not routed
+     - +2.78 ps (engine, sign-off); -10.6 ps (top at 1ad4bdb, tree, flow; -156.9 ps at 948189f)
      - 0 (engine)
      - +9.26 ps at FF (engine)
      - -
