@@ -167,3 +167,12 @@ where the stage at 948189f had added 7,376 and ended at -3.2 ps from the same st
 (-195.2 ps on 6,330 endpoints); the repairs after global routing and routing repair hold
 again. Why the tree stage's repair stopped early this time was not found in its log (no
 repair warning).
+
+The global route stage's repair at 1ad4bdb (the flow's figures, SS and FF loaded) took setup
+from -154.3 ps to -9.4 ps (worst ``u_decoder.u_held_gate.u_cell/ENA``; 622 resized, 72
+buffers, 5 clones), and hold from -179.9 ps (TNS -22.2 ns, 1,415 endpoints) to -127.2 ps
+(TNS -0.66 ns), ending, as the tree stage's repair did, at
+``u_refill_slice2.g_entry[0].u_gate.u_cell/ENA``. That refill entry's clock gate enable is
+the endpoint on which both hold repairs stop; finding why its enable is that early against
+its gate's clock, and mending it there, comes before the top is routed. The session landed
+while the stage's final global route ran, so the top has no routed database in this run.

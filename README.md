@@ -54,7 +54,7 @@ and predates run 023's RTL, so its verdict is history.
   (x 137.6 um) and to the buffer 200 um south of the pin. The output valid register now counts
   among the port's registers, so the gate and the buffer go with them (1ad4bdb). Built again
   from placement, the top's tree stage reads setup -10.6 ps at SS (flow's figure), with no
-  `res_` path among the worst; its routing stages have not run at this commit.
+  `res_` path among the worst; the top is not routed at this commit.
 - CI from a clean clone with an empty HOME passed at 948189f (14 of 14 steps, 3,034 s beside
   the engine's reroute).
 
@@ -106,8 +106,11 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 [doc/design_review.rst](doc/design_review.rst):
 
 - Top layout of this commit: the top is not yet laid out and signed off with run 023's
-  changes. Its run 024 build at 1ad4bdb has reached the tree stage (setup -10.6 ps at SS,
-  flow's figure); global routing, detailed routing, the routed repairs and sign-off remain.
+  changes. Its run 024 build at 1ad4bdb reached the global route stage's repairs: setup
+  -9.4 ps at SS, but hold stops at -127.2 ps (TNS -0.66 ns) on a refill entry's clock gate
+  enable (`u_refill_slice2.g_entry[0].u_gate.u_cell/ENA`), where the tree stage's hold repair
+  also stopped (flow's figures). That enable's hold is the next fault to mend; detailed
+  routing, the routed repairs and sign-off remain.
   The figures of the next items are run 022's, on the RTL before run 023.
 
 - Top timing (sign-off, run 022): setup -91.8 ps at SS on 20 endpoints (TNS -0.51 ns), all in
