@@ -215,8 +215,8 @@ assert both with both clocks running, for at least three cycles of each clock, a
 them in either order. A pass decoded while the core side still sees the fabric reset ends
 with the error flag (Interface, section Resets), so release ``rst_fabric_n`` no later than
 ``rst_core_n``, or hold the first pass until both sides are out of reset. Either may be
-asserted alone at any time, and the logic behind it leaves reset two or three cycles after the
-pin rises. The Interface document (section Resets)
+asserted alone at any time, for at least three cycles of each clock, and the logic behind it
+leaves reset two or three cycles after the pin rises. The Interface document (section Resets)
 gives what each reset alone does to the traffic on every port.
 
 In ``test_mode`` each reset pin bypasses its synchronizers and reaches every register of its

@@ -276,7 +276,7 @@ arrives while none is owed is never accepted.
 Resets
 ------
 
-Both resets may be asserted at any time, for at least three cycles of their own clock, and
+Both resets may be asserted at any time, for at least three cycles of each clock, and
 are released on their own. Each is taken in through a synchronizer, so the logic behind it
 leaves reset two or three cycles after the pin rises. The engines take the core reset
 through two more registers, one beside each engine in the top and one inside it, and leave
