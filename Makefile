@@ -20,13 +20,16 @@ wendover_ime_BLOCKS = ime_engine
 # A stage's stamp holds its thread count, since results repeat exactly only at a fixed count.
 # The top's detailed route is the longest stage of the build, so it gets more of the machine.
 ime_engine_THREADS ?= 8
-# The top's stages run on four threads, but for its global route (seven), its detailed route and
-# its routed repair (below), so that two trials of its tree fit on the machine side by side.
+# The top's stages run on four threads, but for its tree stage, global route, detailed route and
+# routed repair (below), which run alone.
 wendover_ime_THREADS ?= 4
-wendover_ime_5_1_grt_THREADS ?= 7
 # A stage may have a count of its own, LEVEL_STAGE_THREADS. The top's detailed route takes the
 # machine's 15 cores but one, since nothing else runs beside it.
 wendover_ime_5_2_route_THREADS ?= 14
+# The tree stage and the global route are redone alone after a change to the tree, so they take
+# the machine as well.
+wendover_ime_4_cts_THREADS ?= 14
+wendover_ime_5_1_grt_THREADS ?= 14
 # The routed repair of the top runs alone as well, and its reroute is a detailed route.
 wendover_ime_5_2_eco_THREADS ?= 14
 threads = $(or $($(1)_$(2)_THREADS),$($(1)_THREADS))
@@ -114,7 +117,7 @@ $(call stage,$(1),3_3_place_gp.odb,2_3_pdn.odb,Placement,flow/scripts/global_pla
 $(call stage,$(1),3_3_scan_stitch.odb,3_3_place_gp.odb,Placement,flow/scripts/scan_stitch.tcl,$(call openroad,scan_stitch))
 $(call stage,$(1),3_4_place_resized.odb,3_3_scan_stitch.odb,Placement,flow/scripts/resize.tcl,$(call openroad,resize))
 $(call stage,$(1),3_5_place_dp.odb,3_4_place_resized.odb,Placement,flow/scripts/detail_place.tcl,$(call openroad,detail_place))
-$(call stage,$(1),4_cts.odb,3_5_place_dp.odb,Clock tree,flow/scripts/cts.tcl $(wildcard $($(1)_FLOW)/cts.tcl) \
+$(call stage,$(1),4_cts.odb,3_5_place_dp.odb,Clock tree,flow/scripts/cts.tcl $(wildcard $($(1)_FLOW)/cts.tcl) $(wildcard $($(1)_FLOW)/hold_branch.tcl) \
     $(wildcard $($(1)_FLOW)/cts_shift.tcl) $(foreach block,$($(1)_BLOCKS),$(call views,$(block))),\
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,cts)$(if $(wildcard $($(1)_FLOW)/cts_shift.tcl), && \
     SDC=$($(1)_CONSTRAINTS)/shift.sdc CORNERS="$(REPAIR_CORNERS)" openroad -no_init -no_splash -exit $($(1)_FLOW)/cts_shift.tcl))

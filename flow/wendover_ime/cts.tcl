@@ -655,3 +655,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Took the non-default rule off $rules nets of the tree"
 
+
+# Delay the early branches of hold paths whose endpoint has no setup room
+# Group 2's clock reaches the refill FIFO's slice in the hub through a branch that ends about
+# 330 um west of its root, so the slice's entry clock gates are clocked 209 ps after the group 0
+# registers that drive their enables (scratch STA at FF on the tree stage's database at 1ad4bdb).
+# Each enable is an AND of the early write address and the late request-builder output, with
+# 105 ps of setup slack at SS at the gate, so repair_timing -hold could not delay the enable at
+# the gate and stopped there (-141.0 ps after the tree, -127.2 ps after global routing). The
+# early inputs of those AND gates are delayed here, ahead of the tree stage's repairs.
+source $::env(LEVEL_DIR)/hold_branch.tcl
+hold_branch_repair $hold_margin $setup_margin BUFx2_ASAP7_75t_R -placement
