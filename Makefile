@@ -124,7 +124,7 @@ $(call stage,$(1),4_cts.odb,3_5_place_dp.odb,Clock tree,flow/scripts/cts.tcl $(w
 $(call stage,$(1),5_1_grt.odb,4_cts.odb,Routing,flow/scripts/global_route.tcl flow/scripts/block_type.tcl,CORNERS="$(REPAIR_CORNERS)" $(call openroad,global_route))
 $(call stage,$(1),5_2_route.odb,5_1_grt.odb,Routing,flow/scripts/detail_route.tcl,$(call openroad,detail_route))
 $(call stage,$(1),5_2_eco.odb,5_2_route.odb,Routing,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_reroute.tcl \
-    flow/scripts/block_type.tcl $(wildcard $($(1)_FLOW)/eco_late.tcl),$(call openroad,extract) && \
+    flow/scripts/block_type.tcl $(wildcard $($(1)_FLOW)/eco_late.tcl) $(wildcard $($(1)_FLOW)/hold_branch.tcl),$(call openroad,extract) && \
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,eco) && { test ! -f $(BUILD)/$(1)/5_2_eco_unrouted.odb || \
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,eco_reroute); }$(if \
     $(wildcard $($(1)_FLOW)/eco_late.tcl), && CORNERS="$(REPAIR_CORNERS)" openroad -no_init -no_splash -exit $($(1)_FLOW)/eco_late.tcl))

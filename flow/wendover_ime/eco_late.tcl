@@ -16,7 +16,8 @@
 #             of its family, up to six steps; a net whose driver has none larger takes a
 #             buffer halfway along it
 #   func      func at SS and FF: setup repair, then hold repair with scan_en free and 15 ps
-#             more margin at the input ports
+#             more margin at the input ports, with buffers on the early branches of paths
+#             whose endpoint has no setup room for the delay
 #   shift     shift at FF, then at SS, in a session each, since the shift clocks are generated
 #             clocks whose latency mixes corners when two are loaded (see cts_shift.tcl), with
 #             15 ps more margin at the scan inputs; an output port still short of hold takes
@@ -243,6 +244,21 @@ if {$late_phase eq "func"} {
     report_worst_slack -min
     report_tns -min
     repair_timing -hold -hold_margin $hold_margin
+
+    # Delay the early branches of hold paths whose endpoint has no setup room
+    # repair_timing -hold stops on the worst endpoint that it cannot delay at its own pin and
+    # leaves the rest (the repair after global routing at d3f5be5 stopped at -22.7 ps, TNS
+    # -0.24 ns), so those endpoints take buffers on their early branches, as in the tree stage
+    # (hold_branch.tcl), and the repair runs again. The branch repair estimates the wires of
+    # the nets that it adds, and the extracted wires are read again over the rest.
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+        source $::env(LEVEL_DIR)/hold_branch.tcl
+        hold_branch_repair $hold_margin 0 BUFx2_ASAP7_75t_R -placement 500 1
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+        repair_timing -hold -hold_margin $hold_margin
+    }
     puts "Func hold after"
     report_worst_slack -min
     report_worst_slack -max
