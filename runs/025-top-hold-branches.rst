@@ -1,0 +1,85 @@
+Run 025: the top's hold repair on the early branches of the refill entry enables
+================================================================================
+
+The top is built again from its clock tree stage, against run 024's signed-off engine, with one
+change of the flow: the early inputs of hold paths whose endpoint has no setup room for the
+delay are buffered on their own (``flow/wendover_ime/hold_branch.tcl``, d3f5be5). The RTL, the
+constraints, the synthesis and the placement are those of 1ad4bdb.
+
+The fault
+---------
+
+In run 024 both hold repairs of the top stopped on one endpoint, the clock gate enable of the
+refill FIFO's slice 2, entry 0: the tree stage's repair after 101 buffers at -141.0 ps, the
+repair after global routing at -127.2 ps (TNS -0.66 ns, the eight enables of that slice). A
+scratch STA session at FF on run 024's tree-stage database (1ad4bdb, placement parasitics, the
+clock wires on M5 as the tree stage sets them) reads the path::
+
+    Startpoint: refill_write_address[1]_reg        (clk_core, group 0)
+    Endpoint:   u_refill_slice2.g_entry[0].u_gate.u_cell   (clock gating check, group 2)
+      refill_write_address[1]_reg/CLK        583.5
+      refill_write_address[1]_reg/QN          612.0
+      _43917_/Y (AND2x2)                      625.6
+      _47151_/Y (AND3x1)                      644.4
+      .../u_gate.u_cell/ENA                   645.8   data arrival
+      .../u_gate.u_cell/CLK                   792.0   clock arrival
+                                              -112.3  slack (VIOLATED)
+
+and at SS the same enable has +105.4 ps of setup through the AND gate's third input, which
+comes from the request builder (``u_builder.window_index[0]_reg``, 14 cells). The refill
+FIFO keeps a 16-bit slice in each clock group, and group 2's slice stands in the hub with the
+FIFO's write side (x 128 to 143 um), while group 2's root mux ``u_core_group2.u_cell`` stands at
+x 462.7 um and most of its 1,359 registers between x 400 and 700 um. Built without insertion
+delay balancing, group 2's tree reaches the slice through a chain of single-fanout buffers
+(``clkbuf_1_0_0`` to ``clkbuf_3_0_1`` and a wire buffer) to a leaf at x 129.4 um: the slice's
+gates are clocked 209 ps after the group 0 register that drives their enables. Delaying the
+enable at the gate's pin costs setup on the builder's path, so the repair could not mend it, and
+it stopped there with the rest of the design unrepaired.
+
+The mend
+--------
+
+``hold_branch_repair`` walks each hold path whose endpoint pin has no setup room for the delay
+(the setup slack there, less twice the hold shortfall, under the setup margin) back from the
+endpoint to the nearest input pin that has the room, and buffers every early input of that
+cell on its own (``insert_buffer -load_pins``, BUFx2 in RVT). The top's tree hook runs it once
+the tree is balanced, ahead of the stage's repairs. On run 024's tree-stage database in a
+scratch session it put 157 buffers on the early inputs of slice 2's enable gates and took the
+worst enable from -136.1 ps to -26.7 ps with the scan enable free, setup at the gate staying at
++105.5 ps; the rest had setup room for ``repair_timing``.
+
+The hook runs before the stage reads the constraints again with the tree built, so the input
+ports' budgets still assume an ideal clock and their hold paths read about -900 ps there. The
+procedure found no pin with setup room on any of those 215 port paths and left them; a port
+path with such a pin would have taken buffers for a shortfall that is not there. It acts only
+where the endpoint has no room, so this is a weakness of where it runs, not of what it did in
+this run.
+
+The build
+---------
+
+``make top`` at d3f5be5 (tree stage and global route at 14 threads, alone on the machine):
+
+- Tree stage, 3,298 s. The branch repair added 923 buffers in three rounds, all on the early
+  inputs of refill slice 2's entry gates (18 pins) and of the AND gates ahead of its data
+  words (75 pins). The functional hold repair then ran from -195.2 ps (6,326 endpoints, TNS
+  -43.6 ns) to -78.4 ps (TNS -0.83 ns), now stopping on a scan input of the same slice,
+  ``u_refill_slice2.g_entry[0].word[12]_reg/SI``, timed with functional clocks while the scan
+  enable is free; the shift sessions that follow repaired shift hold to +10.0 ps at FF. A
+  scratch STA session on the stage's database (placement parasitics, scan enable at 0) reads
+  functional hold -22.9 ps at FF (11 endpoints, no refill enable among them) and setup
+  -43.2 ps at SS (``u_decoder.u_held_gate.u_cell/ENA``, TNS -1.27 ns).
+- Global route, 3,018 s, no overflow (14.03% of the resources). Its repair took setup from
+  -136.4 ps (641 endpoints, worst ``chain_cost[136]_reg/D``) to -10.0 ps on the global
+  routes' estimate with its 30 ps margin, and
+  hold from -92.6 ps (1,616 endpoints, TNS -26.2 ns) to -22.7 ps (TNS -0.24 ns), stopping on
+  ``coarse_valid[4]_reg/D``. After its final global route of the repaired nets the stage's
+  report reads setup -104.35 ps at SS (``chain_cost[84]_reg/D``) and hold -16.59 ps at FF
+  (``coarse_valid[4]_reg/D``), the flow's figures.
+- Detailed route, 5,139 s at 14 threads: 0 violations after five passes (17,931, 2,285,
+  1,059, 15, 0); 708,786 vias.
+- Routed repair (``flow/scripts/eco.tcl``, on the extracted wires of the routed database):
+  187 slew violations (27 resized, 51 buffers); setup from -140.5 ps at SS (114 endpoints,
+  worst ``broadcast_hub[53]_reg/D``) to -80.9 ps (35 endpoints), where ``repair_timing``
+  stopped (RSZ-0062); hold from -45.4 ps (1,127 endpoints) to -10.6 ps (TNS -0.06 ns) with 954
+  buffers (RSZ-0064, worst ``res_data[10]_reg/D``). The flow's figures.

@@ -155,8 +155,8 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 
 A stage is rebuilt when the content of its inputs changes. Set `THREADS` (default 6) to
 pin the thread count; the engine's stages use 8 (`ime_engine_THREADS`), the top's 4
-(`wendover_ime_THREADS`), its global route 7, and its detailed route and routed repairs 14
-(`wendover_ime_5_2_route_THREADS`, `wendover_ime_5_2_eco_THREADS`). A stage's thread count is part of its stamp. `build/` may be a link to a folder elsewhere.
+(`wendover_ime_THREADS`), and its tree stage, global route, detailed route and routed repairs
+14 (`wendover_ime_4_cts_THREADS` and the like). A stage's thread count is part of its stamp. `build/` may be a link to a folder elsewhere.
 
 The tools that the project needs: the `signoff` command installed on the machine (the
 project's sign-off: only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD,
