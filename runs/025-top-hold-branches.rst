@@ -83,3 +83,31 @@ The build
   worst ``broadcast_hub[53]_reg/D``) to -80.9 ps (35 endpoints), where ``repair_timing``
   stopped (RSZ-0062); hold from -45.4 ps (1,127 endpoints) to -10.6 ps (TNS -0.06 ns) with 954
   buffers (RSZ-0064, worst ``res_data[10]_reg/D``). The flow's figures.
+
+The worst setup path after routing
+----------------------------------
+
+A scratch STA session on the routed database (``5_2_route.odb`` with its extracted wires, SS,
+one thread beside the routed repair) reads the path on which the routed repair stopped::
+
+    Startpoint: engine_idle[6]_reg         (group 1, clock 1,265.6)
+    Endpoint:   broadcast_hub[53]_reg      (group 1)
+      engine_idle[6]_reg/QN                  1,330.8
+      _40669_/Y (AND5x2)            121.7    1,511.8
+      _40706_/Y (AND4x2)            108.4    1,687.8
+      load_slew1026/Y (BUFx16f, 15 loads)    1,884.7
+      _40787_/Y (OR3x4, 17.1 fF)    173.7    2,058.3
+      hold19911/Y (BUFx2, RVT)       95.5    2,153.8
+      _40788_/Y (OA21x2)             44.3    2,198.1   data arrival
+                                             -140.5    slack (VIOLATED)
+
+``hold19911`` is a hold buffer that the global route stage's repair put on the shared end of
+this path, ahead of the OA21 gate into the register, where the engine-idle decision meets a
+short path; it costs 95.5 ps at SS on a path with no setup room. The branch repair of this
+run acts only where a hold endpoint has no setup room, and the global route stage (shared with
+the engine) does not run it. Taking such buffers off the shared end and delaying the short
+branch instead is the next change to the top's repairs; the routed repair's setup repair
+(resizing and Vt swaps only, 191 cells) took the path to -80.9 ps.
+
+Not run at this commit: the second routed repair, fill, the final database and GDS, the top's
+sign-off, and its own target, chain, layout and scan simulation checks on the final database.

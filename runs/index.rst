@@ -333,3 +333,15 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 (engine)
      - 7,258 um2 (engine)
      - 49,049 placed (engine)
+   * - :doc:`025 <025-top-hold-branches>`
+     - d3f5be5, 32aba1d
+     - top
+     - branch hold repair at the tree stage; tree, global route, detailed route and routed
+       repair against run 024's engine; not signed off
+     - -80.9 ps (routed repair, flow)
+     - -
+     - -10.6 ps at FF (routed repair, flow)
+     - 0
+     - 0 violations after detailed routing
+     - -
+     - -

@@ -14,12 +14,14 @@ ASAP7 as an L around the encoder's reference cache.
 The block is **not signed off**: the engine is, the top is not. Run 024's engine database
 gave **SIGNOFF PASS** (28 checks, built and judged at 948189f, with every RTL change of run
 023; [runs/024](runs/024-engine-reroute-and-result-port.rst)), and the engine's own target,
-chain, layout and scan simulation checks pass on it. The top has no routed database with these
-changes: its build of run 024 was stopped after its clock tree stage, for a placement fault of
-the `res_valid` path (below), and is built again from placement. Run 022's routed top
-(15642da, [runs/022](runs/022-far-leaves-and-second-routed-repair.rst)), which ended
-**SIGNOFF FAIL** (27 passed; slack and electrical missed), was lost with a change of machine
-and predates run 023's RTL, so its verdict is history.
+chain, layout and scan simulation checks pass on it. The top is routed with these changes in
+run 025 ([runs/025](runs/025-top-hold-branches.rst), built at d3f5be5 and 32aba1d) but not
+signed off: after its routed repair the flow reads setup -80.9 ps at SS (35 endpoints, worst
+`broadcast_hub[53]_reg/D`) and hold -10.6 ps at FF, and its second routed repair, fill, final
+database and sign-off had not run when this commit was made. Run 022's routed top (15642da,
+[runs/022](runs/022-far-leaves-and-second-routed-repair.rst)), which ended **SIGNOFF FAIL**
+(27 passed; slack and electrical missed), was lost with a change of machine and predates run
+023's RTL, so its verdict is history.
 
 **Run 023 ([runs/023](runs/023-reset-ports-and-engine-rebuild.rst)).**
 
@@ -57,6 +59,17 @@ and predates run 023's RTL, so its verdict is history.
   `res_` path among the worst; the top is not routed at this commit.
 - CI from a clean clone with an empty HOME passed at 948189f (14 of 14 steps, 3,034 s beside
   the engine's reroute).
+
+**Run 025 ([runs/025](runs/025-top-hold-branches.rst)).**
+
+- The top's tree stage buffers the early inputs of hold paths whose endpoint has no setup room
+  (d3f5be5): 923 buffers on refill slice 2's entry enables and data words, which both hold
+  repairs of run 024 stopped on. The second routed repair runs the same step where its hold
+  repair stops (32aba1d).
+- `make top` from the tree stage: global route without overflow, detailed route with 0
+  violations after five passes (5,139 s at 14 threads), routed repair to setup -80.9 ps at SS
+  and hold -10.6 ps at FF (flow's figures). The rest of the build and the top's sign-off had
+  not run at this commit.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -105,12 +118,15 @@ the selector's candidate registers took an enable (e645043), for run 022's setup
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top layout of this commit: the top is not yet laid out and signed off with run 023's
-  changes. Its run 024 build at 1ad4bdb reached the global route stage's repairs: setup
-  -9.4 ps at SS, but hold stops at -127.2 ps (TNS -0.66 ns) on a refill entry's clock gate
-  enable (`u_refill_slice2.g_entry[0].u_gate.u_cell/ENA`), where the tree stage's hold repair
-  also stopped (flow's figures). That enable's hold is the next fault to mend; detailed
-  routing, the routed repairs and sign-off remain.
+- Top layout of this commit: the top is routed with run 023's changes (run 025, d3f5be5 and
+  32aba1d) but not signed off. Both hold repairs of run 024 stopped on the refill FIFO's
+  slice 2 enables, whose gates group 2's tree clocks 209 ps after the group 0 registers that
+  drive them; the tree stage now buffers the early inputs of such paths
+  (`flow/wendover_ime/hold_branch.tcl`). After the routed repair the flow reads setup
+  -80.9 ps at SS on 35 endpoints: the worst runs from `engine_idle[6]_reg` into
+  `broadcast_hub[53]_reg/D` through a hold buffer of the global route stage's repair
+  (95.5 ps at SS) on the shared end of the path (scratch STA on the routed database's
+  extracted wires, -140.5 ps before the repair). That path and the sign-off remain.
   The figures of the next items are run 022's, on the RTL before run 023.
 
 - Top timing (sign-off, run 022): setup -91.8 ps at SS on 20 endpoints (TNS -0.51 ns), all in
