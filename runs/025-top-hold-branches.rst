@@ -83,6 +83,16 @@ The build
   worst ``broadcast_hub[53]_reg/D``) to -80.9 ps (35 endpoints), where ``repair_timing``
   stopped (RSZ-0062); hold from -45.4 ps (1,127 endpoints) to -10.6 ps (TNS -0.06 ns) with 954
   buffers (RSZ-0064, worst ``res_data[10]_reg/D``). The flow's figures.
+- Second routed repair (``eco_late.tcl`` of 32aba1d, on the extracted wires of the routed
+  repair's database): 122 pins over the slew limit at SS, 139 sizings and 6 buffers halfway
+  along long nets, 6 pins left; func setup from -105.7 ps to -74.7 ps at SS (worst
+  ``broadcast_hub[53]_reg/D``, TNS -1.33 ns); func hold from -78.9 ps to -61.7 ps (515
+  buffers, RSZ-0064), with the input ports' minimum delays 15 ps lower than the
+  specification's. The branch repair that followed found no pin with setup room on any of the
+  remaining paths (all from ``res_ready`` into the result port's registers and
+  ``u_formatter.res_last_reg``) and added nothing; the repair after it left -61.7 ps
+  (TNS -2.96 ns at that session's margins). Shift hold: -42.1 ps to +6.95 ps at FF (22 buffers,
+  8 in front of output ports), -6.8 ps to +10.2 ps at SS. The flow's figures.
 
 The worst setup path after routing
 ----------------------------------
@@ -111,3 +121,16 @@ branch instead is the next change to the top's repairs; the routed repair's setu
 
 Not run at this commit: the second routed repair, fill, the final database and GDS, the top's
 sign-off, and its own target, chain, layout and scan simulation checks on the final database.
+
+The result port's hold after the routed repair
+----------------------------------------------
+
+A scratch STA session on the routed repair's database and its extracted wires (SS and FF
+loaded together, as the flow's repairs load them) reads ``res_ready`` into the result port's
+registers at -12.9 ps hold at FF (``res_data[10]_reg/D``, the specification's budgets, no
+extra margin) and -20.1 ps setup at SS (``u_formatter.res_last_reg/D``). The input delay is
+referred to ``res_data[1]_reg/CLK``; that pin is clocked 96 ps before ``res_last_reg`` at FF
+and 142 ps after it at SS in the same session, an order that a tree does not reverse between
+corners. Whether this is the mixing of corners in one session that the sign-off tool's notes
+describe, or a real spread of the port's registers, was not settled: sign-off times one corner
+a session, and it was not run on this build at this commit.
