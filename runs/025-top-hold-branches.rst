@@ -134,3 +134,30 @@ and 142 ps after it at SS in the same session, an order that a tree does not rev
 corners. Whether this is the mixing of corners in one session that the sign-off tool's notes
 describe, or a real spread of the port's registers, was not settled: sign-off times one corner
 a session, and it was not run on this build at this commit.
+
+The final database
+------------------
+
+The second routed repair's reroute of 1,518 nets ended with 0 violations; the routed repair
+stage took 8,419 s in all, fill 48 s, the final database and GDS 444 s. The final stage's
+report (SS and FF loaded together, the flow's figures) reads setup -126.91 ps at SS
+(``u_decoder.held_data[24]_reg/D``), hold -4.22 ps at FF (``res_data[10]_reg/D``) and pins over
+the 320 ps slew limit (worst ``wire4279/A``, 370.95 ps). The routed repairs' setup figures were
+read before the second reroute; the final route moved the worst path to the decoder.
+
+``make targets LEVEL=wendover_ime TARGETS_ODB=build/wendover_ime/6_final.odb`` at 32aba1d
+fails 3 of its items (the rest pass, outline, notch, channels, engine row and E7 among them)::
+
+    FAIL  pin_sides: 936 pins on their edges, 16 off them (scan_in[121] at (980.172, 0.200) um,
+          not west from 181.440 to 268.164 um; ...)
+    FAIL  engine_chains: 8 engines of 8073 scan flops in 20 chains each, 1 faults (E6 has 12 of
+          its 20 chains at ports)
+    FAIL  phase_share: 74085 scan flops by phase: 0 25.0%, 1 25.1%, 2 25.2%, 3 24.8%, limit 30%
+
+CI runs the same check on the top's global placement, before the scan ports of the engines'
+chains are stitched, and it passes there; on the final database 16 scan inputs stand on the
+south edge under E6 and E6 has 12 chains at ports. Whether the stitch or the check is at fault
+was not found in this session; ``phase_share`` reports a miss although every phase is under
+the limit, which needs reading in the check itself. These are listed misses.
+
+``make picture-final`` drew ``doc/images/wendover_ime_final.png`` from this database.

@@ -9,7 +9,7 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The top's final database (run 022, drawn by make picture-final): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
+![The top's final database (run 025, drawn by make picture-final at 32aba1d): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
 
 The block is **not signed off**: the engine is, the top is not. Run 024's engine database
 gave **SIGNOFF PASS** (28 checks, built and judged at 948189f, with every RTL change of run
