@@ -16,9 +16,9 @@ gave **SIGNOFF PASS** (28 checks, built and judged at 948189f, with every RTL ch
 023; [runs/024](runs/024-engine-reroute-and-result-port.rst)), and the engine's own target,
 chain, layout and scan simulation checks pass on it. The top is routed with these changes in
 run 025 ([runs/025](runs/025-top-hold-branches.rst), built at d3f5be5 and 32aba1d) but not
-signed off: after its routed repair the flow reads setup -80.9 ps at SS (35 endpoints, worst
-`broadcast_hub[53]_reg/D`) and hold -10.6 ps at FF, and its second routed repair, fill, final
-database and sign-off had not run when this commit was made. Run 022's routed top (15642da,
+signed off: its final database reads setup -126.91 ps at SS (`u_decoder.held_data[24]_reg/D`)
+and hold -4.22 ps at FF in the flow's final report, and the floorplan and scan target check
+fails three items on it (below). Run 022's routed top (15642da,
 [runs/022](runs/022-far-leaves-and-second-routed-repair.rst)), which ended **SIGNOFF FAIL**
 (27 passed; slack and electrical missed), was lost with a change of machine and predates run
 023's RTL, so its verdict is history.
@@ -68,8 +68,8 @@ database and sign-off had not run when this commit was made. Run 022's routed to
   repair stops (32aba1d).
 - `make top` from the tree stage: global route without overflow, detailed route with 0
   violations after five passes (5,139 s at 14 threads), routed repair to setup -80.9 ps at SS
-  and hold -10.6 ps at FF (flow's figures). The rest of the build and the top's sign-off had
-  not run at this commit.
+  and hold -10.6 ps at FF, final database at -126.91 ps and -4.22 ps (flow's figures). The
+  target check fails three items on the final database.
 
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
@@ -126,7 +126,12 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   -80.9 ps at SS on 35 endpoints: the worst runs from `engine_idle[6]_reg` into
   `broadcast_hub[53]_reg/D` through a hold buffer of the global route stage's repair
   (95.5 ps at SS) on the shared end of the path (scratch STA on the routed database's
-  extracted wires, -140.5 ps before the repair). That path and the sign-off remain.
+  extracted wires, -140.5 ps before the repair). The final database reads -126.91 ps at SS
+  (flow's figure). That timing and the top's sign-off remain.
+- The floorplan and scan target check fails on the top's final database (run 025): 16 scan
+  inputs on the south edge under E6 (`pin_sides`), E6 with 12 of its 20 chains at ports
+  (`engine_chains`), and `phase_share` reported as a miss with every phase under 30%. It
+  passes on the placed database that CI checks, before the chains are stitched.
   The figures of the next items are run 022's, on the RTL before run 023.
 
 - Top timing (sign-off, run 022): setup -91.8 ps at SS on 20 endpoints (TNS -0.51 ns), all in
