@@ -161,3 +161,27 @@ was not found in this session; ``phase_share`` reports a miss although every pha
 the limit, which needs reading in the check itself. These are listed misses.
 
 ``make picture-final`` drew ``doc/images/wendover_ime_final.png`` from this database.
+
+Partial sign-off of the final database
+--------------------------------------
+
+``signoff run signoff/wendover_ime.toml --only timing,routing,placement -j 14 --out
+build/signoff/wendover_ime_025`` at 32aba1d (no sign-off: a partial run, started at the end of
+the session; the full run, drc and lvs included, was not run)::
+
+    PASS  placement    4 of 4 items passed
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 1 of 58591 loaded nets have no or partial parasitics (unrouted or open?): scan_tie_lo
+    OPEN  electrical   10 of 19 items passed
+            fail slew/func/SS: 13 pins over; worst wire4279/A 0.3709 ns (at most 0.32)
+    OPEN  slack        45 of 54 items passed
+            fail setup/func/SS: -0.089064 ns, ctu_data[24] to u_decoder.held_data[24]_reg/D; 76 of 23094 endpoints miss
+            fail output_setup/func/SS: -0.001557 ns, u_core_reset.stages[1]_reg/QN to ctu_ready
+            fail hold/func/FF: -0.038914 ns, res_ready to res_data[10]_reg/D; 65 of 23082 endpoints miss
+            fail hold/func/TT: -0.023646 ns, res_ready to res_data[10]_reg/D; 29 endpoints
+            fail hold/func/SS: -0.000668 ns, res_ready to u_formatter.res_last_reg/D; 1 endpoint
+    PASS  corners      14 of 14 items passed
+
+Capture mode misses as func does; shift passes slack. ``signoff/pending`` now gives these
+figures for the slack and electrical rows (OPEN above was judged against run 022's rows) and
+holds a row for ``parasitics``.
