@@ -132,16 +132,13 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   inputs on the south edge under E6 (`pin_sides`), E6 with 12 of its 20 chains at ports
   (`engine_chains`), and `phase_share` reported as a miss with every phase under 30%. It
   passes on the placed database that CI checks, before the chains are stitched.
-  The figures of the next items are run 022's, on the RTL before run 023.
-
-- Top timing (sign-off, run 022): setup -91.8 ps at SS on 20 endpoints (TNS -0.51 ns), all in
-  the survivor selector's compare: a cost register behind a hold gate, whose own subtree
-  reaches it at 1,341 ps, into a `beats` register on the free-running branch of the same root
-  at 995 ps. Func hold -8.6 ps at FF on 29 endpoints from the `res_ready` input, and shift hold
-  -9.4 ps at FF on 1 endpoint from `scan_in[176]`: input port paths, which sign-off times
-  against a register clock pin and the flow against the mean arrival (review rows 61 and 64).
-- Top electrical (run 022): 6 pins over 320 ps at SS (worst `return_edge6[41]_reg/D`, 0.436 ns,
-  on an engine output's net), 1 at TT and FF; no capacitance miss.
+- Top timing and electrical (partial sign-off of run 025's final database, `signoff run
+  --only timing,routing,placement` at 32aba1d): setup -89.1 ps at SS on 76 endpoints (worst
+  `ctu_data[24]` into `u_decoder.held_data[24]_reg`), `ctu_ready` -1.6 ps; func hold
+  -38.9 ps at FF on 65 endpoints from the `res_ready` input; 13 pins over the 320 ps slew
+  limit at SS; the net `scan_tie_lo` without full parasitics (`parasitics` fails). Shift
+  slack passes. The full run (drc, lvs and the rest) was not run on this layout.
+  The flat timing figures of the next item are run 022's, on the RTL before run 023.
 - Flat timing across both routed levels fails all six sessions (func setup -175.7 ps at SS into
   engine 7's CTU buffer, hold -63.8 ps at FF from `res_ready`; shift hold -15.8 ps at SS and
   -30.2 ps at FF), run 022 (review row 60).
