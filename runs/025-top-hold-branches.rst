@@ -182,6 +182,21 @@ the session; the full run, drc and lvs included, was not run)::
             fail hold/func/SS: -0.000668 ns, res_ready to u_formatter.res_last_reg/D; 1 endpoint
     PASS  corners      14 of 14 items passed
 
-Capture mode misses as func does; shift passes slack. ``signoff/pending`` now gives these
+    PASS  constrained  26 of 26 items passed
+    FAIL  clocks       26 of 33 items passed
+            fail port_skew/func/SS/clk_core: 0.16432 ns (at most 0.04715), u_core_reset.stages[1]_reg/CLK at 0.9518, mean 1.116; 126 of 197 port registers over
+            fail port_skew/func/SS/clk_fabric: 0.10735 ns (at most 0.0625), u_fabric_reset.stages[1]_reg/CLK at 0.3161, mean 0.4235; 1 of 4163 port registers over
+            fail port_skew/capture/SS/clk_core: 0.087954 ns (at most 0.04715), u_decoder.ready_reg_reg/CLK at 1.028, mean 1.116; 125 of 196 port registers over
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          30 of 30 items passed
+
+Capture mode misses as func does; shift passes slack. ``routing`` had not reported when this
+record was written. The port skew misses are new with run 023's RTL: ``ctu_ready`` and
+``ref_ready`` are now gated by their domain's reset, so the reset synchronizers' last stages
+(``u_core_reset.stages[1]_reg``, ``u_fabric_reset.stages[1]_reg``) count among the port
+registers, and the tree stage's port balancing did not take them in; they are clocked 164 ps
+and 107 ps before the mean at SS. In func at SS 126 of the 197 core port registers are
+beyond the limit of the mean as sign-off computes it with those registers included; the
+other corners have 1 to 3. Not yet examined further. ``signoff/pending`` now gives these
 figures for the slack and electrical rows (OPEN above was judged against run 022's rows) and
 holds a row for ``parasitics``.
