@@ -136,8 +136,10 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
   --only timing,routing,placement` at 32aba1d): setup -89.1 ps at SS on 76 endpoints (worst
   `ctu_data[24]` into `u_decoder.held_data[24]_reg`), `ctu_ready` -1.6 ps; func hold
   -38.9 ps at FF on 65 endpoints from the `res_ready` input; 13 pins over the 320 ps slew
-  limit at SS; the net `scan_tie_lo` without full parasitics (`parasitics` fails). Shift
-  slack passes. The full run (drc, lvs and the rest) was not run on this layout.
+  limit at SS; the net `scan_tie_lo` without full parasitics (`parasitics` fails); port skew
+  fails (`clocks`): the reset synchronizers' last stages, port registers since `ctu_ready` and
+  `ref_ready` are gated by their resets, are clocked 164 ps and 107 ps before the mean at SS.
+  Shift slack passes; `constrained`, `exceptions`, `sdc`, `corners` and `placement` pass. The full run (drc, lvs and the rest) was not run on this layout.
   The flat timing figures of the next item are run 022's, on the RTL before run 023.
 - Flat timing across both routed levels fails all six sessions (func setup -175.7 ps at SS into
   engine 7's CTU buffer, hold -63.8 ps at FF from `res_ready`; shift hold -15.8 ps at SS and
