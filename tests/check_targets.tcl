@@ -156,9 +156,12 @@ proc phase_of {iterm} {
 }
 
 # Find the block instance that a port reaches through buffers, or none
+# Hold repair strings buffers on a scan input: on run 025's final top E6's scan inputs reached
+# it through up to 8 of them, where the trace stopped, and the top's own scan_in[170] its first
+# register through 22. The trace follows buffers up to 64 deep, as phase_of does.
 proc port_block {bterm} {
     set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             if {$net eq "NULL"} {
@@ -806,7 +809,7 @@ set worst [tcl::mathfunc::max {*}[lmap phase [dict keys $phase_flops] {expr {100
 target engine_chains [expr {[llength $engine_faults] == 0 && $engine_flops > 0}] \
     "8 engines of $engine_flops scan flops in $engine_ports chains each, [llength $engine_faults] faults[examples $engine_faults 3]"
 target phase_share [expr {$worst <= $max_phase_share && [llength $engine_faults] == 0}] \
-    "$total scan flops by phase: [join $shares {, }], limit $max_phase_share%"
+    "$total scan flops by phase: [join $shares {, }], limit $max_phase_share%[expr {[llength $engine_faults] ? "; not judged, since engine_chains has faults" : ""}]"
 
 puts "$failures targets missed"
 exit [expr {$failures > 0}]

@@ -23,7 +23,8 @@ TARGETS_ODB ?= $(BUILD)/$(LEVEL)/3_3_place_gp.odb
 targets:
 	LEVEL=$(LEVEL) ODB=$(TARGETS_ODB) openroad -no_init -no_splash -threads 1 -exit tests/check_targets.tcl
 
-# Run the target check on copies of the placed top, each with one fault, all of which it must fail
+# Run the target check on copies of the placed top, each with one fault, all of which it must fail,
+# and on copies named targets_clean_*, each with a change that keeps every target, which it must pass
 TARGETS_CASES_ODB ?= $(BUILD)/wendover_ime/3_3_place_gp.odb
 TARGETS_CASES_OUT ?= $(BUILD)/checks/targets
 targets-cases:
@@ -41,7 +42,10 @@ targets-cases:
 	        openroad -no_init -no_splash -threads 1 -exit tests/check_targets.tcl >> $$log 2>&1; \
 	    status=$$?; \
 	    grep -E "^(FAIL|[0-9]+ targets missed)" $$log; \
-	    if [ $$status -ne 0 ] && grep -q "^FAIL  [a-z_0-9]*:" $$log && ! grep -qE "^FAIL  (input|database|level):" $$log; then \
+	    if [[ $$name == targets_clean_* ]]; then \
+	        if [ $$status -eq 0 ] && grep -q "^0 targets missed" $$log; then echo "$$name: passed, as it must"; \
+	        else echo "$$name: FAIL, the check missed a target that the case keeps"; failed=1; fi; \
+	    elif [ $$status -ne 0 ] && grep -q "^FAIL  [a-z_0-9]*:" $$log && ! grep -qE "^FAIL  (input|database|level):" $$log; then \
 	        echo "$$name: caught"; \
 	    else \
 	        echo "$$name: FAIL, the check did not miss a target"; failed=1; \
