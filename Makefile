@@ -32,6 +32,8 @@ wendover_ime_4_cts_THREADS ?= 14
 wendover_ime_5_1_grt_THREADS ?= 14
 # The routed repair of the top runs alone as well, and its reroute is a detailed route.
 wendover_ime_5_2_eco_THREADS ?= 14
+# So does the top's last ECO, which the fill stage runs.
+wendover_ime_5_3_fill_THREADS ?= 14
 threads = $(or $($(1)_$(2)_THREADS),$($(1)_THREADS))
 
 CORNERS := SS TT FF
@@ -66,6 +68,8 @@ openroad = openroad -no_init -no_splash -exit flow/scripts/$(1).tcl
 # Repair after the tree sees the slow and the fast corner at once
 # A level with a cts_shift.tcl repairs hold in shift mode after the tree, in a session of its own,
 # and one with an eco_late.tcl repairs again after the routed repair, on its extracted wires.
+# One with an eco_last.tcl runs that ECO on a copy of the routed repair's database in place of
+# the fill stage's script, and fills its result (the script says what it changes).
 REPAIR_CORNERS := SS FF
 
 # Stream a routed level to GDS with KLayout, the platform's layer map and the cells' own layout
@@ -128,7 +132,8 @@ $(call stage,$(1),5_2_eco.odb,5_2_route.odb,Routing,flow/scripts/extract.tcl flo
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,eco) && { test ! -f $(BUILD)/$(1)/5_2_eco_unrouted.odb || \
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,eco_reroute); }$(if \
     $(wildcard $($(1)_FLOW)/eco_late.tcl), && CORNERS="$(REPAIR_CORNERS)" openroad -no_init -no_splash -exit $($(1)_FLOW)/eco_late.tcl))
-$(call stage,$(1),5_3_fill.odb,5_2_eco.odb,Routing,flow/scripts/fill.tcl,$(call openroad,fill))
+$(call stage,$(1),5_3_fill.odb,5_2_eco.odb,Routing,flow/scripts/fill.tcl $(wildcard $($(1)_FLOW)/eco_last.tcl),$(if \
+    $(wildcard $($(1)_FLOW)/eco_last.tcl),openroad -no_init -no_splash -exit $($(1)_FLOW)/eco_last.tcl,$(call openroad,fill)))
 $(call stage,$(1),6_final.odb,5_3_fill.odb,Final,flow/scripts/final.tcl flow/scripts/stream.py,\
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,final) && $(call stream,$(1)))
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb

@@ -1,0 +1,607 @@
+# wendover_ime last routed ECO: port-register clocks, names, slew and timing on sign-off's budgets
+# The fill stage of the top runs this script in place of flow/scripts/fill.tcl. It works on a
+# copy of the routed repair's database in $build/eco_last, in sessions of one phase each:
+#   extract   the routed repair's database into reports/5_2_eco.spef, with the cut layers'
+#             resistance from the platform's wire models (the technology LEF gives the vias
+#             none, so the flow's other extractions leave them out)
+#   slew      flow/wendover_ime/eco_late.tcl's slew phase, at SS
+#   measure   one session for each corner, as sign-off times them: the mean clock arrival of
+#             each clock and each port register's offset from it, into reports/measure_CORNER.tcl
+#   clocks    delays the port registers that stand early of the mean at every corner, and
+#             renames each instance that bears the name of a net
+#   timing    func at SS and FF, with the port budgets referred to each corner's own mean:
+#             setup repair, then hold repair with scan_en free
+#   shift     eco_late.tcl's shift phases, at FF and at SS
+#   route     eco_late.tcl's route phase: legalizes the new and resized cells and routes the nets
+#             that changed
+#   fill      flow/scripts/fill.tcl on the result, which becomes $build/5_3_fill.odb
+#
+# Why sign-off's budgets need their own sessions: an SDC counts each port budget from the
+# register clock pin nearest the mean arrival (at_mean_arrival). Sign-off times one corner a
+# session, so at FF it takes the pin nearest the FF mean; a session with SS and FF loaded takes
+# the one pin nearest both, which on run 025's final top stood far enough from the FF mean that
+# the flow read func hold -4.2 ps at FF where sign-off read -38.9 ps (res_ready into res_data).
+# The timing phase keeps both corners loaded, so that hold is repaired with setup in view, and
+# moves each budget by the distance between its reference pin and that corner's mean.
+
+set phase [expr {[info exists ::env(LAST_PHASE)] ? $::env(LAST_PHASE) : "all"}]
+
+# Run each phase in a session of its own
+if {$phase eq "all"} {
+    set build $::env(BUILD_DIR)
+    set sub $build/eco_last
+    file delete -force $sub
+    file mkdir $sub/reports
+    file copy $build/5_2_eco.odb $sub/5_2_eco.odb
+    set sdc_dir [file dirname $::env(SDC)]
+    set level $::env(LEVEL_DIR)
+    foreach {name script corners sdc} [list \
+            extract eco_last SS func \
+            slew eco_late SS func \
+            measure eco_last SS func \
+            measure eco_last TT func \
+            measure eco_last FF func \
+            clocks eco_last SS func \
+            timing eco_last {SS FF} func \
+            shift eco_late FF shift \
+            shift eco_late SS shift \
+            route eco_late SS func] {
+        puts "Last routed ECO: $name at $corners"
+        exec env BUILD_DIR=$sub LAST_PHASE=$name LATE_PHASE=$name CORNERS=$corners SDC=$sdc_dir/$sdc.sdc \
+            openroad -no_init -no_splash -exit $level/$script.tcl >@ stdout 2>@ stderr
+    }
+    puts "Last routed ECO: fill"
+    exec env BUILD_DIR=$sub CORNERS=SS openroad -no_init -no_splash -exit flow/scripts/fill.tcl >@ stdout 2>@ stderr
+    file copy -force $sub/5_3_fill.odb $build/5_3_fill.odb
+    exit
+}
+
+source flow/scripts/setup.tcl
+source flow/scripts/block_type.tcl
+set spef $build/reports/5_2_eco.spef
+set work $build/reports/5_2_late.odb
+set corner [lindex $corners 0]
+
+# Extract the routed repair's wires, vias with their resistance
+if {$phase eq "extract"} {
+    read_db $build/5_2_eco.odb
+    set channel [open $platform/setRC.tcl]
+    set cuts 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kohms]} {
+            # The wire models are in kilohms, the database in ohms.
+            [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+            incr cuts
+        }
+    }
+    close $channel
+    if {$cuts < 8} {
+        error "Only $cuts cut layers with a resistance in $platform/setRC.tcl"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
+
+read_db $work
+set ::clock_tree_built 1
+# The wires are read before the constraints, whose port budgets the timing phase measures
+foreach each $corners {
+    read_spef -corner $each $spef
+}
+
+# The clock arrival at a register clock pin at one corner, in ps: midway between early and late,
+# as the SDC's helper measures it
+proc arrival_ps {pin clock corner} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock $corner]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# Port budgets referred to each corner's own mean
+# Each set_input_delay and set_output_delay with a reference pin is moved by the distance from
+# that pin to the mean at the corner whose check it sets: the maximum at SS, the minimum at FF.
+# A launch or a hold capture takes the pin's late latency and a setup capture its early one, so
+# the distance is derated as the SDC derates cell and net delays.
+if {$phase eq "timing"} {
+    # The shift for one clock, side and corner, measured once: the reference pin is the same
+    # for every budget of a clock.
+    set ::budget_shifts [dict create]
+    proc budget_shift {clock pin corner factor} {
+        set key [list $clock [sta::get_full_name $pin] $corner $factor]
+        if {![dict exists $::budget_shifts $key]} {
+            sta::worst_slack_cmd max
+            set mean [mean_clock_arrival $clock $corner]
+            set at [arrival_ps $pin $clock $corner]
+            if {$at eq ""} {
+                error "No $clock arrival at [sta::get_full_name $pin] at $corner"
+            }
+            dict set ::budget_shifts $key [expr {$factor * ($mean - $at)}]
+            puts [format "Budgets of %s at %s: reference pin %s at %.1f ps, mean %.1f ps" $clock $corner \
+                [sta::get_full_name $pin] $at $mean]
+        }
+        return [dict get $::budget_shifts $key]
+    }
+    proc referred_delay {command args} {
+        set clock ""
+        set pin ""
+        set side ""
+        set values {}
+        set words {}
+        for {set index 0} {$index < [llength $args]} {incr index} {
+            set word [lindex $args $index]
+            switch -- $word {
+                -clock { set clock [lindex $args [incr index]]; lappend words -clock $clock }
+                -reference_pin { set pin [lindex $args [incr index]]; lappend words -reference_pin $pin }
+                -max - -min { set side $word; lappend words $word }
+                default { lappend values $word }
+            }
+        }
+        if {$pin ne "" && $side ne "" && [llength $values] == 2} {
+            lassign $values delay objects
+            if {$side eq "-max"} {
+                set corner SS
+                set factor [expr {$command eq "set_input_delay" ? 1.05 : 0.95}]
+            } else {
+                set corner FF
+                set factor [expr {$command eq "set_input_delay" ? 0.95 : 1.05}]
+            }
+            if {[catch {$pin vertices}]} {
+                set pin [get_pins $pin]
+            }
+            set shift [budget_shift [get_name [get_clocks $clock]] $pin $corner $factor]
+            set moved [expr {$command eq "set_input_delay" ? $delay + $shift : $delay - $shift}]
+            puts [format "%s %s %s: %.1f ps, moved %+.1f ps to the mean at %s" $command $side \
+                [get_full_name [lindex $objects 0]] $delay [expr {$moved - $delay}] $corner]
+            return [uplevel 1 [list ::last_$command {*}$words $moved $objects]]
+        }
+        return [uplevel 1 [list ::last_$command {*}$args]]
+    }
+    rename set_input_delay last_set_input_delay
+    rename set_output_delay last_set_output_delay
+    proc set_input_delay {args} { return [referred_delay set_input_delay {*}$args] }
+    proc set_output_delay {args} { return [referred_delay set_output_delay {*}$args] }
+    source flow/scripts/constrain.tcl
+    rename set_input_delay {}
+    rename set_output_delay {}
+    rename last_set_input_delay set_input_delay
+    rename last_set_output_delay set_output_delay
+} else {
+    source flow/scripts/constrain.tcl
+}
+set block [ord::get_db_block]
+
+# A cell's register clock pin, or nothing for a hardened block or a cell without one
+proc register_clock_pin {cell} {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        return ""
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# The clock pins of the registers on port paths, with each clock that reaches them
+# A register counts where a path from an input port ends at it or a path to an output port
+# starts at it; clock gates count their registers instead. Test, clock and reset pins are left
+# out, as the tree stage leaves them.
+proc port_registers {} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        if {[regexp {^(clk_|scan_|test_mode|rst_)} [get_full_name $port]]} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set found [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [$path pin]]
+        if {[llength $cell]} {
+            dict set found [get_full_name $cell] 1
+        }
+    }
+    # A path's pins run from its endpoint back to the clock's source, so its startpoint is the
+    # register clock pin that follows an output pin of the same cell.
+    foreach port $outputs {
+        foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
+            set pins [[$path path] pins]
+            for {set index 1} {$index < [llength $pins]} {incr index} {
+                set pin [lindex $pins $index]
+                if {[get_property $pin is_register_clock] &&
+                    [get_full_name [get_cells -of_objects $pin]] eq [get_full_name [get_cells -of_objects [lindex $pins [expr {$index - 1}]]]]} {
+                    dict set found [get_full_name [get_cells -of_objects $pin]] 1
+                    break
+                }
+            }
+        }
+    }
+    set pins {}
+    foreach name [dict keys $found] {
+        set cell [get_cells $name]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set pin [register_clock_pin $cell]
+        if {$pin ne ""} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Measure the port registers at one corner
+# Writes the mean of each clock and, for each port register, its offset from that mean, its
+# setup slack at its outputs (at SS) and its hold slack at its data inputs (at FF).
+if {$phase eq "measure"} {
+    sta::worst_slack_cmd max
+    set channel [open $build/reports/measure_$corner.tcl w]
+    set means [dict create]
+    foreach clock {clk_core clk_fabric} {
+        dict set means $clock [mean_clock_arrival $clock]
+        puts $channel [list set mean($clock,$corner) [dict get $means $clock]]
+    }
+    set count 0
+    foreach pin [port_registers] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        foreach clock {clk_core clk_fabric} {
+            set at [arrival_ps $pin $clock $corner]
+            if {$at eq ""} {
+                continue
+            }
+            puts $channel [list set offset($name,$corner) [expr {$at - [dict get $means $clock]}]]
+            puts $channel [list set clock_of($name) $clock]
+            incr count
+        }
+        set setup ""
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $out slack_max]
+            if {$slack ne "" && ($setup eq "" || $slack < $setup)} {
+                set setup $slack
+            }
+        }
+        puts $channel [list set setup_out($name,$corner) $setup]
+    }
+    close $channel
+    puts "Measured $count port registers at $corner"
+    exit
+}
+
+# The clock gate that drives a clock net through buffers and inverters, or nothing
+proc clock_gate_above {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set ref [get_property $cell ref_name]
+        if {[string match ICG* $ref]} {
+            return $cell
+        }
+        if {![regexp {^(BUF|INV)} $ref]} {
+            return ""
+        }
+        set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+    }
+    return ""
+}
+
+# The names of the registers that a cell's output clocks, through buffers and inverters
+proc registers_below_cell {cell} {
+    set names {}
+    set nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set load_cell [get_cells -of_objects $load]
+                if {[regexp {^(BUF|INV)} [get_property $load_cell ref_name]]} {
+                    lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $load_cell -filter "direction == output"]]
+                } elseif {[get_property $load is_register_clock]} {
+                    lappend names [get_full_name $load_cell]
+                } elseif {![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects \
+                        [get_pins -of_objects $load_cell -filter "direction == output"]] -filter "direction == input"]]} {
+                    # The tree builder's dummy loads (clkload*) drive nothing
+                    continue
+                } else {
+                    lappend names "(other) [get_full_name $load]"
+                }
+            }
+        }
+        set nets $next
+    }
+    return $names
+}
+
+# Rename each instance that bears the name of a net
+# A SPEF names nets and instances in one map, so a pin of such an instance reads as a node of
+# the net: sign-off found the net scan_tie_lo, named as its tie cell is, with partial
+# parasitics on run 025's final top (its reader took the pin scan_tie_lo:L for a node).
+proc rename_clashes {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$block findNet $name] ne "NULL"} {
+            set new ${name}_cell
+            if {[$block findInst $new] ne "NULL" || ![$inst rename $new]} {
+                error "Cannot rename instance $name to $new"
+            }
+            puts "Renamed instance $name to $new, the name of a net"
+            incr renamed
+        }
+    }
+    puts "$renamed instances renamed"
+}
+
+# Delay the port registers that stand early of the mean
+# The tree stage balances the port registers on estimated wires at SS; routed, the decoder's
+# registers of the CTU port stood 47 to 88 ps before the mean at SS and 21 to 44 ps at FF, and
+# the fabric reset synchronizer's last stage 107 ps and 59 ps (run 025's final top, one corner
+# a session). Sign-off holds each within 47.15 ps of the mean at every corner. Each leaf net's
+# early port registers take the number of clock buffers, in a chain beside them, that brings
+# the worst of their offsets over the three corners nearest to zero. A register is left where
+# the delay would take its outputs' setup slack at SS below the margin.
+set buffer_delay [dict create SS 25.0 TT 18.0 FF 15.0]
+set port_window 30.0
+if {$phase eq "clocks"} {
+    foreach each {SS TT FF} {
+        source $build/reports/measure_$each.tcl
+    }
+    rename_clashes
+    set groups [dict create]
+    foreach key [array names offset *,SS] {
+        set name [string range $key 0 end-3]
+        set offsets [lmap each {SS TT FF} {
+            expr {[info exists offset($name,$each)] ? $offset($name,$each) : 0.0}}]
+        if {[tcl::mathfunc::min {*}$offsets] > -$port_window} {
+            continue
+        }
+        set pin [register_clock_pin [get_cells $name]]
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $name $offsets]
+    }
+    # Leaf nets below one clock gate whose registers are all early port registers are delayed
+    # at the gate: the decoder's held-data gate clocked its enable's check 285 ps before the
+    # reference pin at SS, and ctu_valid's path to it missed by 25.3 ps once its registers
+    # alone were delayed.
+    set candidates [dict create]
+    dict for {net members} $groups {
+        foreach member $members {
+            dict set candidates [lindex $member 0] 1
+        }
+    }
+    set by_gate [dict create]
+    dict for {net members} $groups {
+        set gate [clock_gate_above [get_nets $net]]
+        if {$gate ne ""} {
+            dict lappend by_gate [get_full_name $gate] $net
+        }
+    }
+    dict for {gate nets} $by_gate {
+        set below [registers_below_cell [get_cells $gate]]
+        set all_early [expr {[llength $below] > 0}]
+        foreach name $below {
+            if {![dict exists $candidates $name]} {
+                set all_early 0
+            }
+        }
+        if {!$all_early} {
+            set others [lmap name $below {expr {[dict exists $candidates $name] ? [continue] : $name}}]
+            puts "Clock gate $gate: [llength $others] of its [llength $below] sinks are no early port registers ([lrange $others 0 2]), so its leaves are delayed"
+            continue
+        }
+        set members {}
+        foreach net $nets {
+            lappend members {*}[dict get $groups $net]
+            dict unset groups $net
+        }
+        dict set groups gate:$gate $members
+        puts "Clock gate $gate: its [llength $below] registers are all early port registers, so it is delayed itself"
+    }
+    set inserted 0
+    dict for {net members} $groups {
+        # The buffer count that brings the group's worst offset nearest to zero
+        set best_count 0
+        set best_worst 1e9
+        for {set count 0} {$count <= 6} {incr count} {
+            set worst 0.0
+            foreach member $members {
+                foreach value [lindex $member 1] each {SS TT FF} {
+                    set worst [expr {max($worst, abs($value + $count * [dict get $buffer_delay $each]))}]
+                }
+            }
+            if {$worst < $best_worst - 1.0} {
+                set best_worst $worst
+                set best_count $count
+            }
+        }
+        # Outputs' setup room at SS
+        set loads {}
+        foreach member $members {
+            set name [lindex $member 0]
+            set room $setup_out($name,SS)
+            set delay [expr {$best_count * [dict get $buffer_delay SS]}]
+            if {$room ne "" && $room < $delay + $setup_margin} {
+                puts [format "%s: %s ps at SS, TT and FF; left, since %d buffers (%.0f ps) exceed its setup room of %.1f ps" \
+                    $name [lmap v [lindex $member 1] {format %.1f $v}] $best_count $delay $room]
+                continue
+            }
+            lappend loads [register_clock_pin [get_cells $name]]
+        }
+        if {!$best_count || ![llength $loads]} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] ok load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        set location [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] \
+            [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
+        if {[string match gate:* $net]} {
+            set gate_clock [get_pins [string range $net 5 end]/CLK]
+            if {[llength $loads] != [llength $members]} {
+                puts "$net: a register lacks the setup room, so the gate is left"
+                continue
+            }
+            set loads [list $gate_clock]
+            lassign [[sta::sta_to_db_pin $gate_clock] getAvgXY] ok gate_x gate_y
+            set location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
+            set feed [get_nets -of_objects $gate_clock]
+        } else {
+            set feed [get_nets $net]
+        }
+        for {set index 0} {$index < $best_count} {incr index} {
+            set buffer [insert_buffer -buffer_cell ${clock_buffer}_$vt_tag -net $feed -load_pins $loads \
+                -buffer_name port_clock_late_$inserted -location $location]
+            set feed [get_nets -of_objects [get_pins -of_objects [get_cells port_clock_late_$inserted] -filter "direction == output"]]
+            incr inserted
+        }
+        puts [format "%s: %d port registers, %d clock buffers, worst offset %.1f ps estimated" \
+            $net [llength $members] $best_count $best_worst]
+    }
+    puts "Port register clocks: $inserted buffers"
+    write_db $work
+    exit
+}
+
+# Delay the clock of each register that still misses setup where its outputs have room
+# After the setup repair on run 025's routed repair, the worst paths ran from engine_idle[6]_reg,
+# clocked 1,265 ps after the edge at SS, through an AND5, an AND4 and an OR3 of 100 to 150 ps
+# each into broadcast_hub[53..56]_reg and coarse_seq[0]_reg, clocked about 1,040 ps after it
+# (-69.0 ps). Such a register takes clock buffers beside it, one for each 25 ps of its miss, as
+# far as the setup slack of its own outputs allows. Port registers are left to the port window;
+# the hold repair that follows meets the hold that the later capture takes away.
+proc delay_late_captures {} {
+    global clock_buffer vt_tag setup_margin buffer_delay
+    foreach each {SS TT FF} {
+        source $::build/reports/measure_$each.tcl
+    }
+    set delayed 0
+    set buffers 0
+    set per_buffer [dict get $buffer_delay SS]
+    # The path ends are read into names first: a netlist change or a slack query frees them.
+    set misses {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+        lappend misses [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+    }
+    foreach entry $misses {
+        lassign $entry data_name end_slack
+        set data_pin [get_pins $data_name]
+        set cell [get_cells -quiet -of_objects $data_pin]
+        if {![llength $cell]} {
+            continue
+        }
+        set name [get_full_name $cell]
+        set clock_pin [register_clock_pin $cell]
+        if {$clock_pin eq "" || [info exists clock_of($name)]} {
+            continue
+        }
+        set miss [expr {-$end_slack}]
+        set room ""
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $out slack_max]
+            if {$slack ne "" && ($room eq "" || $slack < $room)} {
+                set room $slack
+            }
+        }
+        if {$room eq ""} {
+            set room 1e9
+        }
+        set count [expr {min(int(ceil(($miss + $setup_margin) / $per_buffer)), int(floor(($room - $setup_margin) / $per_buffer)), 6)}]
+        if {$count <= 0} {
+            puts [format "%s: misses setup by %.1f ps, outputs' room %.1f ps, left" $name $miss $room]
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set feed [get_nets -of_objects $clock_pin]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer_name capture_clock_late_$buffers
+            insert_buffer -buffer_cell ${clock_buffer}_$vt_tag -net $feed -load_pins [list $clock_pin] \
+                -buffer_name $buffer_name -location $location
+            set feed [get_nets -of_objects [get_pins -of_objects [get_cells $buffer_name] -filter "direction == output"]]
+            incr buffers
+        }
+        incr delayed
+        puts [format "%s: misses setup by %.1f ps, outputs' room %.1f ps, %d clock buffers" $name $miss $room $count]
+    }
+    puts "Late captures: $delayed registers, $buffers clock buffers"
+}
+
+# Repair setup, then hold with scan_en free, in func at SS and FF
+if {$phase eq "timing"} {
+    puts "Func setup before"
+    report_worst_slack -max
+    report_tns -max
+    repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_timing_options
+    puts "Func setup after"
+    report_worst_slack -max
+    report_tns -max
+    delay_late_captures
+    repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_timing_options
+    puts "Func setup after the capture delays"
+    report_worst_slack -max
+    report_tns -max
+    unset_case_analysis [get_ports scan_en]
+    puts "Func hold before"
+    report_worst_slack -min
+    report_tns -min
+    set before_hold [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_hold [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+        source $::env(LEVEL_DIR)/hold_branch.tcl
+        hold_branch_repair $hold_margin 0 BUFx2_ASAP7_75t_R -placement 500 1
+        foreach each $corners {
+            read_spef -corner $each $spef
+        }
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    # Take off the hold repair's buffers that leave setup missed
+    # On run 025's routed repair, with two corners loaded, the hold repair put 88 ps at SS on
+    # the res_ready paths into res_data[15]_reg, whose setup went from over -29 ps to -60.1 ps
+    # while their hold at FF stayed at -41 ps: the window of those paths is shut (runs/026).
+    for {set round 0} {$round < 3} {incr round} {
+        set names {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before_hold $name] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                set slack [get_property [get_pins $name/Y] slack_max]
+                if {$slack ne "" && $slack < 0} {
+                    lappend names $name
+                }
+            }
+        }
+        if {![llength $names]} {
+            break
+        }
+        puts "Round $round: [llength $names] hold buffers on paths that miss setup taken off"
+        remove_buffers {*}$names
+    }
+    puts "Func hold after"
+    report_worst_slack -min
+    report_worst_slack -max
+    report_checks -path_delay min -group_path_count 5 -format end
+    report_checks -path_delay max -group_path_count 5 -format end
+    write_db $work
+    exit
+}
+
+error "Unknown phase $phase"
