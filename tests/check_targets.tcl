@@ -161,12 +161,15 @@ proc phase_of {iterm} {
 # register through 22. The trace follows buffers up to 64 deep, as phase_of does.
 proc port_block {bterm} {
     set nets [list [$bterm getNet]]
+    set seen [dict create]
     for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
-            if {$net eq "NULL"} {
+            # Each net once: a buffer's input net is among its pins' nets as well
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
                 continue
             }
+            dict set seen [$net getName] 1
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] isBlock]} {
