@@ -345,3 +345,15 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - 0 violations after detailed routing
      - -
      - -
+   * - :doc:`026 <026-last-routed-eco>`
+     - 17a76b3
+     - top
+     - last routed ECO on run 025's routed repair (port-register clocks, budgets at each
+       corner's mean, capture clock delays), fill, final; full sign-off fails (slack, electrical, clocks, rtl)
+     - -41.1 ps (sign-off)
+     - -0.07 ns
+     - -38.2 ps at FF (sign-off)
+     - -
+     - 0 violations after detailed routing; sign-off's routing passes
+     - -
+     - -
