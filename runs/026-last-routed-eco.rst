@@ -74,7 +74,11 @@ nets (two full passes over the level, 0 violations after the last); the final st
 The flow's final report, with SS and FF loaded in one session and the SDC's one reference
 pin for both, reads setup -77.30 ps at SS (``u_decoder.held_data[45]_reg/D``) and hold
 -4.22 ps at FF; a scratch STA session at SS alone on the final database and its SPEF reads
--41.08 ps on 6 endpoints (TNS -0.07 ns), as sign-off does.
+-41.08 ps on 6 endpoints (TNS -0.07 ns), as sign-off does. For hold at FF the ECO's timing
+phase, with its budgets moved to each corner's mean, read -38.24 ps on the res_ready paths
+before routing, and sign-off -38.18 ps after it; the final report, whose budgets are not
+moved, reads -4.22 ps. Why the unmoved budgets read 34 ps better, when the two-corner
+session's reference pin stood only 6.8 ps from the FF mean, was not found.
 
 Where the ECO fell short: the hold repair of the timing phase put five buffers on the
 ``ctu_data`` inputs of the held word after the held-data gate was delayed (``hold22642`` to
