@@ -91,7 +91,9 @@ Sign-off
 --------
 
 ``signoff run signoff/wendover_ime.toml -j 14 --record`` at 17a76b3 on this database, with
-``signoff/pending`` as run 025 left it (so its rows give run 025's figures)::
+``signoff/pending`` as run 025 left it (so its rows give run 025's figures; 40bd389 then gave
+run 026's figures, dropped the parasitics row, whose check now passes, and added rows for
+clocks and rtl)::
 
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      1 of 1 items passed, 0 s
@@ -122,7 +124,12 @@ Sign-off
     PASS  sdc          30 of 30 items passed, 3326 s
     PASS  ir           2 of 2 items passed, 3650 s
     PASS  routing      6 of 6 items passed, 5141 s
-    ... drc, levels, goals, faults and record had not reported when this record was written
+    PASS  drc          3 of 3 items passed, 7818 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL wendover_ime (not signed off): 25 passed; failed: rtl, parasitics, clocks; open: slack, electrical; not applicable: frozen, antenna, faults, record
 
 The failing items (their bracketed pending reasons, run 025's, left out)::
 

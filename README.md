@@ -16,7 +16,9 @@ gave **SIGNOFF PASS** (28 checks, built and judged at 948189f, with every RTL ch
 023; [runs/024](runs/024-engine-reroute-and-result-port.rst)), and the engine's own target,
 chain, layout and scan simulation checks pass on it. The top's final database of run 026
 ([runs/026](runs/026-last-routed-eco.rst), built at 17a76b3: run 025's routed top through a
-last routed ECO) is judged by a full sign-off run, which fails (`rtl`, `clocks` and `parasitics` fail outside the pending list; `drc`, `levels`, `goals`, `faults` and `record` had not reported when this was written). Its misses: setup
+last routed ECO) is judged by a full sign-off run: **SIGNOFF FAIL**, 25 checks passed (`drc`, `lvs`,
+`routing`, `equiv`, `gatesim` and `ir` among them); `rtl` and `clocks` failed, `parasitics`
+failed only on its stale pending row, and `slack` and `electrical` were open. Its misses: setup
 -41.1 ps at SS on 6 endpoints (`ctu_data[45]` into the decoder's held word), func hold
 -38.2 ps at FF on 71 endpoints from `res_ready`, -26.9 ps at TT and -8.1 ps at SS, shift hold
 -0.5 ps at FF on one path; 3 pins at most 3.9 ps over the slew limit; port skew on the core
@@ -111,7 +113,7 @@ The engine's layout figures below are run 024's, with run 023's changes; the top
 | scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, runs 024 (engine) and 022 (top) |
 | static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%, run 024). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 022 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.4 ps against 47.15 ps, clock slew 29.9 ps, run 024); top: every port register within the window but the core reset synchronizer's last stage, 166 ps before the mean at SS, 117 at TT, 90 at FF (sign-off, run 026) | runs 024, 026 |
-| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 024 (engine), 022 (top) |
+| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 024 (engine), 026 (top) |
 
 ## What is closed and what is open
 
@@ -122,7 +124,7 @@ survivors); the reference model and its 33 tests; the engine's sign-off on run 0
 (SIGNOFF PASS, with run 023's RTL), with its target check, layout check, chain check and scan
 simulation passing; the reset-domain check and the target check of both placed levels (run
 023); at the top's sign-off of run 026 (17a76b3), every check but `slack`, `electrical`,
-`clocks` and `rtl` (below): the gate-level bench, `equiv`, `lvs`, `routing`,
+`clocks` and `rtl` (below): the gate-level bench, `equiv`, `lvs`, `drc`, `routing`,
 `parasitics`, `macros`, `ir`, `power`, `crossings` and the rest; the target check on the top's
 final database (run 026); the top's layout check (run 022); the scan chain check and scan shift simulation of both levels; the four-state reset
 simulation of both netlists; the survivor latency; the static IR drop of both routed levels in
@@ -137,7 +139,7 @@ the selector's candidate registers took an enable (e645043), for run 022's setup
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top sign-off (run 026's final database, full run at 17a76b3, SIGNOFF FAIL; drc and the project checks had not reported when this was written). Each miss
+- Top sign-off (run 026's final database, full run at 17a76b3, SIGNOFF FAIL). Each miss
   below has a pending row in [signoff/pending](signoff/pending).
   - Setup -41.1 ps at SS on 6 endpoints: `ctu_data[45]` into the decoder's held word. The
     last ECO's hold repair put five buffers on that input path after the held-data gate was
