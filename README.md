@@ -104,7 +104,7 @@ The engine's layout figures below are run 024's, with run 023's changes; the top
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 15642da, run 022 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +2.78 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 024 (948189f) |
 | core clock, top | 0.943 ns at SS with OCV | final top: setup -41.1 ps at SS (6 endpoints, TNS -0.07 ns), func hold -38.2 ps at FF (71 endpoints), -26.9 ps at TT (38), -8.1 ps at SS (1), shift hold -0.5 ps at FF (1) (sign-off) | run 026 (17a76b3) |
-| cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 32,405 the top (synthesis) | runs 019, 021 |
+| cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 33,375 the top (synthesis of run 023's RTL, counted by sign-off) | runs 019, 026 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 14.3% engine (run 024), 11.8% top (run 022) (final databases) | `make layout-check` |
 | engine utilization | 52%, within one point | 52.6% (7,354 um2 of cells in 13,971 um2; die 146.88 x 174.96 um, 25,698 um2, at most 26,000) | `make layout-check`, run 024 |
