@@ -19,10 +19,12 @@
 # Why sign-off's budgets need their own sessions: an SDC counts each port budget from the
 # register clock pin nearest the mean arrival (at_mean_arrival). Sign-off times one corner a
 # session, so at FF it takes the pin nearest the FF mean; a session with SS and FF loaded takes
-# the one pin nearest both, which on run 025's final top stood far enough from the FF mean that
-# the flow read func hold -4.2 ps at FF where sign-off read -38.9 ps (res_ready into res_data).
-# The timing phase keeps both corners loaded, so that hold is repaired with setup in view, and
-# moves each budget by the distance between its reference pin and that corner's mean.
+# the one pin nearest both. The flow's final report, so loaded, read func hold -4.2 ps at FF on
+# run 025's final top where sign-off read -38.9 ps (res_ready into res_data). The timing phase
+# keeps both corners loaded, so that hold is repaired with setup in view, and moves each budget
+# by the distance between its reference pin and that corner's mean: on run 026 it read
+# -38.24 ps there before routing and sign-off -38.18 ps after (the pin stood 6.8 ps from the FF
+# mean, so that distance alone does not explain the final report's figure).
 
 set phase [expr {[info exists ::env(LAST_PHASE)] ? $::env(LAST_PHASE) : "all"}]
 
