@@ -11,10 +11,13 @@
 #             renames each instance that bears the name of a net
 #   timing    func at SS and FF, with the port budgets referred to each corner's own mean:
 #             setup repair, then hold repair with scan_en free
-#   shift     eco_late.tcl's shift phases, at FF and at SS
+#   shift     shift hold repair at FF, then at SS, in a session each, as in eco_late.tcl
+#   final_slew  func at SS: the drivers of pins within 20 ps of the slew limit take a larger drive
 #   route     eco_late.tcl's route phase: legalizes the new and resized cells and routes the nets
 #             that changed
 #   fill      flow/scripts/fill.tcl on the result, which becomes $build/5_3_fill.odb
+# Each session after the extraction estimates every net from placement and reads the extraction
+# over it, so that nets added since are timed with estimated wires.
 #
 # Why sign-off's budgets need their own sessions: an SDC counts each port budget from the
 # register clock pin nearest the mean arrival (at_mean_arrival). Sign-off times one corner a
@@ -45,8 +48,9 @@ if {$phase eq "all"} {
             measure eco_last FF func \
             clocks eco_last SS func \
             timing eco_last {SS FF} func \
-            shift eco_late FF shift \
-            shift eco_late SS shift \
+            shift eco_last FF shift \
+            shift eco_last SS shift \
+            final_slew eco_last SS func \
             route eco_late SS func] {
         puts "Last routed ECO: $name at $corners"
         exec env BUILD_DIR=$sub LAST_PHASE=$name LATE_PHASE=$name CORNERS=$corners SDC=$sdc_dir/$sdc.sdc \
@@ -88,7 +92,14 @@ if {$phase eq "extract"} {
 
 read_db $work
 set ::clock_tree_built 1
-# The wires are read before the constraints, whose port budgets the timing phase measures
+# The wires are read before the constraints, whose port budgets the timing phase measures.
+# Every net is first estimated from placement, and the extraction is read over the nets that
+# it holds: a net that an earlier session added then has an estimated wire, and so does one
+# that a repair here adds or changes. Without the estimate such nets are timed by their pin
+# loads alone: on run 026 the hold repair put five buffers on ctu_data[45], whose routed wires
+# then took about 205 ps at SS and left setup 41.1 ps short.
+source $platform/setRC.tcl
+estimate_parasitics -placement
 foreach each $corners {
     read_spef -corner $each $spef
 }
@@ -348,6 +359,86 @@ proc rename_clashes {} {
     puts "$renamed instances renamed"
 }
 
+# A register with an asynchronous clear: in this design only the reset synchronizers have one
+proc reset_synchronizer {cell} {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    return [expr {![$master isBlock] && [$master findMTerm RESETN] ne "NULL"}]
+}
+
+# The net at the head of the buffer chain that drives a pin
+proc chain_head {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            break
+        }
+        set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+    }
+    return $net
+}
+
+# Feed the gates of a register's output ports from the head of their buffer chains
+# ctu_ready is the decoder's ready register gated by the core reset, which the AND gate took from
+# a leaf of the reset tree: on run 026 that leaf's chain ran from the tree's root beside the
+# gate, 400 um east and back, 322 ps at SS, so the synchronizer's last stage had -1.6 ps of room
+# to the port and could not be delayed to the mean. The gate's input moves to the chain's head,
+# of the same polarity, and buffers left without a load are taken out.
+proc feed_port_gates {cell} {
+    set block [ord::get_db_block]
+    set outputs [get_ports -filter "direction == output"]
+    # Read the paths into names first: a netlist change frees them
+    set found {}
+    foreach path [find_timing_paths -from [register_clock_pin $cell] -to $outputs -path_delay max \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        lappend found [lmap pin [[$path path] pins] {get_full_name $pin}]
+    }
+    foreach names $found {
+        # From the port back: the first input pin of a cell that is not a buffer
+        set gate_pin ""
+        foreach name [lrange $names 1 end] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                set gate_pin $pin
+                break
+            }
+        }
+        if {$gate_pin eq ""} {
+            continue
+        }
+        set net [get_nets -of_objects $gate_pin]
+        set head [chain_head $net]
+        if {[get_full_name $head] eq [get_full_name $net]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $gate_pin]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [sta::sta_to_db_net $head]
+        puts "[get_full_name $gate_pin] of the path to [lindex $names 0]: from [get_full_name $net] to the chain's head [get_full_name $head]"
+        # Buffers left without a load
+        while {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+            set driver [lindex [$old getITerms] 0]
+            set inst [$driver getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                break
+            }
+            set input [$inst findITerm A]
+            set above [$input getNet]
+            puts "[$inst getName]: no load left, taken out"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $old
+            set old $above
+        }
+    }
+}
+
 # Delay the port registers that stand early of the mean
 # The tree stage balances the port registers on estimated wires at SS; routed, the decoder's
 # registers of the CTU port stood 47 to 88 ps before the mean at SS and 21 to 44 ps at FF, and
@@ -430,11 +521,22 @@ if {$phase eq "clocks"} {
             }
         }
         # Outputs' setup room at SS
+        # A reset synchronizer's last stage roots its domain's reset tree, and its outputs' room
+        # is that of the tree's slowest branch: it is delayed all the same, once the gates of its
+        # output ports are fed from the tree's root, and the timing phase repairs the tree's
+        # paths and delays the clocks of their late captures.
         set loads {}
         foreach member $members {
             set name [lindex $member 0]
             set room $setup_out($name,SS)
             set delay [expr {$best_count * [dict get $buffer_delay SS]}]
+            if {[reset_synchronizer [get_cells $name]]} {
+                puts [format "%s: %s ps at SS, TT and FF; a reset synchronizer, with %.1f ps of setup room at its outputs" \
+                    $name [lmap v [lindex $member 1] {format %.1f $v}] $room]
+                feed_port_gates [get_cells $name]
+                lappend loads [register_clock_pin [get_cells $name]]
+                continue
+            }
             if {$room ne "" && $room < $delay + $setup_margin} {
                 puts [format "%s: %s ps at SS, TT and FF; left, since %d buffers (%.0f ps) exceed its setup room of %.1f ps" \
                     $name [lmap v [lindex $member 1] {format %.1f $v}] $best_count $delay $room]
@@ -602,6 +704,173 @@ if {$phase eq "timing"} {
     report_worst_slack -max
     report_checks -path_delay min -group_path_count 5 -format end
     report_checks -path_delay max -group_path_count 5 -format end
+    write_db $work
+    exit
+}
+
+# Repair hold in shift at one corner
+# As in eco_late.tcl's shift phase, which this repeats here so that the nets added by the earlier
+# sessions are timed with their estimated wires: scan_en is left free and the clock-group
+# muxes' select is held at 1, so that the gated registers and the engines keep their shift
+# clocks; the setup margin keeps the slack that func needs on paths that the two modes share.
+# On run 026, timed without the wires of the clock buffers that the clocks phase had put on the
+# fabric reset's last stage, u_fabric_reset.stages[0]_reg to stages[1]_reg came out 0.46 ps
+# short of hold at FF in shift.
+if {$phase eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_nets shifting] -filter "direction == output"]
+
+    # Give the scan inputs' hold paths more margin, as in func
+    set port_hold_allowance 15
+    foreach shift_phase {0 1 2 3} {
+        set chains {}
+        for {set chain 0} {$chain < 180} {incr chain} {
+            set owner [expr {$chain < 160 ? ($chain / 20) % 4 : ($chain - 160) % 4}]
+            if {$owner == $shift_phase} {
+                lappend chains "scan_in\[$chain\]"
+            }
+        }
+        set_input_delay {*}[at_mean_arrival shift_clk$shift_phase] -min -$port_hold_allowance [get_ports $chains]
+    }
+    puts "Shift hold before at $corners"
+    report_worst_slack -min
+    report_tns -min
+    report_checks -path_delay min -group_path_count 5 -format end
+    set shift_period [get_property [get_clocks clk_core] period]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$shift_period - $clock_period}]
+    # An output that still misses hold takes delay buffers in front of its port alone, as in
+    # eco_late.tcl: the port's net keeps its name and the port; the driver and the other loads
+    # move to a new net ahead of the buffer.
+    set port_buffers 0
+    foreach port [get_ports -filter "direction == output"] {
+        set bterm [$block findBTerm [get_name $port]]
+        for {set count 0} {$count < 8} {incr count} {
+            set slack [get_property $port slack_min]
+            if {$slack eq "" || $slack >= $hold_margin} {
+                break
+            }
+            set net [$bterm getNet]
+            set ahead [odb::dbNet_create $block last_port_hold_${corner}_${port_buffers}_net]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $ahead
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+                last_port_hold_${corner}_$port_buffers]
+            [$buffer findITerm A] connect $ahead
+            [$buffer findITerm Y] connect $net
+            set box [$bterm getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            incr port_buffers
+            puts [format "%s: hold slack %.1f ps, one buffer in front" [get_name $port] $slack]
+        }
+        set slack [get_property $port slack_min]
+        if {$slack ne "" && $slack < $hold_margin} {
+            puts [format "%s: hold slack %.1f ps after eight buffers, left" [get_name $port] $slack]
+        }
+    }
+    global_connect
+    puts "Shift hold: $port_buffers buffers in front of output ports"
+    puts "Shift hold after at $corners"
+    report_worst_slack -min
+    report_checks -path_delay min -group_path_count 5 -format end
+    write_db $work
+    exit
+}
+
+# The next drive strength of a cell's family in its threshold voltage, or ""
+# Names read FAMILYxDRIVE_ASAP7_75t_VT, with drives such as 1, 2, 6f and 12f.
+proc next_drive {master} {
+    if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive suffix vt]} {
+        return ""
+    }
+    set best ""
+    set best_drive 1e9
+    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        if {![regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> other]} {
+            continue
+        }
+        if {[get_property $cell dont_use]} {
+            continue
+        }
+        if {$other > $drive && $other < $best_drive} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
+# Size up the drivers of pins near the slew limit
+# The route phase reroutes the nets that changed, and their neighbours' wires with them: on run
+# 026 three pins came out 0.3 to 3.9 ps over the kit's 320 ps limit at SS (worst _33967_/Y),
+# after the slew phase had left them under it on the routed repair's extraction. Each driver of
+# a pin within the margin of the limit takes the next drive strength of its family, twice at
+# most, so that the reroute keeps it under the limit.
+set slew_limit 320.0
+set slew_margin 20.0
+proc near_slew_limit {} {
+    set file [file join $::build reports 5_3_slew.rpt]
+    report_check_types -max_slew -violators > $file
+    set channel [open $file]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            dict set pins $pin 1
+        } elseif {[string match *VIOLATED* $line]} {
+            error "Unparsed slew report line: $line"
+        }
+    }
+    close $channel
+    return [dict keys $pins]
+}
+if {$phase eq "final_slew"} {
+    set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+    set sized 0
+    for {set step 1} {$step <= 2} {incr step} {
+        set pins [near_slew_limit]
+        puts "Final slew step $step: [llength $pins] pins within [format %.0f $slew_margin] ps of the limit"
+        set drivers [dict create]
+        foreach name $pins {
+            set pin [get_pins $name]
+            if {[get_property $pin direction] eq "output"} {
+                set driver [get_cells -of_objects $pin]
+            } else {
+                set driver ""
+                foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                    set driver [get_cells -of_objects $other]
+                }
+            }
+            if {$driver ne ""} {
+                dict set drivers [get_full_name $driver] $driver
+            }
+        }
+        set changed 0
+        dict for {name driver} $drivers {
+            set inst [sta::sta_to_db_inst $driver]
+            if {[[$inst getMaster] isBlock]} {
+                puts "$name is a hardened block, left"
+                continue
+            }
+            set next [next_drive [[$inst getMaster] getName]]
+            if {$next eq ""} {
+                puts "No larger drive for $name ([[$inst getMaster] getName])"
+                continue
+            }
+            puts "$name: [[$inst getMaster] getName] to $next"
+            replace_cell $driver $next
+            incr changed
+        }
+        incr sized $changed
+        if {!$changed} {
+            break
+        }
+    }
+    puts "Final slew: $sized drivers sized"
+    set left [near_slew_limit]
+    puts "Final slew: [llength $left] pins within the margin left: [lrange $left 0 9]"
     write_db $work
     exit
 }
