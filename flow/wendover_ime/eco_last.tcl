@@ -29,15 +29,22 @@
 # -38.24 ps there before routing and sign-off -38.18 ps after (the pin stood 6.8 ps from the FF
 # mean, so that distance alone does not explain the final report's figure).
 
-set phase [expr {[info exists ::env(LAST_PHASE)] ? $::env(LAST_PHASE) : "all"}]
+# The shift SDC loops over its phases in a global variable named phase, so this one has a name
+# of its own
+set last_phase [expr {[info exists ::env(LAST_PHASE)] ? $::env(LAST_PHASE) : "all"}]
 
 # Run each phase in a session of its own
-if {$phase eq "all"} {
+# LAST_FROM, a phase and its corners such as "shift FF", starts from that phase on the copy that
+# an earlier run left, when only later phases have changed.
+if {$last_phase eq "all"} {
     set build $::env(BUILD_DIR)
     set sub $build/eco_last
-    file delete -force $sub
-    file mkdir $sub/reports
-    file copy $build/5_2_eco.odb $sub/5_2_eco.odb
+    set from [expr {[info exists ::env(LAST_FROM)] ? $::env(LAST_FROM) : ""}]
+    if {$from eq ""} {
+        file delete -force $sub
+        file mkdir $sub/reports
+        file copy $build/5_2_eco.odb $sub/5_2_eco.odb
+    }
     set sdc_dir [file dirname $::env(SDC)]
     set level $::env(LEVEL_DIR)
     foreach {name script corners sdc} [list \
@@ -52,9 +59,19 @@ if {$phase eq "all"} {
             shift eco_last SS shift \
             final_slew eco_last SS func \
             route eco_late SS func] {
+        if {$from ne ""} {
+            if {"$name $corners" ne $from} {
+                puts "Last routed ECO: $name at $corners, left from the earlier run"
+                continue
+            }
+            set from ""
+        }
         puts "Last routed ECO: $name at $corners"
         exec env BUILD_DIR=$sub LAST_PHASE=$name LATE_PHASE=$name CORNERS=$corners SDC=$sdc_dir/$sdc.sdc \
             openroad -no_init -no_splash -exit $level/$script.tcl >@ stdout 2>@ stderr
+    }
+    if {$from ne ""} {
+        error "No phase $from"
     }
     puts "Last routed ECO: fill"
     exec env BUILD_DIR=$sub CORNERS=SS openroad -no_init -no_splash -exit flow/scripts/fill.tcl >@ stdout 2>@ stderr
@@ -69,7 +86,7 @@ set work $build/reports/5_2_late.odb
 set corner [lindex $corners 0]
 
 # Extract the routed repair's wires, vias with their resistance
-if {$phase eq "extract"} {
+if {$last_phase eq "extract"} {
     read_db $build/5_2_eco.odb
     set channel [open $platform/setRC.tcl]
     set cuts 0
@@ -119,7 +136,7 @@ proc arrival_ps {pin clock corner} {
 # that pin to the mean at the corner whose check it sets: the maximum at SS, the minimum at FF.
 # A launch or a hold capture takes the pin's late latency and a setup capture its early one, so
 # the distance is derated as the SDC derates cell and net delays.
-if {$phase eq "timing"} {
+if {$last_phase eq "timing"} {
     # The shift for one clock, side and corner, measured once: the reference pin is the same
     # for every budget of a clock.
     set ::budget_shifts [dict create]
@@ -256,7 +273,7 @@ proc port_registers {} {
 # Measure the port registers at one corner
 # Writes the mean of each clock and, for each port register, its offset from that mean, its
 # setup slack at its outputs (at SS) and its hold slack at its data inputs (at FF).
-if {$phase eq "measure"} {
+if {$last_phase eq "measure"} {
     sta::worst_slack_cmd max
     set channel [open $build/reports/measure_$corner.tcl w]
     set means [dict create]
@@ -449,7 +466,7 @@ proc feed_port_gates {cell} {
 # the delay would take its outputs' setup slack at SS below the margin.
 set buffer_delay [dict create SS 25.0 TT 18.0 FF 15.0]
 set port_window 30.0
-if {$phase eq "clocks"} {
+if {$last_phase eq "clocks"} {
     foreach each {SS TT FF} {
         source $build/reports/measure_$each.tcl
     }
@@ -648,7 +665,7 @@ proc delay_late_captures {} {
 }
 
 # Repair setup, then hold with scan_en free, in func at SS and FF
-if {$phase eq "timing"} {
+if {$last_phase eq "timing"} {
     puts "Func setup before"
     report_worst_slack -max
     report_tns -max
@@ -716,7 +733,7 @@ if {$phase eq "timing"} {
 # On run 026, timed without the wires of the clock buffers that the clocks phase had put on the
 # fabric reset's last stage, u_fabric_reset.stages[0]_reg to stages[1]_reg came out 0.46 ps
 # short of hold at FF in shift.
-if {$phase eq "shift"} {
+if {$last_phase eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_pins -of_objects [get_nets shifting] -filter "direction == output"]
 
@@ -826,7 +843,7 @@ proc near_slew_limit {} {
     close $channel
     return [dict keys $pins]
 }
-if {$phase eq "final_slew"} {
+if {$last_phase eq "final_slew"} {
     set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
     set sized 0
     for {set step 1} {$step <= 2} {incr step} {
@@ -875,4 +892,4 @@ if {$phase eq "final_slew"} {
     exit
 }
 
-error "Unknown phase $phase"
+error "Unknown phase $last_phase"
