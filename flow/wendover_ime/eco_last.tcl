@@ -843,7 +843,89 @@ proc near_slew_limit {} {
     close $channel
     return [dict keys $pins]
 }
+# Feed the reset tree's late endpoints from the head of their buffer chain
+# Delaying the core reset synchronizer's last stage to the mean (the clocks phase) left its
+# tree's far endpoints short: on this run's timing phase, read at SS alone, skid_valid missed by
+# 61.1 ps behind eleven buffers (about 700 ps) from the tree's root 250 um away, and
+# buffer_read, valid_reg and window_active by up to 21.7 ps. For each endpoint that misses setup
+# on a path from a reset synchronizer, the last gate's input on the path moves to a new buffer
+# at the head of its buffer chain.
+proc feed_reset_misses {} {
+    global block vt_tag
+    set found {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        lappend found [list [sta::time_sta_ui [$end slack]] [lmap pin [[$end path] pins] {get_full_name $pin}]]
+    }
+    set fed 0
+    set done {}
+    foreach entry $found {
+        lassign $entry slack names
+        # The launching register: the first register clock pin from the endpoint back
+        set launch ""
+        foreach name [lrange $names 1 end] {
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && [get_property $pin is_register_clock]} {
+                set launch [get_cells -of_objects $pin]
+                break
+            }
+        }
+        if {$launch eq "" || ![reset_synchronizer $launch]} {
+            continue
+        }
+        # From the endpoint back: the first input of a gate whose net a buffer chain drives
+        foreach name [lrange $names 1 end] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin is_register_clock]} {
+                break
+            }
+            if {[get_property $pin direction] ne "input" ||
+                [string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set head [chain_head $net]
+            if {[get_full_name $head] eq [get_full_name $net] || [lsearch -exact $done $name] >= 0} {
+                continue
+            }
+            lappend done $name
+            set head_driver [lindex [get_pins -quiet -of_objects $head -filter "direction == output"] 0]
+            lassign [[sta::sta_to_db_pin $head_driver] getAvgXY] ok x y
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt_tag] reset_feed_$fed]
+            set feed [odb::dbNet_create $block reset_feed_net_$fed]
+            [$buffer findITerm A] connect [sta::sta_to_db_net $head]
+            [$buffer findITerm Y] connect $feed
+            set iterm [sta::sta_to_db_pin $pin]
+            $iterm disconnect
+            $iterm connect $feed
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts [format "%s (%.1f ps from %s): %s fed from %s by reset_feed_%d" [lindex $names 0] $slack \
+                [get_full_name $launch] $name [get_full_name $head] $fed]
+            incr fed
+            break
+        }
+    }
+    global_connect
+    estimate_parasitics -placement
+    foreach each $::corners {
+        read_spef -corner $each $::spef
+    }
+    puts "Reset feeds: $fed"
+    return $fed
+}
+
 if {$last_phase eq "final_slew"} {
+    # Setup at SS: reset feeds, then setup repair
+    puts "Func setup before, at SS"
+    report_worst_slack -max
+    report_tns -max
+    feed_reset_misses
+    repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_timing_options
+    puts "Func setup after, at SS"
+    report_worst_slack -max
+    report_tns -max
+    report_checks -path_delay max -group_path_count 10 -format end
+
     set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
     set sized 0
     for {set step 1} {$step <= 2} {incr step} {
