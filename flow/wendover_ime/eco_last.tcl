@@ -12,7 +12,8 @@
 #   timing    func at SS and FF, with the port budgets referred to each corner's own mean:
 #             setup repair, then hold repair with scan_en free
 #   shift     shift hold repair at FF, then at SS, in a session each, as in eco_late.tcl
-#   final_slew  func at SS: the drivers of pins within 20 ps of the slew limit take a larger drive
+#   final_slew  func at SS: reset feeds and setup repair, then the drivers of pins within 10 ps
+#             of the slew limit take a larger drive
 #   route     eco_late.tcl's route phase: legalizes the new and resized cells and routes the nets
 #             that changed
 #   fill      flow/scripts/fill.tcl on the result, which becomes $build/5_3_fill.odb
@@ -398,6 +399,23 @@ proc chain_head {net} {
     return $net
 }
 
+# Take out the buffers that a net's last load leaves without a load, up its chain
+# A net with its driver alone would stop the detailed router (DRT-0222, a pin that no guide
+# visits).
+proc take_out_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set above [[$inst findITerm A] getNet]
+        puts "[$inst getName]: no load left, taken out"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
 # Feed the gates of a register's output ports from the head of their buffer chains
 # ctu_ready is the decoder's ready register gated by the core reset, which the AND gate took from
 # a leaf of the reset tree: on run 026 that leaf's chain ran from the tree's root beside the
@@ -439,20 +457,7 @@ proc feed_port_gates {cell} {
         $iterm disconnect
         $iterm connect [sta::sta_to_db_net $head]
         puts "[get_full_name $gate_pin] of the path to [lindex $names 0]: from [get_full_name $net] to the chain's head [get_full_name $head]"
-        # Buffers left without a load
-        while {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
-            set driver [lindex [$old getITerms] 0]
-            set inst [$driver getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
-                break
-            }
-            set input [$inst findITerm A]
-            set above [$input getNet]
-            puts "[$inst getName]: no load left, taken out"
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $old
-            set old $above
-        }
+        take_out_unloaded $old
     }
 }
 
@@ -825,9 +830,10 @@ proc next_drive {master} {
 # 026 three pins came out 0.3 to 3.9 ps over the kit's 320 ps limit at SS (worst _33967_/Y),
 # after the slew phase had left them under it on the routed repair's extraction. Each driver of
 # a pin within the margin of the limit takes the next drive strength of its family, twice at
-# most, so that the reroute keeps it under the limit.
+# most, so that the reroute keeps it under the limit. A margin of 20 ps sized 1,234 drivers on
+# this run; 10 ps covers what the reroute moved on run 026.
 set slew_limit 320.0
-set slew_margin 20.0
+set slew_margin 10.0
 proc near_slew_limit {} {
     set file [file join $::build reports 5_3_slew.rpt]
     report_check_types -max_slew -violators > $file
@@ -895,8 +901,10 @@ proc feed_reset_misses {} {
             [$buffer findITerm A] connect [sta::sta_to_db_net $head]
             [$buffer findITerm Y] connect $feed
             set iterm [sta::sta_to_db_pin $pin]
+            set old [$iterm getNet]
             $iterm disconnect
             $iterm connect $feed
+            take_out_unloaded $old
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             puts [format "%s (%.1f ps from %s): %s fed from %s by reset_feed_%d" [lindex $names 0] $slack \
