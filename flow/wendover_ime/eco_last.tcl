@@ -830,8 +830,9 @@ proc next_drive {master} {
 # 026 three pins came out 0.3 to 3.9 ps over the kit's 320 ps limit at SS (worst _33967_/Y),
 # after the slew phase had left them under it on the routed repair's extraction. Each driver of
 # a pin within the margin of the limit takes the next drive strength of its family, twice at
-# most, so that the reroute keeps it under the limit. A margin of 20 ps sized 1,234 drivers on
-# this run; 10 ps covers what the reroute moved on run 026.
+# most, so that the reroute keeps it under the limit. The engines' inputs, which have no limit
+# of their own, are left out: counted under the lowered limit, they took 1,171 drivers to size
+# on this run (up to 2.19 ns of slew at SS on an engine's scan_en).
 set slew_limit 320.0
 set slew_margin 10.0
 proc near_slew_limit {} {
@@ -841,7 +842,11 @@ proc near_slew_limit {} {
     set pins {}
     foreach line [split [read $channel] \n] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-            dict set pins $pin 1
+            # A hardened engine's input has no slew limit of its own in the engine's views,
+            # and the lowered limit here would count it
+            if {![[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getMaster] isBlock]} {
+                dict set pins $pin 1
+            }
         } elseif {[string match *VIOLATED* $line]} {
             error "Unparsed slew report line: $line"
         }
@@ -849,6 +854,7 @@ proc near_slew_limit {} {
     close $channel
     return [dict keys $pins]
 }
+
 # Feed the reset tree's late endpoints from the head of their buffer chain
 # Delaying the core reset synchronizer's last stage to the mean (the clocks phase) left its
 # tree's far endpoints short: on this run's timing phase, read at SS alone, skid_valid missed by
