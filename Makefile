@@ -132,7 +132,7 @@ $(call stage,$(1),5_2_eco.odb,5_2_route.odb,Routing,flow/scripts/extract.tcl flo
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,eco) && { test ! -f $(BUILD)/$(1)/5_2_eco_unrouted.odb || \
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,eco_reroute); }$(if \
     $(wildcard $($(1)_FLOW)/eco_late.tcl), && CORNERS="$(REPAIR_CORNERS)" openroad -no_init -no_splash -exit $($(1)_FLOW)/eco_late.tcl))
-$(call stage,$(1),5_3_fill.odb,5_2_eco.odb,Routing,flow/scripts/fill.tcl $(wildcard $($(1)_FLOW)/eco_last.tcl),$(if \
+$(call stage,$(1),5_3_fill.odb,5_2_eco.odb,Routing,flow/scripts/fill.tcl $(wildcard $($(1)_FLOW)/eco_last.tcl) $(wildcard $($(1)_FLOW)/eco_last_patch.tcl),$(if \
     $(wildcard $($(1)_FLOW)/eco_last.tcl),openroad -no_init -no_splash -exit $($(1)_FLOW)/eco_last.tcl,$(call openroad,fill)))
 $(call stage,$(1),6_final.odb,5_3_fill.odb,Final,flow/scripts/final.tcl flow/scripts/stream.py,\
     CORNERS="$(REPAIR_CORNERS)" $(call openroad,final) && $(call stream,$(1)))

@@ -16,6 +16,8 @@
 #             of the slew limit take a larger drive
 #   route     eco_late.tcl's route phase: legalizes the new and resized cells and routes the nets
 #             that changed
+#   patch     eco_last_patch.tcl, where the level has one: an ECO of the last violations of its
+#             layout on the routed database
 #   fill      flow/scripts/fill.tcl on the result, which becomes $build/5_3_fill.odb
 # Each session after the extraction estimates every net from placement and reads the extraction
 # over it, so that nets added since are timed with estimated wires.
@@ -73,6 +75,12 @@ if {$last_phase eq "all"} {
     }
     if {$from ne ""} {
         error "No phase $from"
+    }
+    # A patch of this layout's last violations, where the level has one
+    if {[file exists $level/eco_last_patch.tcl]} {
+        puts "Last routed ECO: patch"
+        exec env BUILD_DIR=$build CORNERS=SS SDC=$sdc_dir/func.sdc \
+            openroad -no_init -no_splash -exit $level/eco_last_patch.tcl >@ stdout 2>@ stderr
     }
     puts "Last routed ECO: fill"
     exec env BUILD_DIR=$sub CORNERS=SS openroad -no_init -no_splash -exit flow/scripts/fill.tcl >@ stdout 2>@ stderr
