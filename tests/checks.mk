@@ -53,4 +53,36 @@ targets-cases:
 	done; \
 	exit $$failed
 
-.PHONY: reset-sim reset-sim-rtl reset-domains latency targets targets-cases
+# Sign-off's rtl check on a copy of the top's final database with every scan input tied low
+# On the stitched netlist the check finds registers that differ from the RTL, although its
+# comparison holds scan_en at 0; the copy differs from the final database in its scan inputs
+# alone, and the check's verdict on it stands in (signoff/pending, runs/027). The configuration
+# is sign-off's own, with the copy named as the final database.
+RTL_UNSTITCHED_ODB ?= $(BUILD)/wendover_ime/6_final.odb
+RTL_UNSTITCHED_OUT ?= $(BUILD)/checks/rtl_unstitched
+rtl_unstitched_check = sed -e 's|^odb = .*|odb = "$(2)"|' signoff/wendover_ime.toml > $(RTL_UNSTITCHED_OUT)/$(1).toml && \
+    signoff run $(RTL_UNSTITCHED_OUT)/$(1).toml --only rtl --out $(RTL_UNSTITCHED_OUT)/$(1)
+rtl-unstitched:
+	@mkdir -p $(RTL_UNSTITCHED_OUT)
+	IN=$(RTL_UNSTITCHED_ODB) OUT=$(RTL_UNSTITCHED_OUT)/final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit tests/tie_scan_inputs.tcl > $(RTL_UNSTITCHED_OUT)/tie.log 2>&1 || \
+	    { tail -n 5 $(RTL_UNSTITCHED_OUT)/tie.log; exit 1; }
+	grep "^Scan inputs tied low" $(RTL_UNSTITCHED_OUT)/tie.log
+	$(call rtl_unstitched_check,wendover_ime_unstitched,$(RTL_UNSTITCHED_OUT)/final.odb)
+
+# The same on a copy with one register's data input inverted, which the check must fail
+rtl-unstitched-cases:
+	@mkdir -p $(RTL_UNSTITCHED_OUT)
+	test -f $(RTL_UNSTITCHED_OUT)/final.odb || { echo "Run make rtl-unstitched first"; exit 1; }
+	IN=$(RTL_UNSTITCHED_OUT)/final.odb OUT=$(RTL_UNSTITCHED_OUT)/inverted.odb \
+	    openroad -no_init -no_splash -threads 1 -exit tests/cases/rtl_unstitched_inverted.tcl > $(RTL_UNSTITCHED_OUT)/inverted.log 2>&1 || \
+	    { tail -n 5 $(RTL_UNSTITCHED_OUT)/inverted.log; exit 1; }
+	@if $(call rtl_unstitched_check,wendover_ime_inverted,$(RTL_UNSTITCHED_OUT)/inverted.odb) > $(RTL_UNSTITCHED_OUT)/inverted_check.log 2>&1; then \
+	    cat $(RTL_UNSTITCHED_OUT)/inverted_check.log; echo "rtl_unstitched_inverted: FAIL, the check passed a changed register"; exit 1; \
+	elif grep -q "^FAIL  rtl" $(RTL_UNSTITCHED_OUT)/inverted_check.log; then \
+	    grep -A3 "^FAIL  rtl" $(RTL_UNSTITCHED_OUT)/inverted_check.log; echo "rtl_unstitched_inverted: caught"; \
+	else \
+	    cat $(RTL_UNSTITCHED_OUT)/inverted_check.log; echo "rtl_unstitched_inverted: FAIL, the check did not run"; exit 1; \
+	fi
+
+.PHONY: reset-sim reset-sim-rtl reset-domains latency targets targets-cases rtl-unstitched rtl-unstitched-cases

@@ -188,6 +188,7 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
 | `make reset-sim`, `make latency` | the four-state reset simulation and the survivor latency |
 | `make reset-domains` | fails where a reset pin reaches another domain's registers or ports through an asynchronous clear in the synthesized top |
 | `make targets LEVEL=... TARGETS_ODB=...`, `make targets-cases` | the floorplan and scan target check of one level's database, and the check on two copies of the placed top with one fault each, which it must fail |
+| `make rtl-unstitched`, `make rtl-unstitched-cases` | sign-off's `rtl` check on a copy of the top's final database with every scan input tied low, which stands in for that check on the top (see the open items); and the check on that copy with one register's data input inverted, which it must fail |
 | `tests/latency/sweep.sh` | the pass period of a row of passes against the cache latency and the fabric clock |
 | `make layout-check LEVEL=...` | the SLVT share, utilization, channels and clock latency and skew of a routed level |
 | `make handoff RUN=NNN` | the hand-off of both levels from their final databases, with a manifest and the scan chain file, in `build/handoff/` (builds no stage) |
