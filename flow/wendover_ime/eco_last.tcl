@@ -18,6 +18,8 @@
 #             that changed
 #   patch     eco_last_patch.tcl, where the level has one: an ECO of the last violations of its
 #             layout on the routed database
+#   routed_extract, vt  the routed database extracted again, and threshold voltage swaps at SS
+#             for setup and slew, which keep the wires
 #   fill      flow/scripts/fill.tcl on the result, which becomes $build/5_3_fill.odb
 # Each session after the extraction estimates every net from placement and reads the extraction
 # over it, so that nets added since are timed with estimated wires.
@@ -73,14 +75,27 @@ if {$last_phase eq "all"} {
         exec env BUILD_DIR=$sub LAST_PHASE=$name LATE_PHASE=$name CORNERS=$corners SDC=$sdc_dir/$sdc.sdc \
             openroad -no_init -no_splash -exit $level/$script.tcl >@ stdout 2>@ stderr
     }
-    if {$from ne ""} {
-        error "No phase $from"
-    }
     # A patch of this layout's last violations, where the level has one
-    if {[file exists $level/eco_last_patch.tcl]} {
+    if {$from eq "" && [file exists $level/eco_last_patch.tcl]} {
         puts "Last routed ECO: patch"
         exec env BUILD_DIR=$build CORNERS=SS SDC=$sdc_dir/func.sdc \
             openroad -no_init -no_splash -exit $level/eco_last_patch.tcl >@ stdout 2>@ stderr
+    }
+    # On the routed wires: threshold voltage swaps alone, which keep every cell's footprint
+    foreach {name corners} {routed_extract SS vt SS} {
+        if {$from ne ""} {
+            if {"$name $corners" ne $from} {
+                puts "Last routed ECO: $name at $corners, left from the earlier run"
+                continue
+            }
+            set from ""
+        }
+        puts "Last routed ECO: $name at $corners"
+        exec env BUILD_DIR=$sub LAST_PHASE=$name CORNERS=$corners SDC=$sdc_dir/func.sdc \
+            openroad -no_init -no_splash -exit $level/eco_last.tcl >@ stdout 2>@ stderr
+    }
+    if {$from ne ""} {
+        error "No phase $from"
     }
     puts "Last routed ECO: fill"
     exec env BUILD_DIR=$sub CORNERS=SS openroad -no_init -no_splash -exit flow/scripts/fill.tcl >@ stdout 2>@ stderr
@@ -95,7 +110,7 @@ set work $build/reports/5_2_late.odb
 set corner [lindex $corners 0]
 
 # Extract the routed repair's wires, vias with their resistance
-if {$last_phase eq "extract"} {
+if {$last_phase in {extract routed_extract}} {
     read_db $build/5_2_eco.odb
     set channel [open $platform/setRC.tcl]
     set cuts 0
@@ -116,7 +131,8 @@ if {$last_phase eq "extract"} {
     exit
 }
 
-read_db $work
+# The vt phase works on the routed database, the others on the repair sessions' copy
+read_db [expr {$last_phase eq "vt" ? "$build/5_2_eco.odb" : $work}]
 set ::clock_tree_built 1
 # The wires are read before the constraints, whose port budgets the timing phase measures.
 # Every net is first estimated from placement, and the extraction is read over the nets that
@@ -993,6 +1009,46 @@ if {$last_phase eq "final_slew"} {
     set left [near_slew_limit]
     puts "Final slew: [llength $left] pins within the margin left: [lrange $left 0 9]"
     write_db $work
+    exit
+}
+
+# Threshold voltage swaps on the routed wires
+# The route phase reroutes the nets that changed and their neighbours' wires shift: on this
+# run, setup at SS went from -18.1 ps before it (estimated wires for the new nets) to -49.1 ps
+# after it (u_formatter.valid_reg_reg, TNS -0.84 ns), and three pins rose over the slew limit
+# (355.3 ps at wire4384/A). The routed database is extracted again and, at SS alone as sign-off
+# times it, the setup repair swaps threshold voltages only, and the drivers of pins over the
+# slew limit take the SLVT cell of their family and drive. A flavour has the footprint and pins
+# of the others, so the wires stand.
+if {$last_phase eq "vt"} {
+    puts "Func setup before, at SS on the routed wires"
+    report_worst_slack -max
+    report_tns -max
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap
+    puts "Func setup after, at SS on the routed wires"
+    report_worst_slack -max
+    report_tns -max
+    report_checks -path_delay max -group_path_count 10 -format end
+    set swapped 0
+    foreach name [near_slew_limit] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] eq "output"} {
+            set driver [get_cells -of_objects $pin]
+        } else {
+            set driver [get_cells -of_objects [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]
+        }
+        set master [get_property $driver ref_name]
+        if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem vt]} {
+            puts "[get_full_name $driver] ($master): no faster flavour, left"
+            continue
+        }
+        puts "[get_full_name $driver]: $master to ${stem}SL, for $name"
+        replace_cell $driver ${stem}SL
+        incr swapped
+    }
+    puts "Slew: $swapped drivers swapped to SLVT"
+    report_check_types -max_slew -violators
+    write_db $build/5_2_eco.odb
     exit
 }
 
