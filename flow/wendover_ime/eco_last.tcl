@@ -1024,6 +1024,12 @@ if {$last_phase eq "vt"} {
     puts "Func setup before, at SS on the routed wires"
     report_worst_slack -max
     report_tns -max
+    # The global router must be listening when a master is swapped, or the swap's callback
+    # stops the session (GlobalRouter::addDirtyNet, signal 11); its guides of the swapped cells'
+    # nets are made again at the end, and their detailed wires stand.
+    set_block_type CORE
+    global_route -start_incremental
+    set_block_type BLOCK
     repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap
     puts "Func setup after, at SS on the routed wires"
     report_worst_slack -max
@@ -1048,6 +1054,9 @@ if {$last_phase eq "vt"} {
     }
     puts "Slew: $swapped drivers swapped to SLVT"
     report_check_types -max_slew -violators
+    set_block_type CORE
+    global_route -end_incremental -allow_congestion
+    set_block_type BLOCK
     write_db $build/5_2_eco.odb
     exit
 }
