@@ -9,23 +9,25 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The top's final database (run 026, drawn by make picture-final at 17a76b3): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
+![The top's final database (run 027, drawn by make picture-final at cc3f07f): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
 
 The block is **not signed off**: the engine is, the top is not. Run 024's engine database
 gave **SIGNOFF PASS** (28 checks, built and judged at 948189f, with every RTL change of run
 023; [runs/024](runs/024-engine-reroute-and-result-port.rst)), and the engine's own target,
-chain, layout and scan simulation checks pass on it. The top's final database of run 026
-([runs/026](runs/026-last-routed-eco.rst), built at 17a76b3: run 025's routed top through a
-last routed ECO) is judged by a full sign-off run: **SIGNOFF FAIL**, 25 checks passed (`drc`, `lvs`,
-`routing`, `equiv`, `gatesim` and `ir` among them); `rtl` and `clocks` failed, `parasitics`
-failed only on its stale pending row, and `slack` and `electrical` were open. Its misses: setup
--41.1 ps at SS on 6 endpoints (`ctu_data[45]` into the decoder's held word), func hold
--38.2 ps at FF on 71 endpoints from `res_ready`, -26.9 ps at TT and -8.1 ps at SS, shift hold
--0.5 ps at FF on one path; 3 pins at most 3.9 ps over the slew limit; port skew on the core
-reset synchronizer's last stage alone (166 ps before the mean at SS); and `rtl`, which finds
-1,054 registers and 3 outputs that differ from the RTL while `equiv` and `gatesim` pass (below).
-The floorplan and scan target check passes every item on the final databases of runs 025
-and 026.
+chain, layout and scan simulation checks pass on it. The top's final database of run 027
+([runs/027](runs/027-reset-feeds-and-estimated-eco.rst), built at cc3f07f: run 025's routed
+top through the last routed ECO as changed since run 026) is being judged by a full sign-off run
+(`signoff run signoff/wendover_ime.toml -j 14 --record`, started at cc3f07f). Until it ends,
+its figures here come from a scratch STA session a corner on its SPEF, timed as sign-off
+times it: setup -30.1 ps at SS (TNS -0.40 ns), func hold -38.4 ps at FF, -27.2 ps at TT and
+-9.1 ps at SS; every port register within the skew window (45.2 ps at most, against
+47.15 ps); 1 pin over the slew limit (350.5 ps at SS).
+
+**Run 026 ([runs/026](runs/026-last-routed-eco.rst)), the previous top.** Built at 17a76b3 and
+judged by a full sign-off run: SIGNOFF FAIL, 25 checks passed; setup -41.1 ps at SS on 6
+endpoints, func hold -38.2 ps at FF, shift hold -0.5 ps at FF, 3 pins at most 3.9 ps over the
+slew limit, port skew of the core reset synchronizer's last stage (166 ps before the mean at
+SS), and `rtl` failed.
 
 **Run 023 ([runs/023](runs/023-reset-ports-and-engine-rebuild.rst)).**
 
@@ -90,20 +92,37 @@ and 026.
   -89.1 ps on 76 endpoints to -41.1 ps on 6, port skew from 126 registers over to one, slew
   from 13 pins to 3, and `parasitics` passes.
 
+**Run 027 ([runs/027](runs/027-reset-feeds-and-estimated-eco.rst)).**
+
+- The last routed ECO estimates every net from placement before it reads the extraction, so
+  that the nets its repairs add are timed with wires (28937d8); its shift hold repair runs in
+  its own sessions with those estimates; a last step at SS sizes up drivers within 10 ps of
+  the slew limit (618c2d3).
+- The core reset synchronizer's last stage takes six clock buffers to the mean: the gates of
+  `ctu_ready` and `res_valid` (and on the fabric side `refill_valid` and `ref_ready`) are fed
+  from the head of their reset chains, and the tree's endpoints that then miss setup at SS are
+  fed from new buffers at the chain's head (9c2bdf6, 3d4d66f). A patch phase mends the three
+  violations that the route left on `res_valid`'s feed over engine 7 (8e6fc41).
+- Sign-off's `rtl` check passes on the top's databases up to global placement and fails from
+  scan stitching on, with the same 1,054 registers; on run 026's final database with only its
+  9,503 scan inputs tied low it passes 7 of 7. Every scan enable comes from `scan_en`, which
+  the check holds at 0, so this is listed as the check's fault; `make rtl-unstitched` stands
+  in (cf322bb).
+
 Each figure below names the run or script that made it. [runs/](runs/index.rst) gives
 each run's commit.
 
 ## Targets
 
-The engine's layout figures below are run 024's, with run 023's changes; the top's are run
-026's where the row says so, else runs 021 and 022's, on the RTL before run 023.
+The engine's layout figures below are run 024's, with run 023's changes; the top's are runs
+026 and 027's where the row says so, else runs 021 and 022's, on the RTL before run 023.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off of both levels, run 020 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 15642da, run 022 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +2.78 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 024 (948189f) |
-| core clock, top | 0.943 ns at SS with OCV | final top: setup -41.1 ps at SS (6 endpoints, TNS -0.07 ns), func hold -38.2 ps at FF (71 endpoints), -26.9 ps at TT (38), -8.1 ps at SS (1), shift hold -0.5 ps at FF (1) (sign-off) | run 026 (17a76b3) |
+| core clock, top | 0.943 ns at SS with OCV | final top: setup -30.1 ps at SS (TNS -0.40 ns), func hold -38.4 ps at FF, -27.2 ps at TT, -9.1 ps at SS (scratch STA, one corner a session, as sign-off times it) | run 027 (cc3f07f) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 33,375 the top (synthesis of run 023's RTL, counted by sign-off) | runs 019, 026 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 14.3% engine (run 024), 11.8% top (run 022) (final databases) | `make layout-check` |
@@ -112,7 +131,7 @@ The engine's layout figures below are run 024's, with run 023's changes; the top
 | outline | 2.5:1 box, 40% notch, at most 540,000 um2 | 1,140.75 x 456.30 um (520,524 um2), notch 40.0% | floorplan log, runs 018 and 019 |
 | scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, runs 024 (engine) and 022 (top) |
 | static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%, run 024). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 022 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.4 ps against 47.15 ps, clock slew 29.9 ps, run 024); top: every port register within the window but the core reset synchronizer's last stage, 166 ps before the mean at SS, 117 at TT, 90 at FF (sign-off, run 026) | runs 024, 026 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.4 ps against 47.15 ps, clock slew 29.9 ps, run 024); top: every port register within the window, 45.2 ps at SS at most (`res_data[5]_reg`), the core reset synchronizer's last stage at -29.6 ps (the last ECO's measuring phase on the final database, run 027) | runs 024, 027 |
 | routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 024 (engine), 026 (top) |
 
 ## What is closed and what is open
@@ -139,34 +158,31 @@ the selector's candidate registers took an enable (e645043), for run 022's setup
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top sign-off (run 026's final database, full run at 17a76b3, SIGNOFF FAIL). Each miss
-  below has a pending row in [signoff/pending](signoff/pending).
-  - Setup -41.1 ps at SS on 6 endpoints: `ctu_data[45]` into the decoder's held word. The
-    last ECO's hold repair put five buffers on that input path after the held-data gate was
-    delayed; its session timed their new wires by pin loads alone, and routed they took
-    about 205 ps at SS. The next change: estimate the new nets' wires in the repair sessions
-    (estimate_parasitics -placement before the extracted wires are read), then take off the
-    buffers that leave setup missed.
-  - Func hold at FF, -38.2 ps on 71 endpoints from `res_ready` into the result registers. The
-    input's minimum budget counts from the reference pin's early latency and the capture from
-    the register's late latency, with no common path credited (about 75 ps of derate at FF),
-    so these paths need about 150 ps at FF while the longest branch has 316 ps at SS for its
-    setup; the earlier repairs' hold buffers sit on the shared trunk (77 ps at SS). The last
-    ECO took off its own hold buffers that left setup missed. Not closed.
-  - Port skew: `u_core_reset.stages[1]_reg` is a port register, since `ctu_ready` is gated by
-    the core reset, and stands 166 ps before the mean at SS; its outputs reach `ctu_ready`
-    through the core domain's reset tree (-1.6 ps of setup) and
-    `u_formatter.skid_valid_reg` (22.7 ps), so it cannot be delayed by the 120 ps it needs.
-    A port gate fed from an early node of the reset tree, or its own register, would free it.
-  - Slew: 3 pins over the 320 ps limit at SS in each mode (worst `_33967_/Y`, 323.9 ps).
-  - `rtl`: 1,054 of 9,947 registers' next states (85 with a counterexample, 969 unmatched)
-    and 3 outputs of the final netlist differ from the RTL, and 152 RTL registers and 50
-    netlist registers have no partner (the same count of registers as run 019's pin-swap
-    fault, which the flow's settings describe), while
-    `equiv` (final against synthesized netlist) and `gatesim` (the bench on both netlists)
-    pass. Run 025's final netlist could not be read for the check (a tie cell and its net
-    shared a name), so whether the top's synthesis of run 023's RTL or the check's pairing
-    causes it is not known.
+- Top sign-off (run 027's final database, built at cc3f07f). Each miss below has a pending
+  row in [signoff/pending](signoff/pending).
+  - Setup at SS: -30.1 ps (`coarse_seq[1]_reg` and the scheduler's predictor registers, TNS
+    -0.40 ns, scratch STA). The last ECO timed its changes with estimated wires, and the
+    reroute of 531 nets moved others; its last phase on the routed wires swaps threshold
+    voltages only (10 swaps kept), so that no wire moves. Moving the core reset
+    synchronizer's last stage to the mean cost its reset tree's far endpoints about 140 ps
+    at SS, which reset feeds and a setup repair took back before routing.
+  - Func hold at FF, -38.4 ps on the `res_ready` paths into the result registers (-27.2 ps at
+    TT). At FF the input's branch needs about 38 ps more; at SS the same branch has 13 to
+    34 ps of setup room and its delay is 2.5 times that at FF, so no delay on the branch
+    meets both. The input's minimum budget counts from the reference pin's early latency and
+    the capture from the register's late latency, with no common path credited, and the
+    result registers' clock branch, with long clock wires, stands 59 ps after the reference
+    pin at FF and 15 ps at SS (nominal). Not closed; it needs a shorter clock branch to those
+    registers or a change of the port's logic. Hold -9.1 ps at SS on `ctu_data[120]`.
+  - Slew: 1 pin at SS, `wire6496/A` at 350.5 ps; its driver is already of the fastest
+    flavour, and a larger one would move wires.
+  - `rtl` (a pending row whose reason is the tool's): the check fails on the stitched
+    netlist (1,054 of 9,947 registers' next states, 3 outputs and 21 engine inputs differ)
+    and passes on the same database with only its scan inputs tied low, while every scan
+    enable comes from `scan_en`, which it holds at 0. `make rtl-unstitched` (the check on
+    such a copy of the final database) stands in, and `make rtl-unstitched-cases` shows it
+    failing on a copy with one register's data input inverted
+    ([runs/027](runs/027-reset-feeds-and-estimated-eco.rst)).
 - Flat timing across both routed levels fails all six sessions (func setup -175.7 ps at SS into
   engine 7's CTU buffer, hold -63.8 ps at FF from `res_ready`; shift hold -15.8 ps at SS and
   -30.2 ps at FF), run 022 (review row 60).
