@@ -42,6 +42,12 @@ for level in ime_engine wendover_ime; do
     step "scan-sim-$level" make scan-sim LEVEL=$level
 done
 
+# The rtl check on the top's final database with its scan inputs tied low, which stands in for
+# sign-off's own on the stitched netlist (signoff/pending), and that check on a copy with one
+# register changed, which must fail
+step rtl-unstitched make rtl-unstitched
+step rtl-unstitched-cases make rtl-unstitched-cases
+
 # Simulate reset, check its assertion across the clock domains and measure the survivor latency
 step reset-sim make reset-sim
 step reset-domains make reset-domains
