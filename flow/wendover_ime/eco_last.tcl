@@ -1025,8 +1025,7 @@ if {$last_phase eq "vt"} {
     report_worst_slack -max
     report_tns -max
     # The global router must be listening when a master is swapped, or the swap's callback
-    # stops the session (GlobalRouter::addDirtyNet, signal 11); its guides of the swapped cells'
-    # nets are made again at the end, and their detailed wires stand.
+    # stops the session (GlobalRouter::addDirtyNet, signal 11).
     set_block_type CORE
     global_route -start_incremental
     set_block_type BLOCK
@@ -1080,9 +1079,18 @@ if {$last_phase eq "vt"} {
     }
     puts "Slew: $swapped drivers swapped to SLVT"
     report_check_types -max_slew -violators
-    set_block_type CORE
-    global_route -end_incremental -allow_congestion
-    set_block_type BLOCK
+    # The incremental global route is not ended: ending it took the detailed wires off the
+    # swapped cells' nets (38 nets without a wire on this run's final database at 287c94e)
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        error "[llength $unrouted] nets without a wire after the swaps: [lrange $unrouted 0 9]"
+    }
     write_db $build/5_2_eco.odb
     exit
 }
