@@ -18,8 +18,8 @@
 #             that changed
 #   patch     eco_last_patch.tcl, where the level has one: an ECO of the last violations of its
 #             layout on the routed database
-#   routed_extract, vt  the routed database extracted again, and threshold voltage swaps at SS
-#             for setup and slew, which keep the wires
+#   routed_extract, vt  (not run) the routed database extracted again, and threshold voltage
+#             swaps at SS for setup and slew; the swaps took the swapped cells' nets' wires off
 #   fill      flow/scripts/fill.tcl on the result, which becomes $build/5_3_fill.odb
 # Each session after the extraction estimates every net from placement and reads the extraction
 # over it, so that nets added since are timed with estimated wires.
@@ -82,7 +82,9 @@ if {$last_phase eq "all"} {
             openroad -no_init -no_splash -exit $level/eco_last_patch.tcl >@ stdout 2>@ stderr
     }
     # On the routed wires: threshold voltage swaps alone, which keep every cell's footprint
-    foreach {name corners} {routed_extract SS vt SS} {
+    # Not run: in this OpenROAD a swapped master's nets lose their detailed wires while the
+    # global router listens, and without it the swap stops the session (the vt phase below).
+    foreach {name corners} {} {
         if {$from ne ""} {
             if {"$name $corners" ne $from} {
                 puts "Last routed ECO: $name at $corners, left from the earlier run"
