@@ -3,7 +3,7 @@ Run 027: the last routed ECO with estimated wires, the core reset synchronizer a
 
 Run 025's routed repair database of the top (built at d3f5be5 and 32aba1d, against run 024's
 signed-off engine) goes through the last routed ECO again, as changed after run 026
-(``flow/wendover_ime/eco_last.tcl`` and ``eco_last_patch.tcl``, 28937d8 to cc3f07f). The RTL, the constraints, the engine
+(``flow/wendover_ime/eco_last.tcl`` and ``eco_last_patch.tcl``, 28937d8 to ade8f0d). The RTL, the constraints, the engine
 and every stage up to the routed repair are run 025's, as in run 026.
 
 What changed in the ECO
@@ -58,15 +58,17 @@ when the shift phase began:
   session a corner on its SPEF, setup -49.11 ps at SS (``u_formatter.valid_reg_reg``, TNS
   -0.84 ns), hold -38.45 ps at FF, -27.20 at TT and -9.13 at SS, and three pins over the slew
   limit (355.3 ps at ``wire4384/A``);
-- so a phase on the routed wires was added (91b8d81 to cc3f07f): the routed database is
-  extracted again and, at SS, the setup repair swaps threshold voltages only, the drivers of
-  pins over the slew limit take the SLVT flavour, and every change of a cell's width is
-  undone, so that no wire moves. Its first run stopped in the global router's callback of the
-  swap (signal 11, no router started; 287c94e starts one), its second in fill's placement
-  check (5 of its 19 changes had taken larger cells; cc3f07f undoes those); its third, from
-  the patched routed database, ran to the end.
+- a phase on the routed wires was tried (91b8d81 to 1dfe021): the routed database extracted
+  again and, at SS, a setup repair that swaps threshold voltages only, and SLVT drivers for
+  the pins over the slew limit. Its first run stopped in the global router's callback of the
+  swap (signal 11, no router started); its second, with the incremental router started, in
+  fill's placement check (5 of its 19 changes had taken larger cells); its third kept 10
+  swaps (setup -49.11 to -37.23 ps at SS), but ending the incremental route had taken the
+  detailed wires off 38 nets, which was found while the final database's sign-off ran (that
+  run was stopped); its fourth, without ending it, found 34 nets without a wire after the
+  swaps. The phase is not run (ade8f0d): the final database is the patched routed one, filled.
 
-The stamp of the fill stage was then written for cc3f07f and ``make wendover_ime-final``
+The stamp of the fill stage was then written for ade8f0d and ``make wendover_ime-final``
 built the final database and GDS from it.
 
 The phases, as their logs read (the timing phase with SS and FF loaded, the others one corner):
@@ -89,14 +91,9 @@ The phases, as their logs read (the timing phase with SS and FF loaded, the othe
   margin whose drivers had no larger drive.
 - Route: 531 nets rerouted; 3 violations left on ``_17560_`` (above); the patch then routed
   its two nets with 0 violations.
-- Routed extraction and vt, at SS alone: setup -49.11 ps before (TNS -0.84 ns); the
-  repair's threshold voltage move changed 19 cells, of which the 5 that it had made larger
-  were undone, leaving 10 swaps: -37.23 ps (TNS -0.64 ns); the drivers of ``wire4384/A`` and
-  ``hold21113/A`` took the SLVT flavour, the driver of ``wire6496/A`` had none faster.
-
-The final stage took 437 s, the fill stage's phases from the timing phase's database on
-about 100 minutes at 14 threads, most of it in the two detailed routes (the route phase's,
-about 60 minutes, and the patch's, about 30, each a full pass over the level).
+The fill stage's phases from the timing phase's database on took about 100 minutes at 14
+threads, most of it in the two detailed routes (the route phase's, about 60 minutes, and the
+patch's, about 30, each a full pass over the level); the final stage about 8 minutes.
 
 The final database
 ------------------
@@ -113,23 +110,23 @@ measuring phase run on it in a scratch folder:
      - run 027 (scratch STA)
    * - func setup at SS
      - -41.1 ps, TNS -0.07 ns
-     - -30.06 ps (``coarse_seq[1]_reg``), TNS -0.40 ns
+     - -49.11 ps (``u_formatter.valid_reg_reg``), TNS -0.84 ns
    * - func hold at FF, TT, SS
      - -38.2, -26.9, -8.1 ps
-     - -38.43, -27.22, -9.05 ps
+     - -38.45, -27.20, -9.13 ps
    * - port registers' largest offset from the mean (SS, TT, FF)
      - 165.8 ps (``u_core_reset.stages[1]_reg``)
      - 45.2, 43.3, 42.9 ps (``res_data[5]_reg``); the core reset's last stage at -29.6,
        -15.4 and -7.9 ps
    * - pins over the slew limit at SS
      - 3 (323.9 ps at worst)
-     - 1 (``wire6496/A``, 350.5 ps)
+     - 3 (``wire4384/A`` 355.3 ps, ``wire6496/A`` 350.5 ps, ``hold21113/A`` 329.7 ps)
 
-The reset tree's endpoints that the stage's delay had left short (``skid_valid``,
-``buffer_read``, ``valid_reg``) are not among the worst at SS; the worst setup endpoints are
-``coarse_seq[1]_reg``, the scheduler's ``fine_index`` and ``fine_pred`` registers and
-``u_builder.window_active_reg``, which the timing phase, on estimated wires, had left at
--18.1 ps at most.
+The worst setup endpoints at SS are ``u_formatter.valid_reg_reg`` and
+``buffer_write[0]_reg``, ``u_engine_clock6.gate_enable_reg``, ``broadcast_hub[24]_reg``,
+``u_decoder.held_data[24]_reg`` and ``coarse_seq[1]_reg``; the timing phase and the slew
+session, on estimated wires for the nets that they had changed, had read -18.1 ps at most.
+The reroute of 531 nets (and their neighbours' wires) took that back.
 
 The floorplan and scan target check (``make targets LEVEL=wendover_ime
 TARGETS_ODB=build/wendover_ime/6_final.odb``) passes every item on this database (0 targets

@@ -358,13 +358,13 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - -
      - -
    * - :doc:`027 <027-reset-feeds-and-estimated-eco>`
-     - 28937d8 to cc3f07f
+     - 28937d8 to ade8f0d
      - top
      - last routed ECO again on run 025's routed repair (estimated wires for new nets, core
-       reset synchronizer to the mean with reset feeds, shift and slew phases, a patch and
-       threshold voltage swaps on the routed wires), fill, final; full sign-off started at cc3f07f
-     - -30.1 ps (scratch STA)
-     - -0.40 ns
+       reset synchronizer to the mean with reset feeds, shift and slew phases, a patch of the
+       route's last violations), fill, final; full sign-off started at ade8f0d
+     - -49.1 ps (scratch STA)
+     - -0.84 ns
      - -38.4 ps at FF (scratch STA)
      - -
      - 0 violations after the patch's detailed route

@@ -9,19 +9,19 @@ command stream, selects the survivors, asks the reference cache for pixels, merg
 engines' bests and holds the clock-domain crossings and the test clocking. It is built in
 ASAP7 as an L around the encoder's reference cache.
 
-![The top's final database (run 027, drawn by make picture-final at cc3f07f): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
+![The top's final database (run 027, drawn by make picture-final at ade8f0d): seven engines along the south edge, E7 above the hub, the result formatter in the strip above E7, the hub and spine between them, the notch empty](doc/images/wendover_ime_final.png)
 
 The block is **not signed off**: the engine is, the top is not. Run 024's engine database
 gave **SIGNOFF PASS** (28 checks, built and judged at 948189f, with every RTL change of run
 023; [runs/024](runs/024-engine-reroute-and-result-port.rst)), and the engine's own target,
 chain, layout and scan simulation checks pass on it. The top's final database of run 027
-([runs/027](runs/027-reset-feeds-and-estimated-eco.rst), built at cc3f07f: run 025's routed
+([runs/027](runs/027-reset-feeds-and-estimated-eco.rst), built at ade8f0d: run 025's routed
 top through the last routed ECO as changed since run 026) is being judged by a full sign-off run
-(`signoff run signoff/wendover_ime.toml -j 14 --record`, started at cc3f07f). Until it ends,
+(`signoff run signoff/wendover_ime.toml -j 14 --record`, started at ade8f0d). Until it ends,
 its figures here come from a scratch STA session a corner on its SPEF, timed as sign-off
-times it: setup -30.1 ps at SS (TNS -0.40 ns), func hold -38.4 ps at FF, -27.2 ps at TT and
+times it: setup -49.1 ps at SS (TNS -0.84 ns), func hold -38.4 ps at FF, -27.2 ps at TT and
 -9.1 ps at SS; every port register within the skew window (45.2 ps at most, against
-47.15 ps); 1 pin over the slew limit (350.5 ps at SS).
+47.15 ps); 3 pins over the slew limit (355.3 ps at SS at worst).
 
 **Run 026 ([runs/026](runs/026-last-routed-eco.rst)), the previous top.** Built at 17a76b3 and
 judged by a full sign-off run: SIGNOFF FAIL, 25 checks passed; setup -41.1 ps at SS on 6
@@ -122,7 +122,7 @@ The engine's layout figures below are run 024's, with run 023's changes; the top
 | throughput | at most 4,096 cycles a pass | 3,703 cycles a pass (`FIGURE ctu_cycles`) | bench `workload`, sign-off of both levels, run 020 |
 | survivor latency | at most 16 core cycles | 12.9 cycles at worst over 12 passes | `make latency` in CI at 15642da, run 022 |
 | core clock, engine | 0.943 ns at SS with OCV | setup +2.78 ps at SS, hold +9.26 ps at FF, every mode (sign-off) | run 024 (948189f) |
-| core clock, top | 0.943 ns at SS with OCV | final top: setup -30.1 ps at SS (TNS -0.40 ns), func hold -38.4 ps at FF, -27.2 ps at TT, -9.1 ps at SS (scratch STA, one corner a session, as sign-off times it) | run 027 (cc3f07f) |
+| core clock, top | 0.943 ns at SS with OCV | final top: setup -49.1 ps at SS (TNS -0.84 ns), func hold -38.4 ps at FF, -27.2 ps at TT, -9.1 ps at SS (scratch STA, one corner a session, as sign-off times it) | run 027 (ade8f0d) |
 | cells | 42,500 an engine and 32,000 the top planned, at most 85,000 and 64,000 | 42,470 an engine, 33,375 the top (synthesis of run 023's RTL, counted by sign-off) | runs 019, 026 |
 | candidate rows | 4 to 8 | 4, nearest the planned cell count | run 001 |
 | SLVT | at most 32% of cells | 14.3% engine (run 024), 11.8% top (run 022) (final databases) | `make layout-check` |
@@ -158,14 +158,15 @@ the selector's candidate registers took an enable (e645043), for run 022's setup
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top sign-off (run 027's final database, built at cc3f07f). Each miss below has a pending
+- Top sign-off (run 027's final database, built at ade8f0d). Each miss below has a pending
   row in [signoff/pending](signoff/pending).
-  - Setup at SS: -30.1 ps (`coarse_seq[1]_reg` and the scheduler's predictor registers, TNS
-    -0.40 ns, scratch STA). The last ECO timed its changes with estimated wires, and the
-    reroute of 531 nets moved others; its last phase on the routed wires swaps threshold
-    voltages only (10 swaps kept), so that no wire moves. Moving the core reset
-    synchronizer's last stage to the mean cost its reset tree's far endpoints about 140 ps
-    at SS, which reset feeds and a setup repair took back before routing.
+  - Setup at SS: -49.1 ps (`u_formatter.valid_reg_reg`, TNS -0.84 ns, scratch STA). The last
+    ECO timed its changes with estimated wires and read -18.1 ps at most before routing; the
+    reroute of 531 nets moved those and their neighbours' wires. Moving the core reset
+    synchronizer's last stage to the mean cost its reset tree's far endpoints about 140 ps at
+    SS, which reset feeds and a setup repair took back before routing. A phase that swapped
+    threshold voltages on the routed wires (-37.2 ps) took the swapped cells' wires off in
+    this OpenROAD, and is not run.
   - Func hold at FF, -38.4 ps on the `res_ready` paths into the result registers (-27.2 ps at
     TT). At FF the input's branch needs about 38 ps more; at SS the same branch has 13 to
     34 ps of setup room and its delay is 2.5 times that at FF, so no delay on the branch
@@ -174,8 +175,8 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
     result registers' clock branch, with long clock wires, stands 59 ps after the reference
     pin at FF and 15 ps at SS (nominal). Not closed; it needs a shorter clock branch to those
     registers or a change of the port's logic. Hold -9.1 ps at SS on `ctu_data[120]`.
-  - Slew: 1 pin at SS, `wire6496/A` at 350.5 ps; its driver is already of the fastest
-    flavour, and a larger one would move wires.
+  - Slew: 3 pins at SS (`wire4384/A` 355.3 ps, `wire6496/A` 350.5 ps, `hold21113/A`
+    329.7 ps), on nets that the reroute moved after the ECO's slew step.
   - `rtl` (a pending row whose reason is the tool's): the check fails on the stitched
     netlist (1,054 of 9,947 registers' next states, 3 outputs and 21 engine inputs differ)
     and passes on the same database with only its scan inputs tied low, while every scan
