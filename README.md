@@ -175,8 +175,11 @@ Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/
     result registers' clock branch, with long clock wires, stands 59 ps after the reference
     pin at FF and 15 ps at SS (nominal). Not closed; it needs a shorter clock branch to those
     registers or a change of the port's logic. Hold -9.1 ps at SS on `ctu_data[120]`.
-  - Slew: 3 pins at SS (`wire4384/A` 355.3 ps, `wire6496/A` 350.5 ps, `hold21113/A`
-    329.7 ps), on nets that the reroute moved after the ECO's slew step.
+  - Slew: 3 pins over the limit at SS (`wire4384/A` 355.3 ps, `wire6496/A` 350.4 ps,
+    `hold21113/A` 329.7 ps), and at TT and FF as well, on nets that the reroute moved after
+    the ECO's slew step.
+  - Shift hold -0.8 ps at FF, `u_fabric_reset.stages[0]_reg` to `stages[1]_reg`, which the
+    ECO's own shift sessions read at 10 ps or more.
   - `rtl` (a pending row whose reason is the tool's): the check fails on the stitched
     netlist (1,054 of 9,947 registers' next states, 3 outputs and 21 engine inputs differ)
     and passes on the same database with only its scan inputs tied low, while every scan
