@@ -132,6 +132,54 @@ The floorplan and scan target check (``make targets LEVEL=wendover_ime
 TARGETS_ODB=build/wendover_ime/6_final.odb``) passes every item on this database (0 targets
 missed).
 
+Sign-off
+--------
+
+``signoff run signoff/wendover_ime.toml -j 14 --record`` at ade8f0d on this database (with
+``signoff/pending`` as 336da23 left it), started 18:17. An earlier run at cc3f07f, on the
+database with the threshold voltage swaps, was stopped after 35 minutes when 38 nets were
+found without a wire (its ``parasitics`` had failed on them). The checks, as the run printed
+them::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 53 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 106 s
+    PASS  design       14 of 14 items passed, 109 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  crossings    12 of 12 items passed, 146 s
+    PASS  placement    4 of 4 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 170 s
+    PASS  grid         7 of 7 items passed, 374 s
+    PASS  macros       7 of 7 items passed, 754 s
+    PASS  gatesim      24 of 24 items passed, 865 s
+    PASS  parasitics   3 of 3 items passed, 951 s
+    OPEN  electrical   10 of 19 items passed, 953 s
+    OPEN  slack        45 of 54 items passed, 961 s
+    PASS  power        4 of 4 items passed, 964 s
+    PASS  corners      14 of 14 items passed, 968 s
+    PASS  mutants      2 of 2 items passed, 1352 s
+    PASS  lvs          7 of 7 items passed, 1765 s
+    OPEN  rtl          3 of 6 items passed, 1878 s
+    PASS  exceptions   3 of 3 items passed, 2789 s
+    PASS  clocks       33 of 33 items passed, 2790 s
+    PASS  constrained  26 of 26 items passed, 2790 s
+    PASS  sdc          30 of 30 items passed, 2792 s
+    PASS  ir           2 of 2 items passed, 2979 s
+    PASS  routing      6 of 6 items passed, 3547 s
+
+``clocks`` passes all 33 items: every port register is within the skew window at every
+corner. ``rtl`` is open on its pending row, whose reason is the check's (below). The failing
+items of ``slack``: setup -49.1 ps at SS in func (``u_formatter.valid_reg_reg``) and -37.2 ps
+in capture; hold -38.4 ps at FF, -27.2 ps at TT (``res_ready`` into ``res_data[10]_reg``) and
+-9.1 ps at SS (``ctu_data[120]`` into the held word) in func and capture; shift hold -0.8 ps
+at FF (``u_fabric_reset.stages[0]_reg`` to ``stages[1]_reg``). ``electrical``: the three slew
+pins at SS, TT and FF in every mode (``wire4384/A``, ``wire6496/A``, ``hold21113/A``; 355.3 ps
+at worst).
+
 The rtl check and scan stitching
 --------------------------------
 
