@@ -144,10 +144,10 @@ reason in runs 013 and 014; at run 023 the top's bench has 12 runs holding 16 te
 survivors); the reference model and its 33 tests; the engine's sign-off on run 024's database
 (SIGNOFF PASS, with run 023's RTL), with its target check, layout check, chain check and scan
 simulation passing; the reset-domain check and the target check of both placed levels (run
-023); at the top's sign-off of run 026 (17a76b3), every check but `slack`, `electrical`,
-`clocks` and `rtl` (below): the gate-level bench, `equiv`, `lvs`, `drc`, `routing`,
-`parasitics`, `macros`, `ir`, `power`, `crossings` and the rest; the target check on the top's
-final database (run 026); the top's layout check (run 022); the scan chain check and scan shift simulation of both levels; the four-state reset
+023); at the top's sign-off of run 027 (ade8f0d), every check that has ended but `slack`,
+`electrical` and `rtl` (below): `clocks`, the gate-level bench, `equiv`, `lvs`, `routing`,
+`parasitics`, `macros`, `ir`, `power`, `crossings` and the rest (`drc` passed on run 026's
+top); the target check and `make rtl-unstitched` on the top's final database (run 027); the top's layout check (run 022); the scan chain check and scan shift simulation of both levels; the four-state reset
 simulation of both netlists; the survivor latency; the static IR drop of both routed levels in
 every mode (estimates).
 
