@@ -136,7 +136,7 @@ Sign-off
 --------
 
 ``signoff run signoff/wendover_ime.toml -j 14 --record`` at ade8f0d on this database (with
-``signoff/pending`` as 336da23 left it), started 18:17. An earlier run at cc3f07f, on the
+``signoff/pending`` as 336da23 left it), started 18:17 and ended at 20:11 (``drc`` the last, 5,414 s). An earlier run at cc3f07f, on the
 database with the threshold voltage swaps, was stopped after 35 minutes when 38 nets were
 found without a wire (its ``parasitics`` had failed on them). The checks, as the run printed
 them::
@@ -170,6 +170,12 @@ them::
     PASS  sdc          30 of 30 items passed, 2792 s
     PASS  ir           2 of 2 items passed, 2979 s
     PASS  routing      6 of 6 items passed, 3547 s
+    PASS  drc          3 of 3 items passed, 5414 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN wendover_ime (not signed off): 27 passed; open: rtl, slack, electrical; not applicable: frozen, antenna, faults, record
 
 ``clocks`` passes all 33 items: every port register is within the skew window at every
 corner. ``rtl`` is open on its pending row, whose reason is the check's (below). The failing

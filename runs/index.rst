@@ -362,10 +362,10 @@ specification's uncertainty; a dash is a figure that the run did not reach.
      - top
      - last routed ECO again on run 025's routed repair (estimated wires for new nets, core
        reset synchronizer to the mean with reset feeds, shift and slew phases, a patch of the
-       route's last violations), fill, final; full sign-off started at ade8f0d
-     - -49.1 ps (scratch STA)
+       route's last violations), fill, final; full sign-off SIGNOFF OPEN (clocks now passes; slack, electrical, rtl open)
+     - -49.1 ps (sign-off)
      - -0.84 ns
-     - -38.4 ps at FF (scratch STA)
+     - -38.4 ps at FF (sign-off)
      - -
      - 0 violations after the patch's detailed route
      - -

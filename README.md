@@ -17,13 +17,14 @@ gave **SIGNOFF PASS** (28 checks, built and judged at 948189f, with every RTL ch
 chain, layout and scan simulation checks pass on it. The top's final database of run 027
 ([runs/027](runs/027-reset-feeds-and-estimated-eco.rst), built at ade8f0d: run 025's routed
 top through the last routed ECO as changed since run 026) is judged by a full sign-off run (`signoff run signoff/wendover_ime.toml -j 14 --record` at
-ade8f0d). Every check but `drc` has ended: `clocks` now passes (every
-port register within the skew window; the core reset synchronizer's last stage at -29.6 ps
-at SS, from -165.8 ps), and so do `lvs`, `routing`, `parasitics`, `equiv`, `gatesim`,
-`crossings` and `ir`; `slack` and `electrical` are open on their pending rows (setup -49.1 ps
-at SS, TNS -0.84 ns; func hold -38.4 ps at FF, -27.2 ps at TT, -9.1 ps at SS; shift hold
--0.8 ps at FF; 3 pins over the slew limit, 355.3 ps at worst), and `rtl` is open on a pending
-row whose reason is the tool's (below). `drc` is still running.
+ade8f0d): **SIGNOFF OPEN**, 27 checks passed, every failure on the pending list, so not
+signed off. `clocks` now passes (every port register within the skew window; the core reset
+synchronizer's last stage at -29.6 ps at SS, from -165.8 ps), and so do `drc`, `lvs`,
+`routing`, `parasitics`, `equiv`, `gatesim`, `crossings` and `ir`. `slack` and `electrical`
+are open on their pending rows: setup -49.1 ps at SS (TNS -0.84 ns); func hold -38.4 ps at
+FF, -27.2 ps at TT, -9.1 ps at SS; shift hold -0.8 ps at FF; 3 pins over the slew limit,
+355.3 ps at worst. `rtl` is open on a pending row whose reason is the tool's (below). The
+target check and `make rtl-unstitched` pass on this database.
 
 **Run 026 ([runs/026](runs/026-last-routed-eco.rst)), the previous top.** Built at 17a76b3 and
 judged by a full sign-off run: SIGNOFF FAIL, 25 checks passed; setup -41.1 ps at SS on 6
@@ -134,7 +135,7 @@ The engine's layout figures below are run 024's, with run 023's changes; the top
 | scan chains | at most 600 flops, no phase over 30% | at most 586 flops, 25.2% a phase at most; shift, capture and unload simulated through every chain: the engine's final database (20 chains, 8,073 flops), the top's stitched database (180 chains, 74,085 flops) | `make scan-check`, `make scan-sim`, runs 024 (engine) and 022 (top) |
 | static IR drop | under 3% at 1.25x each mode's peak (0.5% engine and 2.5% top at 1.25x) | functional, busiest window: engine 0.47% VDD and 0.50% VSS, top 2.43% and 2.32%, both levels 2.90% and 2.82%; shift: engine 0.11%, top 0.36% and 0.34%, both 0.47% and 0.45%; capture (2 pulses in 64 cycles): both 0.60% and 0.58%; sign-off's `ir` passes at both levels (engine 0.306% and 0.254%, run 024). All estimates (typical SRAM power, routed databases) | `make ir-func`, `make ir-shift`, `make ir-capture`, sign-off, run 022 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | engine passes (sign-off, port skew 30.4 ps against 47.15 ps, clock slew 29.9 ps, run 024); top passes (sign-off's `clocks`, 33 of 33 items; the core reset synchronizer's last stage at -29.6 ps at SS, the ECO's measuring phase, run 027) | runs 024, 027 |
-| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass (run 027's top: `routing` and `lvs`; `drc` on run 026's) | runs 024 (engine), 026 and 027 (top) |
+| routing and DRC | no violation | engine and top: sign-off's `routing`, `drc` and `lvs` pass | runs 024 (engine), 027 (top) |
 
 ## What is closed and what is open
 
@@ -144,10 +145,9 @@ reason in runs 013 and 014; at run 023 the top's bench has 12 runs holding 16 te
 survivors); the reference model and its 33 tests; the engine's sign-off on run 024's database
 (SIGNOFF PASS, with run 023's RTL), with its target check, layout check, chain check and scan
 simulation passing; the reset-domain check and the target check of both placed levels (run
-023); at the top's sign-off of run 027 (ade8f0d), every check that has ended but `slack`,
-`electrical` and `rtl` (below): `clocks`, the gate-level bench, `equiv`, `lvs`, `routing`,
-`parasitics`, `macros`, `ir`, `power`, `crossings` and the rest (`drc` passed on run 026's
-top); the target check and `make rtl-unstitched` on the top's final database (run 027); the top's layout check (run 022); the scan chain check and scan shift simulation of both levels; the four-state reset
+023); at the top's sign-off of run 027 (ade8f0d), every check but `slack`,
+`electrical` and `rtl` (below): `clocks`, the gate-level bench, `equiv`, `lvs`, `drc`,
+`routing`, `parasitics`, `macros`, `ir`, `power`, `crossings` and the rest; the target check and `make rtl-unstitched` on the top's final database (run 027); the top's layout check (run 022); the scan chain check and scan shift simulation of both levels; the four-state reset
 simulation of both netlists; the survivor latency; the static IR drop of both routed levels in
 every mode (estimates).
 
@@ -160,7 +160,7 @@ the selector's candidate registers took an enable (e645043), for run 022's setup
 Open, each with its cause in [runs/](runs/index.rst), [signoff/pending](signoff/pending) and
 [doc/design_review.rst](doc/design_review.rst):
 
-- Top sign-off (run 027's final database, built at ade8f0d). Each miss below has a pending
+- Top sign-off (run 027's final database, built at ade8f0d, SIGNOFF OPEN). Each miss below has a pending
   row in [signoff/pending](signoff/pending).
   - Setup at SS: -49.1 ps (`u_formatter.valid_reg_reg`, TNS -0.84 ns, scratch STA). The last
     ECO timed its changes with estimated wires and read -18.1 ps at most before routing; the
